@@ -243,7 +243,7 @@ phase                                      cycles
 preload, query bases into the band          288 + 2
 sweep                                       512
 drain of the best-cell and Z-drop pipes     8
-walk, one anti-diagonal a cycle             512 + 4
+walk, one anti-diagonal a cycle             512 + 5
 status word to ``result_out_``              6
 total                                       about 1,340
 =========================================  ==============
@@ -340,9 +340,14 @@ Traceback walker
 Reads one anti-diagonal a cycle, from the chunk's end down to 1, at fixed
 addresses, so the SRAM address never depends on a walk decision. Because the
 walker's PE index moves by at most one per anti-diagonal, it preselects a
-window of five cells around its index from each word read and decides on the
-window one cycle later. Runs go to a 16-word result FIFO, and a full FIFO
-stalls the walker and its reads.
+window of seven cells around its index from each word read and decides on the
+window two cycles later. The read mux is split by column: the banks of tile
+``c`` and tile ``11-c`` stand side by side under one column of the band, and
+each column masks its four banks, shifts them to the seven window cells and
+registers the 28 bits beside its banks (the column stage). The window
+register ORs the six columns. Runs go to a 16-word result FIFO, and a full
+FIFO stalls the walker and its reads; the column stage and the window
+register hold in a stalled cycle and the word of that cycle is read again.
 
 Ports
 ~~~~~
@@ -454,7 +459,9 @@ The height is two tile rows and the central band (84 um macros with about
   turns at the east end. Tiles of both rows sit at the same x.
 * The 24 traceback SRAMs stand in one row in the central band, R0 and MY in
   pairs whose pin edges share a 7 um channel, each pair as near its tile's
-  column as the row allows.
+  column as the row allows. The pairs of tile ``c`` and tile ``11-c`` stand
+  side by side, so each column stage of the walker's read mux (Traceback
+  walker) gathers four neighbouring banks.
 * The west region holds the four base-buffer SRAMs, the band controller, the
   streamer, the register file and the input ring stations, next to both band
   ends. The output ring stations and the result FIFO sit at the east end.

@@ -770,7 +770,7 @@ class JobRunner:
 
 
 def chunk_cycles(width, diagonals, walk_diagonals):
-    return (width + 2) + diagonals + 8 + (walk_diagonals + 4) + 6
+    return (width + 2) + diagonals + 8 + (walk_diagonals + 5) + 6
 
 
 # FEED INTAKE

@@ -30,6 +30,8 @@ module aln_tb_walker #(
 
   localparam int CELLS = TILES * PES_PER_TILE;
   localparam int GROUPS = (CELLS + 7) / 8;
+  localparam int COLUMNS = TILES / 2;
+  localparam int WINDOW = 7;
   localparam int QUEUE_DEPTH = 3;
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -50,6 +52,12 @@ module aln_tb_walker #(
   logic         sram_valid;
   logic         sram_last;
 
+  logic         part_valid;
+  logic         part_last;
+  logic         part_down;
+  logic [2:0]   part_centre;
+  logic [WINDOW*4-1:0] part_window [COLUMNS];
+
   logic [511:0] history_bits;
   logic [8:0]   history_index;
   logic [4:0]   history_even_group;
@@ -61,24 +69,22 @@ module aln_tb_walker #(
   logic [GROUPS-1:0] select_bank0;
   logic [GROUPS-1:0] select_bank1;
   logic [3:0]   select_shift;
+  logic [2:0]   select_centre;
   logic [GROUPS-1:0] group_hit;
   logic [8:0]   window_base;
   logic [5:0]   base_group;
 
   logic [GROUPS*32-1:0] bank0_cells;
   logic [GROUPS*32-1:0] bank1_cells;
-  logic [31:0]  even_slot;
-  logic [31:0]  odd_slot;
-  logic [63:0]  slot_pair;
-  logic [19:0]  window_select;
+  logic [COLUMNS*64-1:0] column_slots;
+  logic [WINDOW*4-1:0] window_select;
 
-  logic [19:0]  window;
+  logic [WINDOW*4-1:0] window;
   logic         window_valid;
   logic         window_last;
   logic         window_down_high;              // dn of the window's anti-diagonal
   logic         window_down_low;               // dn of the one below it
-  logic [2:0]   window_pick;                   // walk cell in the window, 2 is the centre
-  logic [1:0]   last_step;                     // index change of the previous cycle, plus one
+  logic [2:0]   window_pick;                   // walk cell in the window, 3 is the centre
 
   logic [8:0]   position;
   logic [1:0]   mode;                          // H, E or F, coded as the operation that entered it
@@ -169,8 +175,9 @@ module aln_tb_walker #(
     end
   end
 
-  // The history is read one anti-diagonal below the word in the SRAM stage, so
-  // each window takes dn of its own anti-diagonal from the previous read.
+  // The history is read one anti-diagonal below the word in the SRAM stage and
+  // follows the word through the column stage, so each window takes dn of its
+  // own anti-diagonal from the previous read.
   // The first read waits one cycle in PREPARE, so that dn of the start
   // anti-diagonal is fetched from registers rather than from the start port.
   always_ff @(posedge clk) begin
@@ -198,13 +205,15 @@ module aln_tb_walker #(
 
   // WINDOW SELECT LINES
   // The select lines are registered from the index of the cycle before the
-  // word arrives, so that they leave registers. Between that centre and the
-  // decision on the word the index moves in two decisions at most, the one
-  // made while the lines are loaded and the one made while the word is in the
-  // SRAM stage. Each moves it by at most one (up dn(d)-1, left dn(d), diagonal
+  // word arrives, so that they leave registers. The word then passes the
+  // column stage and the window register before the walk decides on it.
+  // Between that centre and the decision the index moves in three decisions
+  // at most: the one made while the lines are loaded, the one made while the
+  // word enters the column stage and the one made while it enters the window
+  // register. Each moves it by at most one (up dn(d)-1, left dn(d), diagonal
   // dn(d)+dn(d-1)-1), and a stalled or skipped cycle moves it by none, so the
-  // walk cell lies within two of the centre and five cells hold it.
-  assign window_base = position - 9'd2;
+  // walk cell lies within three of the centre and seven cells hold it.
+  assign window_base = position - 9'd3;
   assign base_group = window_base[8:3];
 
   // The index wraps modulo 512 like its register, so that a walk on
@@ -219,11 +228,14 @@ module aln_tb_walker #(
     select_bank0 <= group_hit & {GROUPS{read_enable && !read_bank}};
     select_bank1 <= group_hit & {GROUPS{read_enable && read_bank}};
     select_shift <= window_base[3:0];
+    select_centre <= position[2:0];
   end
 
   // WINDOW DATA
   // The window spans two neighbouring groups of eight cells, one even and one
-  // odd, so each slot ORs half the groups and cell p lands at p mod 16.
+  // odd, so at most two groups are selected and cell p lands at p mod 16 of a
+  // pair of slots. Seven cells from the window base fit in that pair, since
+  // the base lies in the lower group.
   for (genvar k = 0; k < GROUPS * 8; k++) begin : gen_cells
     if (k < CELLS) begin : gen_used
       assign bank0_cells[4*k +: 4] = read_data_even[128*(k/PES_PER_TILE) + 4*(k%PES_PER_TILE) +: 4];
@@ -246,47 +258,84 @@ module aln_tb_walker #(
     end
   end
 
+  // COLUMN STAGE
+  // The banks of tile c and tile TILES-1-c stand side by side under one column
+  // of the band (specification, Floorplan). Each column masks its own four
+  // banks into a pair of slots, shifts the pair to the seven window cells and
+  // registers them beside its banks, so that 28 bits a column travel to the
+  // window instead of the 768 data bits of its banks. The stage holds in a
+  // stalled cycle like the window register, and the word of that cycle is
+  // read again, as before.
   always_comb begin
-    even_slot = '0;
-    odd_slot = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (g % 2 == 0) begin
-        even_slot = even_slot | (bank0_cells[32*g +: 32] & {32{select_bank0[g]}}) | (bank1_cells[32*g +: 32] & {32{select_bank1[g]}});
-      end else begin
-        odd_slot = odd_slot | (bank0_cells[32*g +: 32] & {32{select_bank0[g]}}) | (bank1_cells[32*g +: 32] & {32{select_bank1[g]}});
+    column_slots = '0;
+    for (int k = 0; k < CELLS; k++) begin
+      column_slots[64*((k/PES_PER_TILE) < COLUMNS ? k/PES_PER_TILE : TILES-1-k/PES_PER_TILE) + 4*(k%16) +: 4] |=
+          (bank0_cells[4*k +: 4] & {4{select_bank0[k/8]}}) | (bank1_cells[4*k +: 4] & {4{select_bank1[k/8]}});
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_columns
+    logic [63:0]          slots;
+    logic [WINDOW*4-1:0]  cells;
+
+    assign slots = column_slots[64*c +: 64];
+
+    always_comb begin
+      for (int j = 0; j < WINDOW; j++) begin
+        cells[4*j +: 4] = slots[4*(4'(select_shift + 4'(j))) +: 4];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        part_window[c] <= cells;
       end
     end
   end
 
-  assign slot_pair = {odd_slot, even_slot};
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      part_valid <= 1'b0;
+    end else if (!stall) begin
+      part_valid <= sram_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      part_last <= sram_last;
+      part_down <= history_read;
+      part_centre <= select_centre;
+    end
+  end
 
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      window_select[4*j +: 4] = slot_pair[4*(4'(select_shift + 4'(j))) +: 4];
+    window_select = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      window_select = window_select | part_window[c];
     end
   end
 
   // WINDOW REGISTER
+  // The pick is the walk cell's offset from the window base, three below the
+  // centre: the index after this cycle's step, less the centre, plus three.
+  // The offset lies in 0 to 6, so three bits of each carry it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_valid <= 1'b0;
     end else if (!stall) begin
-      window_valid <= sram_valid;
+      window_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
       window <= window_select;
-      window_last <= sram_last;
+      window_last <= part_last;
       window_down_high <= window_down_low;
-      window_down_low <= history_read;
-      window_pick <= {1'b0, last_step} + {1'b0, step};
+      window_down_low <= part_down;
+      window_pick <= position[2:0] - part_centre + {1'b0, step} + 3'd2;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_step <= step;
   end
 
   // DECISION
@@ -299,7 +348,9 @@ module aln_tb_walker #(
       3'd1: walk_cell = window[7:4];
       3'd2: walk_cell = window[11:8];
       3'd3: walk_cell = window[15:12];
-      default: walk_cell = window[19:16];
+      3'd4: walk_cell = window[19:16];
+      3'd5: walk_cell = window[23:20];
+      default: walk_cell = window[27:24];
     endcase
   end
 

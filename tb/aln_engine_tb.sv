@@ -425,6 +425,7 @@ module aln_engine_tb;
   int           result_history_cycle[4] = '{-9, -9, -9, -9};
   int           result_traffic_percent = 0;
   bit           result_stall = 0;
+  bit           burst_stop = 0;
   int           result_slots_checked = 0;
 
   bit           reset_word_due = 1;
@@ -977,7 +978,8 @@ module aln_engine_tb;
   endtask
 
   // Long stretches of a full result ring, with short gaps of light traffic; chunks of the ties case carry far
-  // more CIGAR runs than the result FIFO holds
+  // more CIGAR runs than the result FIFO holds. Then short bursts of a full ring, a few cycles each, so that the
+  // walker stops and restarts many times in the middle of a walk, with words in each of its read stages.
   task automatic test_stall();
     background_stop = 0;
     fork
@@ -991,6 +993,18 @@ module aln_engine_tb;
     run_case("misc");
     run_case("ties");
     background_stop = 1;
+    result_stall = 0;
+    burst_stop = 0;
+    fork
+      while (!burst_stop) begin
+        result_stall = 1;
+        wait_cycles($urandom_range(12, 1));
+        result_stall = 0;
+        wait_cycles($urandom_range(6, 1));
+      end
+    join_none
+    run_case("ties");
+    burst_stop = 1;
     result_stall = 0;
   endtask
 

@@ -129,7 +129,15 @@ work:
 The RTL is frozen at commit `20fd2b6`, whose change (a register stage in
 front of the best-cell reduction) the placed engine's worst paths called for.
 After it, an RTL change needs a reason from a report, a review or a failing
-test, and is named in the commit that makes it.
+test, and is named in the commit that makes it. Changes since the freeze:
+
+- The walker's read mux split by column with a register stage beside each
+  column's four banks, a window of seven cells and one more cycle of walk.
+  Reason: the global-route congestion report of run engine-24pe-route
+  (44,026 overflow on the walker's nets, 3,072 SRAM output bits into one
+  mux). The stall case of the bench gained short bursts of a full result
+  ring, since a column stage that did not hold in a stalled cycle passed the
+  old case.
 
 ## Own checks
 
