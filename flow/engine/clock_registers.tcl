@@ -94,15 +94,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # EARLY REGISTERS
-# Registers clocked well ahead of the latest one get a delay buffer in front of each group that
-# shares a leaf, round by round.
+# Registers clocked well ahead of the aim get a delay buffer in front of each group that shares
+# a leaf, round by round. The aim is a high percentile of the arrivals rather than the latest
+# one, so that a single late leaf does not pull the whole tree towards it: aimed at the latest,
+# the rounds kept finding new early groups and did not settle in four rounds.
 for {set round 0} {$round < 4} {incr round} {
   set arrivals [register_arrivals]
-  set latest [tcl::mathfunc::max {*}[lmap {pin entry} $arrivals {lindex $entry 0}]]
+  set times [lsort -real [lmap {pin entry} $arrivals {lindex $entry 0}]]
+  set aim [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
   set early {}
   dict for {pin entry} $arrivals {
     lassign $entry time net
-    if {$latest - $time > $clock_early_window} {
+    if {$aim - $time > $clock_early_window} {
       dict lappend early $net $pin
     }
   }
@@ -113,7 +116,8 @@ for {set round 0} {$round < 4} {incr round} {
       -buffer_name clock_delay_${round}_$index -net_name clock_delay_${round}_$index
     incr index
   }
-  puts "cts: round $round, [llength [concat {*}[dict values $early]]] registers more than $clock_early_window ps ahead of the latest, $index delay buffers"
+  puts [format "cts: round %d, %d registers more than %d ps ahead of the %d%% arrival %.1f ps (latest %.1f ps), %d delay buffers" \
+    $round [llength [concat {*}[dict values $early]]] $clock_early_window $clock_early_percentile $aim [lindex $times end] $index]
   detailed_placement
   estimate_parasitics -placement
 }

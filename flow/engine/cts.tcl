@@ -28,19 +28,35 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCK PROCEDURES
-# An SRAM's clock pin joins the clock net nearby that comes nearest its target without being
-# late, and delay buffers next to the pin make up the rest. A traceback bank is aimed
-# sram_clock_advance ahead of its tile's tb_data registers, a base buffer sram_clock_advance ahead of
-# the engine's registers.
+# An SRAM's clock pin is driven by a join buffer of its own next to the pin, whose input joins
+# the clock net nearby that comes nearest the pin's target without being late; delay buffers
+# between the join buffer and the pin make up the rest. The join buffer keeps the pin's load
+# off the tree: hung on a leaf directly, a pin and its wire made that leaf's registers later
+# (run engine-24pe-cts2). A traceback bank is aimed sram_clock_advance ahead of its tile's
+# tb_data registers, a base buffer sram_clock_advance ahead of the engine's registers.
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]
   return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+proc sram_clock_time {inst join net} {
+  set input [$join findITerm A]
+  $input connect $net
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  set time [pin_arrival [$inst getName]/clk]
+  $input disconnect
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  return $time
 }
 
 proc hang_clock {inst target} {
   global block clock_nets clock_delay_buffer macro_clock_tolerance macro_clock_reach
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
+  set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]_clock
+  set join [place_buffer ${name}_join $clock_delay_buffer $pin_x $pin_y]
+  set join_net [drive $join [list $pin] ${name}_join]
+  est::estimate_parasitic_net [sta::find_net [$join_net getName]]
   set candidates {}
   foreach {net time} $clock_nets {
     if {$time > $target} continue
@@ -52,25 +68,18 @@ proc hang_clock {inst target} {
   set best_time 0
   foreach candidate [lrange $candidates 0 [expr {$macro_clock_reach - 1}]] {
     set net [lindex $candidate 0]
-    $pin connect $net
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-    set time [pin_arrival [$inst getName]/clk]
-    $pin disconnect
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    set time [sram_clock_time $inst $join $net]
     if {$time <= $target + $macro_clock_tolerance && ($best eq "" || $time > $best_time)} {
       set best $net
       set best_time $time
     }
   }
-  # Far from every early net, the pin takes the earliest of those tried, and the miss is printed.
+  # Far from every early net, the join buffer takes the earliest of those tried, and the miss is
+  # printed.
   if {$best eq ""} {
     foreach candidate [lrange $candidates 0 [expr {$macro_clock_reach - 1}]] {
       set net [lindex $candidate 0]
-      $pin connect $net
-      est::estimate_parasitic_net [sta::find_net [$net getName]]
-      set time [pin_arrival [$inst getName]/clk]
-      $pin disconnect
-      est::estimate_parasitic_net [sta::find_net [$net getName]]
+      set time [sram_clock_time $inst $join $net]
       if {$best eq "" || $time < $best_time} {
         set best $net
         set best_time $time
@@ -78,21 +87,20 @@ proc hang_clock {inst target} {
     }
     utl::warn FLW 130 "no clock net tried reaches [$inst getName] by [format %.0f $target] ps, [format %.1f $best_time] ps at best"
   }
-  $pin connect $best
+  [$join findITerm A] connect $best
   estimate_parasitics -placement
-  set net $best
+  set net $join_net
   set delays 0
   while {[set time [pin_arrival [$inst getName]/clk]] < $target - $macro_clock_tolerance && $delays < 12} {
-    set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]_clock_$delays
     $pin disconnect
-    set delay [place_buffer $name $clock_delay_buffer $pin_x $pin_y]
+    set delay [place_buffer ${name}_$delays $clock_delay_buffer $pin_x $pin_y]
     [$delay findITerm A] connect $net
-    set net [drive $delay [list $pin] $name]
+    set net [drive $delay [list $pin] ${name}_$delays]
     detailed_placement
     estimate_parasitics -placement
     incr delays
   }
-  puts [format "cts: %s clocked at %.1f ps for %.1f ps, from %s through %d delay buffers" \
+  puts [format "cts: %s clocked at %.1f ps for %.1f ps, joined at %s through %d delay buffers" \
     [$inst getName] $time $target [$best getName] $delays]
 }
 

@@ -18,10 +18,11 @@ foreach {layer adjustment} $routing_adjustments {
 
 # GLOBAL ROUTE
 # The band between the tile rows holds the SRAM pin channels and, after hold repair, thousands
-# of buffers. Its overflow did not clear in 40 extra iterations of the router (a minute each,
-# each set ending by dropping a clock net's non-default rule), so the route is kept with its
-# overflow, and the congestion report shows where. The clock nets lose their double spacing
-# up front rather than one by one.
+# of buffers. Long nets whose repeaters sit in the channels between tiles must leave them
+# through the band, and the router needs extra iterations to take them round the tiles
+# (congestion_passes). A route that still overflows is kept with its overflow, and the
+# congestion report shows where. The clock nets lose their double spacing up front rather
+# than one by one, since each set of iterations otherwise ends by dropping one of them.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

@@ -45,7 +45,8 @@ set clock_late_window 15 ;# ps after the 90th percentile, leaves this late are r
 set clock_cluster_size 20
 set clock_cluster_diameter 30 ;# um
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
-set clock_early_window 30 ;# ps, registers clocked earlier than this before the latest are delayed
+set clock_early_window 30 ;# ps, registers clocked earlier than this before the aim are delayed
+set clock_early_percentile 99 ;# the early registers' aim, a percentile of the register arrivals
 set sram_clock_advance 70 ;# ps ahead of the registers that drive an SRAM, 60 to 80 allowed
 set macro_clock_tolerance 8 ;# ps from a macro clock pin's target
 set macro_clock_reach 24 ;# nearest early clock nets tried for an SRAM clock pin
@@ -59,7 +60,7 @@ set hold_margin 10 ;# ps
 # ROUTING
 set min_routing_layer M2
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set congestion_passes 2
+set congestion_passes 30 ;# extra router iterations: 2 left 1,940 overflow on the placed engine, 30 none
 
 # FILL
 set fill_cells {}
