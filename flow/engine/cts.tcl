@@ -28,21 +28,28 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCK PROCEDURES
-# An SRAM's clock pin is driven by a join buffer of its own next to the pin, whose input joins
-# the clock net nearby that comes nearest the pin's target without being late; delay buffers
-# between the join buffer and the pin make up the rest. The join buffer keeps the pin's load
-# off the tree: hung on a leaf directly, a pin and its wire made that leaf's registers later
-# (run engine-24pe-cts2). A traceback bank is aimed sram_clock_advance ahead of its tile's
-# tb_data registers, a base buffer sram_clock_advance ahead of the engine's registers.
+# An SRAM's clock pin is driven by a join buffer of its own, whose input joins the clock net
+# nearby that comes nearest the pin's target without being late; delay buffers next to the pin
+# make up the rest. The join buffer stands beside the driver of the net it joins, so that the
+# net takes one buffer input and no long wire, and the buffer drives the wire to the pin. Hung
+# on a leaf directly, a pin and its wire made that leaf's registers later (run
+# engine-24pe-cts2); joined at the pin end of a long wire, the wire slowed whole branches of
+# the register tree. The tiles' tree runs along the band next to the traceback banks and
+# arrives well ahead of them, so its nets are candidates too. A traceback bank is aimed
+# sram_clock_advance ahead of its tile's tb_data registers, a base buffer sram_clock_advance
+# ahead of the engine's registers.
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]
   return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
 proc sram_clock_time {inst join net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $join setLocation $x $y
   set input [$join findITerm A]
   $input connect $net
   est::estimate_parasitic_net [sta::find_net [$net getName]]
+  est::estimate_parasitic_net [sta::find_net [[[$join findITerm Y] getNet] getName]]
   set time [pin_arrival [$inst getName]/clk]
   $input disconnect
   est::estimate_parasitic_net [sta::find_net [$net getName]]
@@ -56,7 +63,6 @@ proc hang_clock {inst target} {
   set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]_clock
   set join [place_buffer ${name}_join $clock_delay_buffer $pin_x $pin_y]
   set join_net [drive $join [list $pin] ${name}_join]
-  est::estimate_parasitic_net [sta::find_net [$join_net getName]]
   set candidates {}
   foreach {net time} $clock_nets {
     if {$time > $target} continue
@@ -87,6 +93,8 @@ proc hang_clock {inst target} {
     }
     utl::warn FLW 130 "no clock net tried reaches [$inst getName] by [format %.0f $target] ps, [format %.1f $best_time] ps at best"
   }
+  lassign [[[$best getFirstOutput] getInst] getLocation] x y
+  $join setLocation $x $y
   [$join findITerm A] connect $best
   estimate_parasitics -placement
   set net $join_net
@@ -104,8 +112,9 @@ proc hang_clock {inst target} {
     [$inst getName] $time $target [$best getName] $delays]
 }
 
-# Nets of the ungated clock tree below the port, with the arrival at each driver. The tiles and
-# the SRAMs take the free-running clock, so nets behind a clock gate are left out.
+# Nets of the ungated clock tree below the port, with the arrival at each driver: the register
+# tree and the tiles' tree. The tiles and the SRAMs take the free-running clock, so nets behind
+# a clock gate are left out, and so are the tile clock pins' own nets.
 proc clock_net_arrivals {} {
   global block
   set result {}
@@ -116,11 +125,19 @@ proc clock_net_arrivals {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[string match tile_clock_* [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
-      lappend result $output [driver_arrival $output]
       lappend nets $output
+      if {[string match *_clock_join [$output getName]]} continue
+      set drives_tile 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "aln_tile"} {
+          set drives_tile 1
+        }
+      }
+      if {!$drives_tile} {
+        lappend result $output [driver_arrival $output]
+      }
     }
   }
   return $result
