@@ -531,9 +531,11 @@ own registers. The engine's clock is built in three parts:
   band in six columns: a root in the band's lower rows, a branch for each
   half of each tile row and a buffer at each pin, with repeaters every 60 um,
   trimmed until the pins are within a few ps of each other;
-* each SRAM clock pin hung on the net of the register tree that clocks it
-  60 to 80 ps ahead of the registers that write it, with delay buffers at
-  the pin.
+* each SRAM clock pin driven by a join buffer of its own, which stands
+  beside the driver of the clock net it joins (a net of the register tree or
+  of the tiles' tree) so that the joined net takes one buffer input and no
+  long wire; the net is the one that clocks the pin 60 to 80 ps ahead of the
+  registers that write it, and delay buffers at the pin make up the rest.
 
 The register tree is delayed at the port until the engine's registers meet
 the tiles' registers on average. The two trees use different thresholds and

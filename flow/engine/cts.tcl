@@ -223,6 +223,29 @@ foreach row {lower upper} {
     }
   }
 }
+
+# WEST SRAM BRANCHES
+# The base buffers stand at the west corners, where the register tree has no net early enough:
+# joined to the nearest early nets, 130 um away, the query buffers were clocked 78 and 126 ps
+# after their targets (run engine-24pe-col). A branch of the tiles' tree runs along the band's
+# lower rows to the west region, and from there one repeated branch goes to each pair of base
+# buffers, ending in a buffer beside their clock pins whose net the join buffers can take.
+set base_pins {}
+foreach sram $srams {
+  if {[[$sram getMaster] getName] ne "fakeram_256x64"} continue
+  lassign [[$sram findITerm clk] getAvgXY] found x y
+  dict lappend base_pins [expr {$y < $middle ? "south" : "north"}] [list $x $y]
+}
+set west_x [expr {[tcl::mathfunc::max {*}[lmap xy [concat {*}[dict values $base_pins]] {lindex $xy 0}]] + 5 * $dbu}]
+set west [place_buffer sram_clock_west $tile_clock_buffer $west_x $lower_y]
+[$west findITerm A] connect [repeat $root_net $centre $lower_y $west_x $lower_y sram_clock_west_trunk]
+set west_net [drive $west {} sram_clock_west]
+dict for {side xys} $base_pins {
+  set end_y [expr {[tcl::mathop::+ {*}[lmap xy $xys {lindex $xy 1}]] / [llength $xys]}]
+  set end [place_buffer sram_clock_$side $tile_clock_buffer $west_x $end_y]
+  [$end findITerm A] connect [repeat $west_net $west_x $lower_y $west_x $end_y sram_clock_${side}_trunk]
+  drive $end {} sram_clock_$side
+}
 source flow/common/supplies.tcl
 detailed_placement
 estimate_parasitics -placement
