@@ -1,4 +1,6 @@
 name,figure,value
+engine,bench_chunk_cycles,1345
+engine,synth_cells,29320
 tile,bench_chunk_cycles,1344
 tile,cell_area_um2,4397.09
 tile,core_area_um2,7842.87

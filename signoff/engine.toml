@@ -40,9 +40,15 @@ lib = { slow = "build/tile/aln_tile_ss.lib", typical = "build/tile/aln_tile_tt.l
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "tiles*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into seventeen chains after placement"
+reason = "scan flops are swapped in and stitched into seventeen chains after placement, each through three tile chains, whose scan inputs are then rewired"
+
+# No register has a field in write-data bits 21 to 23 or 29 to 31 (interface, Register port).
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register write-data bits that no register field uses"
 
 # CROSSINGS
 [[crossing]]
@@ -57,14 +63,15 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test mode takes each reset straight from its pin, past the synchronizer"
 
+# Names as the flat netlist gives them: each handshake signal by the register that drives it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["config_request", "config_acknowledge", "status_request", "status_acknowledge"]
+from = ["reg_file.config_sender.request", "reg_bridge.config_receiver.acknowledge", "reg_bridge.status_sender.request", "reg_file.status_receiver.acknowledge"]
 reason = "four-phase handshake requests and acknowledges, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["config_data", "status_data"]
+from = ["reg_file.config_sender.data_out", "reg_bridge.status_sender.data_out"]
 reason = "handshake data held from request to acknowledge and loaded on the synchronized request"
 
 [power]

@@ -1,0 +1,126 @@
+engine-24pe-col
+===============
+
+The engine with the walker's read mux split by column (commit ``f4f27d2``),
+on the routed tile's views, from synthesis through its clock tree, global
+and detailed routing (``make engine NUM_CORES=8`` at commits ``67d4d49`` to
+``04127e2``; the clock-tree stage was run again once its SRAM join was
+changed, from the same register tree). It is the first engine that global
+routing leaves without overflow.
+
+Cause and fix
+-------------
+
+Run ``engine-24pe-route`` ended global routing with 44,026 overflow, nine
+tenths of it in the central band on the walker's nets: 3,072 SRAM output
+bits into one 24-bank mux. Each column of the band (tiles ``c`` and
+``11-c``, whose four banks stand side by side) now masks its own banks,
+shifts them to a window of seven cells and registers the 28 bits beside its
+banks; the walker ORs the six columns. The walk takes one more cycle (chunk
+1,345 cycles in the bench).
+
+Before the whole run, the placed engine on the tile's early views was routed
+globally alone, with the stage's layer adjustments and no repair (a run by
+hand of the router settings of ``flow/engine/global_route.tcl``):
+
+.. code-block:: text
+
+   2 extra router iterations    overflow 1,940 (M2 1,749, M4 159, M5 29, M6 3)
+   30 extra router iterations   overflow 0
+
+The 1,940 lay on twelve scan nets whose repeaters sit in the 8 um channels
+between tiles, which must leave through the band; the stage now runs 30
+iterations.
+
+Placement
+---------
+
+.. code-block:: text
+
+   standard cells 32921 and taps 23693, 5312.7 um2, macros 135277.9 um2
+   utilization 72.9% of the core, 9.2% of the core outside macros
+   setup, ss corner   wns -2.1 ps   tns -2.5 ps     (ideal clocks)
+   hold, ff corner    wns -77.2 ps
+
+Clock tree
+----------
+
+The register tree's early rounds now aim at the 99th percentile of the
+arrivals. The late leaves are at the east end (the output ring stations and
+the best-cell reduction's last stage, about 540 ps), so the rounds still
+brought the rest up to them, from a mean of 428.7 to 507.9 ps:
+
+.. code-block:: text
+
+   register tree alone   registers 365.2 to 548.2 ps at SS (mean 428.7)
+   round 0 to 3          4054, 3708, 3596, 2972 registers more than 30 ps ahead of 541.0 ps
+   after the rounds      registers 453.5 to 546.7 ps (mean 507.9), skew 93.2 ps
+   tile tree             pins 298.2 to 307.9 ps at SS, neighbours within 5.5 ps (8.2 at FF)
+   balance               no buffer: one would widen the FF gap to 37.4 ps
+                         engine registers after the tile registers by -26.8 ps at SS, +19.8 ps at FF
+
+Each SRAM now gets a join buffer of its own. Placed at the SRAM's clock pin,
+the join buffers' wires loaded the trunks they joined and moved the latest
+engine register from 551.2 to 590.1 ps (the first try of the stage, stopped).
+Beside the driver of the net they join, they leave the register tree as it
+was:
+
+.. code-block:: text
+
+   after the SRAMs join   engine registers 458.6 to 551.2 ps (mean 512.7), tile pins 298.3 to 312.0 ps
+                          (neighbours within 13.5 ps at SS, 8.2 at FF), insertion 556.6 ps
+                          skew over both levels 98.0 ps at SS, 95.5 ps at FF
+   traceback banks        22 of 24 within 8 ps of their targets, banks 7 10.8 and 12.4 ps late
+   base buffers           reference 1 within 1.7 ps; reference 0 28.0 ps, query 1 78.4 ps and
+                          query 0 125.5 ps late: no net early enough within 130 um of the west corners
+
+Before repair (placement parasitics): setup -92.3 ps at SS (TNS -5,725),
+hold -97.4 ps at FF on 1,330 endpoints. Of 843 of them read by class (the
+database before repair, each endpoint's worst path): 229 tile outputs into
+the best-cell reduction, 187 tile tb_data outputs into the traceback banks,
+220 input ports into the ring stations and the register port, 71 into the
+query buffers (their late clock). Repair inserted 3,373 hold
+buffers: setup +10.0 ps, hold +9.7 ps with the 10 ps margins.
+
+The trial ``engine-24pe-west`` ran the clock-tree stage again on the same
+register tree with a branch of the tiles' tree to each pair of base buffers
+(commit ``b6ffb40``): all four base buffers within 6.2 ps of their targets,
+skew over both levels 98.9 / 95.3 ps, insertion 557.5 ps, 1,233 hold
+endpoints before repair. It was not routed.
+
+Global route
+------------
+
+.. code-block:: text
+
+   overflow 0 (30 extra iterations)
+   before repair   setup -180.9 ps at SS, hold -31.0 ps at FF
+   after repair    setup +10.2 ps, hold +8.1 ps (margins 10 ps); 156 buffers for setup, 1,041 for hold
+
+The SRAM inputs' cones hold 2,662 buffers and delay cells on 3,608 inputs
+(0.74 an input, `make sram-hold-buffers` on the global-route database).
+
+Detailed route and final
+------------------------
+
+Detailed routing ran 57 iterations (about 95 minutes on 8 threads): 10,623
+violations after the first, 515 after the third, then 2 that did not clear.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:buffer\[1\].reference_read_data\[0\] inst:buffer\[0\].reference_buffer/macro
+       bbox = (17.7760, 43.3920) - (17.8000, 43.4400) on Layer M4
+   violation type: Metal Spacing
+       srcs: net:buffer\[0\].query_read_data\[0\] inst:buffer\[1\].query_buffer/macro
+       bbox = (17.7760, 251.7600) - (17.8000, 251.8080) on Layer M4
+
+Both lie where two base buffers are stacked without a gap: the pin at the
+bottom corner of the upper buffer is 24 nm from the lower buffer's outline,
+and its wire cannot keep the spacing. The floorplan needs a gap between the
+stacked base buffers; that change waits for the next whole run.
+
+The final stage fills the rows and writes the netlist. The clock stages had
+named 133 buffer output nets after their buffers, which a Verilog netlist
+cannot hold, and sign-off's netlist checks stopped on it; the final stage
+now renames such nets (commit ``00b5489``).
