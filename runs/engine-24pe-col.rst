@@ -86,7 +86,8 @@ The trial ``engine-24pe-west`` ran the clock-tree stage again on the same
 register tree with a branch of the tiles' tree to each pair of base buffers
 (commit ``b6ffb40``): all four base buffers within 6.2 ps of their targets,
 skew over both levels 98.9 / 95.3 ps, insertion 557.5 ps, 1,233 hold
-endpoints before repair. It was not routed.
+endpoints before repair; after repair setup +10.9 ps, hold +9.7 ps
+(placement parasitics). It was not routed.
 
 Global route
 ------------
@@ -103,7 +104,7 @@ The SRAM inputs' cones hold 2,662 buffers and delay cells on 3,608 inputs
 Detailed route and final
 ------------------------
 
-Detailed routing ran 57 iterations (about 95 minutes on 8 threads): 10,623
+Detailed routing ran 57 iterations (about 100 minutes on 8 threads): 10,623
 violations after the first, 515 after the third, then 2 that did not clear.
 
 .. code-block:: text
@@ -124,3 +125,46 @@ The final stage fills the rows and writes the netlist. The clock stages had
 named 133 buffer output nets after their buffers, which a Verilog netlist
 cannot hold, and sign-off's netlist checks stopped on it; the final stage
 now renames such nets (commit ``00b5489``).
+
+Flat timing, views and abutment
+-------------------------------
+
+``make flat-timing`` on both levels' final netlists and extracted wires, one
+corner a session:
+
+.. code-block:: text
+
+   ss setup_worst_slack_ps            -22.3  MISS
+   ss setup_total_negative_slack_ps  -368.7  MISS
+   ss setup_edge_slack_ps             223.6  PASS  (tiles[2].tile and tiles[3].tile)
+   ss setup_turn_slack_ps             126.3  PASS  (tiles[5].tile and tiles[6].tile)
+   ss setup_move_select_slack_ps       98.6  PASS  (tiles[6].tile)
+   ss clk_insertion_ps                554.3  PASS  <= 595
+   ss clk_skew_ps                     202.8  MISS  <= 100
+   ss sram_clock_ahead_min_ps          42.0  MISS  >= 60
+   ss sram_clock_ahead_max_ps         165.9  MISS  <= 80
+   ff hold_worst_slack_ps             -21.6  MISS
+   ff hold_total_negative_slack_ps  -1068.3  MISS
+   ff hold_edge_slack_ps               49.0  PASS
+   ff hold_turn_slack_ps              103.9  PASS
+   ff hold_move_select_slack_ps        56.3  PASS
+   ff clk_skew_ps                     147.8  MISS  <= 100
+
+``make abutment`` (two engines from their views, each ring closed between
+them) passes at every corner:
+
+.. code-block:: text
+
+   ss  setup  493.7  east/feed_in_data[119]     ss  hold  278.4  east/feed_in_data[21]
+   tt  setup  675.7  east/feed_in_data[119]     tt  hold  191.3  east/result_in_data[35]
+   ff  setup  769.4  east/feed_in_data[10]      ff  hold  135.5  east/result_in_data[35]
+
+``make views-agree``: 481 of 487 port bits agree within 10 ps at SS, TT and
+FF; the 6 register write-data bits that no register reads are unconstrained
+in the model and read -5,000 ps in the routed engine, so the check fails.
+Its first attempt stopped on the constants SDC, which named tile pins that
+the model's harness lacks; the SDC now sets them only where tiles exist.
+
+Own checks on the routed database: ``make sram-hold-buffers`` passes with
+2,662 buffers and delay cells on 3,608 SRAM inputs (0.74 an input);
+``make slvt-share`` passes (engine 4.5%).

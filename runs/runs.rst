@@ -98,3 +98,25 @@ routing.
      -
      - 658.26 x 292.95
      - `engine-24pe-cts2 <engine-24pe-cts2.rst>`__
+   * - engine-24pe-col
+     - engine (read mux by column)
+     - detailed route, final, GDS, views; flat timing on extracted wires
+     - -22.3
+     - -368.7
+     - -21.6
+     - 0
+     - 2
+     - 38,692
+     - 658.26 x 292.95
+     - `engine-24pe-col <engine-24pe-col.rst>`__
+   * - engine-24pe-west
+     - engine
+     - clock tree (branch to the base buffers), not routed
+     - +10.9
+     - 0.0
+     - +9.7
+     -
+     -
+     -
+     - 658.26 x 292.95
+     - `engine-24pe-col <engine-24pe-col.rst>`__

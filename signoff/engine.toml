@@ -38,9 +38,11 @@ lef = "build/tile/aln_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/aln_tile_ss.lib", typical = "build/tile/aln_tile_tt.lib", fast = "build/tile/aln_tile_ff.lib" }
 
+# In functional mode a tile's scan inputs are read by nothing, since its scan enable is held
+# low with the engine's; the stitched chains rewire them, so they are held too.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "tiles*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "tiles*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into seventeen chains after placement, each through three tile chains, whose scan inputs are then rewired"
 

@@ -8,51 +8,57 @@ per cell in 24 traceback SRAMs. A walker turns the traceback into CIGAR runs
 on a 64-bit result ring; jobs arrive on a 128-bit feed ring, and a register
 port on an asynchronous 100 MHz clock configures the engine.
 
-![The placed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_placed.png)
+![The routed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_routed.png)
 
-The placed engine (run `engine-24pe-route`): twelve tiles in two rows, the
-24 traceback SRAMs in the central band, the base buffers and control in the
-west region. The routed tile is in `doc/images/tile_routed.png`.
+The routed engine (run `engine-24pe-col`): twelve tiles in two rows, the 24
+traceback SRAMs in the central band, the base buffers and control in the
+west region. The routed tile is in `doc/images/tile_routed.png`, the placed
+engine in `doc/images/engine_placed.png`.
 
 The engine is **not signed off**. The tile is: `signoff run signoff/tile.toml`
-gives SIGNOFF PASS on the routed tile (run `tile-24pe-route`). The engine has been
-placed, given its clock tree and globally routed; global routing ends with
-overflow in the middle of the central band, where the walker's 24-bank
-128-bit read mux gathers 3,072 SRAM output bits, so it is not detail-routed,
-and has no GDS or sign-off run yet (see Open).
+gives SIGNOFF PASS on the routed tile (runs `tile-24pe-route`, and again on
+this session's rebuild at commit `f4f27d2`). The engine is routed to GDS for
+the first time (run `engine-24pe-col`): global route without overflow after
+the walker's read mux was split by column, detailed route with 2 spacing
+violations where the stacked base buffers abut. Its sign-off run and the own
+checks on it leave misses that are listed under Open and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-The RTL is frozen at commit `20fd2b6` (see RTL freeze). Each figure names the
-run record in `runs/` or the check that made it. Tile figures come from the
-tile's sign-off run at commit `a014cde`; engine figures from the runs
-`engine-24pe-route` (commit `82a8372`) and, for the clock tree,
-`engine-24pe-cts2` (commit `6ae5b9e`).
+The RTL is frozen at commit `20fd2b6`, with one change since (see RTL
+freeze). Each figure names the run record in `runs/` or the check that made
+it. Tile figures come from the tile's sign-off run (commit `a014cde`, the
+same figures again on the rebuild at `f4f27d2`); engine figures from run
+`engine-24pe-col` (commits `f4f27d2` to `00b5489`), its sign-off run and the
+own checks on its routed database.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine +9.5 ps after the tree (placement estimate), -247.0 ps at global route before repair | `tile-24pe-route`, `engine-24pe-cts2`, `engine-24pe-route` |
-| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -39.0 ps after 5,924 hold buffers (placement estimate) | same, `engine-24pe-cts2` |
-| uncertainty setup / hold | 33 / 8 ps | in every SDC; tile's `sdc` check passes | `constraints/` |
-| ring port delays | 722 ps in and out | constrained; not yet judged on a routed engine | `constraints/engine_ports.tcl` |
-| register port delays | 5 ns each way | constrained; not yet judged on a routed engine | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine +10.2 ps at global route, flat on both extracted netlists -22.3 ps (TNS -368.7 ps) | `tile-24pe-route`, `engine-24pe-col`, `make flat-timing` |
+| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -7.0 ps at global route, flat -21.6 ps (TNS -1,068.3 ps) | same |
+| uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
+| ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +493.7 ps at SS, hold +135.5 ps at FF | `make abutment` |
+| register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
 | cells per cycle | 12 x PEs per tile | 288 (24 PEs a tile, an accepted size) | specification, Sizing |
-| chunk, start to last result word | at most 1,700 cycles | 1,344 (`bench_chunk_cycles`) | tile sign-off run |
+| chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | engine sign-off run |
 | tile outline | square, 58% | 90.72 um square die (8,230 um2), 56.5% | `tile-24pe-route` |
 | tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations, drc and lvs pass | same |
-| engine outline | about 2:1 | 660.42 x 295.11 um (194,897 um2, 2.24:1) | `engine-24pe-route` |
+| engine outline | about 2:1 | 660.42 x 295.11 um (194,897 um2, 2.24:1) | `engine-24pe-col` |
+| engine routing | M1 to M7, clean | global route 0 overflow; detailed route 2 M4 spacing violations at the stacked base buffers | same |
 | channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
 | ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
-| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 261.8 ps at SS; engine 541.1 ps after the tree, 597.3 ps after the SRAMs join it (missed by 2.3 ps) | `engine-24pe-cts2` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 22.8 ps; engine over both levels 74.1 ps at SS and 93.0 ps at FF after the balance, 118.5 and 141.0 ps once the SRAMs join the tree (missed) | same |
-| chain-neighbour tiles within 20 ps (review R2) | 20 ps | 5.9 ps at SS, 7.3 ps at FF at the tile clock pins | `engine-24pe-route` |
+| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 261.8 ps at SS; engine 573.4 ps at global route, 554.3 ps flat | `engine-24pe-col`, `make flat-timing` |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 22.8 ps; engine over both levels 98.0 / 95.5 ps at SS / FF after the tree, 101.6 / 99.6 ps at global route (engine and tile registers, clock-gated ones aside); flat over every register 202.8 / 147.8 ps (missed) | same |
+| chain-neighbour tiles within 20 ps (review R2) | 20 ps | 12.6 ps at SS, 10.5 ps at FF at the tile clock pins (global route) | `engine-24pe-col` |
 | tile flops after traceback registers (review D5) | at most 20 ps | 18.2 ps at SS, 12.9 at TT, 11.2 at FF | `make tile-clock-check` |
-| SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | 24 of 28 SRAMs within 8 ps of a 70 ps advance; two traceback banks 12.8 and 16.7 ps late, the two query buffers 73.0 and 113.4 ps late | `engine-24pe-cts2` |
-| SLVT share | at most 25% of cells | tile 3.9%, engine 4.5% | `make slvt-share`, stage reports |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine not run | tile sign-off run |
-| Liberty views agree with the routed engine | within 10 ps | not built: no routed engine | |
-| two abutted engines close the ring | every corner | not run: no engine views | |
-| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 26,518 synthesized | sign-off `size` |
+| SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | after the tree 22 of 24 traceback banks within 8 ps of a 70 ps advance, banks 7 10.8 and 12.4 ps late, query buffers 78.4 and 125.5 ps late; flat at SS 42.0 to 165.9 ps ahead (missed) | `engine-24pe-col`, `make flat-timing` |
+| hold buffers at the SRAM inputs (review R8) | about one an input | 2,662 buffers and delay cells on 3,608 inputs (0.74 an input) | `make sram-hold-buffers` |
+| SLVT share | at most 25% of cells | tile 3.9%, engine 4.5% | `make slvt-share` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine: see its sign-off run | sign-off `ir` |
+| Liberty views agree with the routed engine | within 10 ps | 481 of 487 port bits within 10 ps at SS, TT and FF; the 6 register write-data bits that nothing reads differ (engine -5,000 ps, model unconstrained) | `make views-agree` |
+| two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
+| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,692 at global route | sign-off `size`, stage report |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 26 of 30 / 19 of 20, engine 28 of 30 / 16 of 20 | sign-off runs |
 
 ## Closed
@@ -73,49 +79,57 @@ tile's sign-off run at commit `a014cde`; engine figures from the runs
 - Scan: 4 chains in the tile, 17 in the engine (16 on `clk` through three
   tile chains each, one on `cfg_clk`); the tile's chains shift a pattern end
   to end on the final netlist (`make scan-shift-tile`).
-- The engine through placement, its clock tree and global routing, with the
-  clock structure designed at the engine: a register tree built with the
-  macros off the clock, a repeated tree of its own for the twelve tiles
-  trimmed to within 6 ps, the register tree delayed to meet the tiles'
-  registers, and each SRAM clock pin hung on the net that clocks it 70 ps
-  ahead of its writers.
+- The walker's read mux split by column (RTL change after the freeze, with
+  the global-route congestion report as its reason): each column's four banks
+  are masked, shifted to a window of seven cells and registered beside the
+  banks, so the engine's global route has no overflow (44,026 before).
+- The engine routed to GDS, with its abstract and its SS, TT and FF views,
+  each written in a session of its own. Its clock: a register tree built with
+  the macros off the clock, early registers delayed towards the 99th
+  percentile, a repeated tree of its own for the twelve tiles trimmed to
+  within 6 ps, and each SRAM on a join buffer of its own beside the driver of
+  the net it joins.
+- Two abutted engines close both rings at every corner from the engine's
+  views (`make abutment`). Hold buffers at the SRAM inputs stay under one an
+  input (review R8).
 
 ## Open
 
 Every open item stands in `signoff/pending` with its figure. In order of the
 work:
 
-- The walker's traceback read mux. Global routing of the engine ends with
-  44,026 overflow (M4 26,164, M2 9,522, M6 8,065), nine tenths of it between
-  x = 200 and 450 um in the central band, on the walker's nets: 3,072 SRAM
-  output bits converge on one 24-bank mux in a band with 13.5 um of cell rows
-  on each side of the SRAM row. The fix is an RTL and floorplan change, the
-  mux split into a tree along the band with a stage next to each bank pair
-  and a pipeline register where it meets the walker. Detailed routing
-  refuses a route with overflow (`FLW-0140`), so the engine has no GDS,
-  views or sign-off run yet, and the flat timing, the engine's scan shift on
-  its final netlist, `views-agree`, `abutment` and the IR-drop sum wait for
-  it.
-- Engine clock. The balance between the engine's registers and the tiles'
-  now looks at SS and FF together (the engine's SLVT tree and the tiles' RVT
-  trees shrink by 0.67 and 0.53 from SS to FF), which brought the skew over
-  both levels to 74.1 ps at SS and 93.0 ps at FF. Hanging the SRAMs' clock
-  pins on the register tree's leaves then clocks those leaves' registers
-  later, up to 597.3 ps (595 ps allowed), and the skew rises to 118.5 and
-  141.0 ps; each SRAM needs a buffer of its own where it joins the tree. Two
-  traceback banks are 12.8 and 16.7 ps late and the two query buffers 73.0
-  and 113.4 ps late, since no net nearby arrives early enough. The
-  early-register rounds aim at the one latest register and did not converge
-  in four rounds; they should aim at a percentile.
-- Hold buffers at the SRAM inputs (review R8): 3,983 buffers and delay
-  cells on 3,608 inputs in the engine's global-route database, against one an
-  input (`make sram-hold-buffers`), left by the hold repair of run
-  `engine-24pe-route`.
+- Engine timing on extracted wires. Flat timing of both routed netlists
+  (`make flat-timing`) misses setup by 22.3 ps at SS (TNS -368.7 ps) and hold
+  by 21.6 ps at FF (TNS -1,068.3 ps); the tile-edge, turn and move-select
+  paths pass. The repair at global route left +10.2 ps and -7.0 ps. The next
+  step is an ECO stage on the routed database, read with the extracted
+  parasitics.
+- Engine clock. The early-register rounds bring the engine's registers up to
+  the late east end (ring stations and the best-cell reduction's last stage,
+  about 540 ps), which leaves 98 ps of skew over both levels at SS after the
+  tree and 101.6 ps at global route, against 100 ps; flat over every register
+  it reads 202.8 ps at SS. The east end needs an earlier branch rather than
+  the rest a later one. The two query buffers were clocked 78.4 and 125.5 ps
+  after their targets in this run; a branch of the tiles' tree to the base
+  buffers (commit `b6ffb40`, trial run `engine-24pe-west`) brings all four
+  within 6.2 ps but has not been routed. The traceback banks of tile 7 are
+  10.8 and 12.4 ps late, one delay buffer's step.
+- Detailed routing leaves 2 M4 spacing violations where the base buffers are
+  stacked without a gap; the floorplan needs a gap between them.
+- The engine's sign-off run: every check and its verdict are in
+  `runs/engine-24pe-col.rst` and the misses in `signoff/pending`. The `rtl`
+  check compared the tiles' rewired scan inputs, which the configuration now
+  holds in functional mode as `equiv` does; it has to run again.
+- Views: the 6 register write-data bits that nothing reads are unconstrained
+  in the engine's model and read -5,000 ps in the routed engine, so
+  `make views-agree` fails on them; the check should pass over inputs that
+  reach no register.
+- The engine's scan chains on its final netlist (`make scan-shift-engine`)
+  were still simulating at this commit; on the stitched netlist all 17 chains
+  shift end to end.
 - The tile's timing views carry the late clock-to-output in their early
   (hold) arcs; the engine's views add a second, early model for hold, the
-  tile's do not yet. Their inputs now take the slews of the tile's port
-  driver, which moved the tile's clock tree path at SS from 240.7 to
-  254.9 ps; the engine run above was made with the earlier views.
+  tile's do not yet.
 - Known test gaps: the band-end candidate exclusions cannot be seen at the
   result ring, so the bench does not cover them. Four tile mutants and two
   engine mutants survive; each was shown by reasoning to change no result
