@@ -159,11 +159,25 @@ them) passes at every corner:
    tt  setup  675.7  east/feed_in_data[119]     tt  hold  191.3  east/result_in_data[35]
    ff  setup  769.4  east/feed_in_data[10]      ff  hold  135.5  east/result_in_data[35]
 
-``make views-agree``: 481 of 487 port bits agree within 10 ps at SS, TT and
-FF; the 6 register write-data bits that no register reads are unconstrained
-in the model and read -5,000 ps in the routed engine, so the check fails.
-Its first attempt stopped on the constants SDC, which named tile pins that
-the model's harness lacks; the SDC now sets them only where tiles exist.
+``make views-agree``: the first attempt stopped on the constants SDC, which
+named tile pins that the model's harness lacks; the SDC now sets them only
+where tiles exist. The second found 481 of 487 port bits within 10 ps and
+failed on the 6 register write-data bits that no register reads, which the
+routed engine gives a slack of minus their input delay and the model no arc.
+The check now takes an input that reaches no timing check as unconstrained
+on both sides, and passes; with the FF model in place of the SS one it still
+fails (``make views-agree-bad``, 909 port checks apart):
+
+.. code-block:: text
+
+   ss: 487 port bits (6 unconstrained), largest difference 8.5 ps in setup (feed_in_data[34]) and 8.3 ps in hold (feed_out_data[18])
+   tt: 487 port bits (6 unconstrained), largest difference 6.6 ps in setup (feed_in_data[59]) and 6.4 ps in hold (feed_out_data[28])
+   ff: 487 port bits (6 unconstrained), largest difference 5.1 ps in setup (feed_in_data[34]) and 5.0 ps in hold (feed_out_data[44])
+   views_agree: PASS
+
+``make scan-shift-engine`` on the routed netlist, with the tile's routed
+netlist in each tile: SCAN SHIFT engine PASS, 26,846 flops in 17 chains,
+1,920 shift cycles; the 12 flops outside the chains are the synchronizers'.
 
 Own checks on the routed database: ``make sram-hold-buffers`` passes with
 2,662 buffers and delay cells on 3,608 SRAM inputs (0.74 an input);

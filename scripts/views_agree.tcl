@@ -2,12 +2,21 @@ set port_patterns {feed_in_* feed_out_* result_in_* result_out_* reg_*}
 set tolerance 10.0 ;# ps
 
 # PORT SLACKS
-# Worst setup and hold slack at every bit, one port a line. An unconstrained port reads INF.
+# Worst setup and hold slack at every bit, one port a line. An unconstrained port reads INF, and
+# so does an input that reaches no timing check: the routed engine gives such a port a slack
+# of minus its input delay, the model no arc at all.
 proc write_slacks {file} {
   set channel [open $file w]
   foreach pattern $::port_patterns {
     foreach port [get_ports $pattern] {
-      puts $channel [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+      set setup [get_property $port slack_max]
+      set hold [get_property $port slack_min]
+      if {[get_property $port direction] eq "input"
+          && ![llength [find_timing_paths -from $port -path_delay min_max]]} {
+        set setup INF
+        set hold INF
+      }
+      puts $channel [list [get_full_name $port] $setup $hold]
     }
   }
   close $channel

@@ -56,7 +56,7 @@ own checks on its routed database.
 | hold buffers at the SRAM inputs (review R8) | about one an input | 2,662 buffers and delay cells on 3,608 inputs (0.74 an input) | `make sram-hold-buffers` |
 | SLVT share | at most 25% of cells | tile 3.9%, engine 4.5% | `make slvt-share` |
 | static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine: see its sign-off run | sign-off `ir` |
-| Liberty views agree with the routed engine | within 10 ps | 481 of 487 port bits within 10 ps at SS, TT and FF; the 6 register write-data bits that nothing reads differ (engine -5,000 ps, model unconstrained) | `make views-agree` |
+| Liberty views agree with the routed engine | within 10 ps | 8.5 ps at SS, 6.6 at TT, 5.1 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
 | cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,692 at global route | sign-off `size`, stage report |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 26 of 30 / 19 of 20, engine 28 of 30 / 16 of 20 | sign-off runs |
@@ -90,8 +90,10 @@ own checks on its routed database.
   within 6 ps, and each SRAM on a join buffer of its own beside the driver of
   the net it joins.
 - Two abutted engines close both rings at every corner from the engine's
-  views (`make abutment`). Hold buffers at the SRAM inputs stay under one an
-  input (review R8).
+  views (`make abutment`), and the views agree with the routed engine within
+  10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
+  stay under one an input (review R8). All 17 engine chains shift a pattern
+  end to end on the routed netlist (`make scan-shift-engine`, 26,846 flops).
 
 ## Open
 
@@ -120,13 +122,6 @@ work:
   `runs/engine-24pe-col.rst` and the misses in `signoff/pending`. The `rtl`
   check compared the tiles' rewired scan inputs, which the configuration now
   holds in functional mode as `equiv` does; it has to run again.
-- Views: the 6 register write-data bits that nothing reads are unconstrained
-  in the engine's model and read -5,000 ps in the routed engine, so
-  `make views-agree` fails on them; the check should pass over inputs that
-  reach no register.
-- The engine's scan chains on its final netlist (`make scan-shift-engine`)
-  were still simulating at this commit; on the stitched netlist all 17 chains
-  shift end to end.
 - The tile's timing views carry the late clock-to-output in their early
   (hold) arcs; the engine's views add a second, early model for hold, the
   tile's do not yet.
