@@ -35,8 +35,8 @@ own checks on its routed database.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine +10.2 ps at global route, flat on both extracted netlists -22.3 ps (TNS -368.7 ps) | `tile-24pe-route`, `engine-24pe-col`, `make flat-timing` |
-| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -7.0 ps at global route, flat -21.6 ps (TNS -1,068.3 ps) | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine met in its sign-off run (tiles by their views), flat on both extracted netlists -22.3 ps (TNS -368.7 ps) | `tile-24pe-route`, engine sign-off `slack`, `make flat-timing` |
+| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -7.9 ps on 9 of 12,633 endpoints in its sign-off run (ring inputs into the result station), flat -21.6 ps (TNS -1,068.3 ps) | same |
 | uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
 | ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +493.7 ps at SS, hold +135.5 ps at FF | `make abutment` |
 | register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
@@ -100,12 +100,15 @@ own checks on its routed database.
 Every open item stands in `signoff/pending` with its figure. In order of the
 work:
 
-- Engine timing on extracted wires. Flat timing of both routed netlists
-  (`make flat-timing`) misses setup by 22.3 ps at SS (TNS -368.7 ps) and hold
-  by 21.6 ps at FF (TNS -1,068.3 ps); the tile-edge, turn and move-select
-  paths pass. The repair at global route left +10.2 ps and -7.0 ps. The next
-  step is an ECO stage on the routed database, read with the extracted
-  parasitics.
+- Engine timing on extracted wires. Sign-off's timing, with the tiles by
+  their views, meets setup and misses hold by 7.9 ps at FF on 9 ring inputs
+  into the result station; 35 pins exceed the 320 ps slew limit at SS (worst
+  501.8 ps, the result station's output registers). Flat timing of both
+  routed netlists (`make flat-timing`) misses setup by 22.3 ps at SS (TNS
+  -368.7 ps) and hold by 21.6 ps at FF (TNS -1,068.3 ps); the tile-edge, turn
+  and move-select paths pass. The repair at global route left +10.2 ps and
+  -7.0 ps. The next step is an ECO stage on the routed database, read with
+  the extracted parasitics, for the slews and both misses.
 - Engine clock. The early-register rounds bring the engine's registers up to
   the late east end (ring stations and the best-cell reduction's last stage,
   about 540 ps), which leaves 98 ps of skew over both levels at SS after the
@@ -118,10 +121,16 @@ work:
   10.8 and 12.4 ps late, one delay buffer's step.
 - Detailed routing leaves 2 M4 spacing violations where the base buffers are
   stacked without a gap; the floorplan needs a gap between them.
-- The engine's sign-off run: every check and its verdict are in
-  `runs/engine-24pe-col.rst` and the misses in `signoff/pending`. The `rtl`
-  check compared the tiles' rewired scan inputs, which the configuration now
-  holds in functional mode as `equiv` does; it has to run again.
+- The engine's sign-off run on the routed database: lock, size, design,
+  structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+  placement, grid, macros, lvs, parasitics, corners, power, sdc, constrained
+  and exceptions pass (structure, crossings, equiv and rtl in runs of their
+  own after the configuration named the crossings and held the tiles'
+  rewired scan inputs); slack, electrical and clocks are open with the
+  figures above and in `signoff/pending`. Clock slew exceeds 60 ps at TT on
+  29 of 4,394 clock pins (worst 126.0 ps, a column-stage register behind an
+  early-register delay buffer), and the ring port registers' skew at FF
+  reaches 60.7 ps from the mean on 80 of 440 (55.6 ps allowed).
 - The tile's timing views carry the late clock-to-output in their early
   (hold) arcs; the engine's views add a second, early model for hold, the
   tile's do not yet.
