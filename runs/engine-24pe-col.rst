@@ -182,3 +182,29 @@ netlist in each tile: SCAN SHIFT engine PASS, 26,846 flops in 17 chains,
 Own checks on the routed database: ``make sram-hold-buffers`` passes with
 2,662 buffers and delay cells on 3,608 SRAM inputs (0.74 an input);
 ``make slvt-share`` passes (engine 4.5%).
+
+Sign-off run
+------------
+
+``signoff run signoff/engine.toml -j 8 --record`` on the routed engine, with
+structure, crossings, equiv and rtl run again on their own once the
+configuration named the crossings by their driving registers, allowed the
+unread register write-data bits and held the tiles' rewired scan inputs low
+in functional mode:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl,
+         crossings, placement, grid, macros, lvs, parasitics, corners, power, sdc,
+         constrained, exceptions
+   N/A   antenna (the kit has no antenna rules), frozen, rebuilt
+   OPEN  slack        hold/func/FF: -0.00786 ns, result_in_data[38] to result_station/in_data[38];
+                      9 of 12633 endpoints miss, by 0.04272 ns in all (setup met)
+   OPEN  electrical   slew/func/SS: 35 pins over; worst result_station/result_out_data[24]/D 0.5018 ns (at most 0.32)
+   OPEN  clocks       slew/func/TT: 125.97 ps (at most 60), walker/part_window[2][27]/CLK; 29 of 4394 pins over
+                      port_skew/func/FF/clk: 0.060703 ns (at most 0.05555), 80 of 440 port registers over
+
+The timing checks read the tiles through their Liberty views; the flat
+timing above reads both levels' netlists and parasitics, and finds setup
+22.3 ps short where the views meet it. The two differ only in how the tiles
+are read; which paths account for it has not been read yet.
