@@ -206,5 +206,10 @@ in functional mode:
 
 The timing checks read the tiles through their Liberty views; the flat
 timing above reads both levels' netlists and parasitics, and finds setup
-22.3 ps short where the views meet it. The two differ only in how the tiles
-are read; which paths account for it has not been read yet.
+22.3 ps short where the views meet it. The flat worst path is a ring input,
+``feed_in_data[125]`` into ``feed_station/in_data[125]``, through eight hold
+buffers (about 250 ps) that the repair put there for the input's minimum
+delay; its budget counts from a tile register's clock (555.3 ps) and the
+input register is clocked at 452.4 ps after the port, so the 722 ps budget
+and the hold chain together overrun the cycle. The ring input registers need
+a clock that matches the budget's reference, not more buffers.

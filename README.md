@@ -107,8 +107,12 @@ work:
   routed netlists (`make flat-timing`) misses setup by 22.3 ps at SS (TNS
   -368.7 ps) and hold by 21.6 ps at FF (TNS -1,068.3 ps); the tile-edge, turn
   and move-select paths pass. The repair at global route left +10.2 ps and
-  -7.0 ps. The next step is an ECO stage on the routed database, read with
-  the extracted parasitics, for the slews and both misses.
+  -7.0 ps. The flat worst setup path is a ring input through eight hold
+  buffers (about 250 ps) into the feed station's input register, whose clock
+  (452.4 ps) is earlier than the register the budget counts from (555.3 ps):
+  the ring input registers need a clock matched to the budget's reference.
+  Then an ECO stage on the routed database, read with the extracted
+  parasitics, for the slews and the rest.
 - Engine clock. The early-register rounds bring the engine's registers up to
   the late east end (ring stations and the best-cell reduction's last stage,
   about 540 ps), which leaves 98 ps of skew over both levels at SS after the
