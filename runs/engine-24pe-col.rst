@@ -82,6 +82,12 @@ the best-cell reduction, 187 tile tb_data outputs into the traceback banks,
 query buffers (their late clock). Repair inserted 3,373 hold
 buffers: setup +10.0 ps, hold +9.7 ps with the 10 ps margins.
 
+The routed database comes from the clock-tree script of commit ``04127e2``.
+The branch to the base buffers below (commit ``b6ffb40``) was committed while
+detailed routing ran; the build kept its clock-tree stage (the script's date
+was set back so that make would not rebuild it), so the routed engine does
+not carry that branch.
+
 The trial ``engine-24pe-west`` ran the clock-tree stage again on the same
 register tree with a branch of the tiles' tree to each pair of base buffers
 (commit ``b6ffb40``): all four base buffers within 6.2 ps of their targets,
