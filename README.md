@@ -55,7 +55,7 @@ own checks on its routed database.
 | SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | after the tree 22 of 24 traceback banks within 8 ps of a 70 ps advance, banks 7 10.8 and 12.4 ps late, query buffers 78.4 and 125.5 ps late; flat at SS 42.0 to 165.9 ps ahead (missed) | `engine-24pe-col`, `make flat-timing` |
 | hold buffers at the SRAM inputs (review R8) | about one an input | 2,662 buffers and delay cells on 3,608 inputs (0.74 an input) | `make sram-hold-buffers` |
 | SLVT share | at most 25% of cells | tile 3.9%, engine 4.5% | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine: see its sign-off run | sign-off `ir` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 3.89% on VSS (missed), VDD within 2%; sum 4.10% (missed) | sign-off `ir` |
 | Liberty views agree with the routed engine | within 10 ps | 8.5 ps at SS, 6.6 at TT, 5.1 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
 | cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,692 at global route | sign-off `size`, stage report |
@@ -125,6 +125,10 @@ work:
   10.8 and 12.4 ps late, one delay buffer's step.
 - Detailed routing leaves 2 M4 spacing violations where the base buffers are
   stacked without a gap; the floorplan needs a gap between them.
+- Static IR drop of the engine: 3.89% on VSS (2.0% allowed), worst at the
+  band's upper edge by tile 5's traceback banks; VDD is within the limit. The
+  grid over the central band needs reading; with the tile's 0.21% the sum is
+  4.10% against 3%.
 - The engine's sign-off run on the routed database: lock, size, design,
   structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
   placement, grid, macros, lvs, parasitics, corners, power, sdc, constrained
