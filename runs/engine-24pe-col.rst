@@ -209,6 +209,11 @@ in functional mode:
    OPEN  electrical   slew/func/SS: 35 pins over; worst result_station/result_out_data[24]/D 0.5018 ns (at most 0.32)
    OPEN  clocks       slew/func/TT: 125.97 ps (at most 60), walker/part_window[2][27]/CLK; 29 of 4394 pins over
                       port_skew/func/FF/clk: 0.060703 ns (at most 0.05555), 80 of 440 port registers over
+   OPEN  ir           drop/VSS: 3.8921 % (at most 2), 27.2 mV at (501.147, 201.96)
+   OPEN  routing      rules/Metal_Spacing/M4: 2, at the stacked base buffers
+   OPEN  drc          rule/M4.W.3: 356, rule/M5.W.3: 112, rule/M6.W.3: 180, on the die-edge pin shapes
+                      (402 of the die's 2010 windows)
+   PASS  levels, goals
 
 The timing checks read the tiles through their Liberty views; the flat
 timing above reads both levels' netlists and parasitics, and finds setup

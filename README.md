@@ -125,6 +125,11 @@ work:
   10.8 and 12.4 ps late, one delay buffer's step.
 - Detailed routing leaves 2 M4 spacing violations where the base buffers are
   stacked without a gap; the floorplan needs a gap between them.
+- DRC of the engine's GDS: the width rules M4.W.3, M5.W.3 and M6.W.3 flag
+  the die-edge pin shapes (356, 112 and 180 markers in the 402 windows the
+  deck ran): the engine's pins are drawn an even multiple of the minimum
+  width, which the tile's pins are not. Every other rule that the deck
+  judges passes.
 - Static IR drop of the engine: 3.89% on VSS (2.0% allowed), worst at the
   band's upper edge by tile 5's traceback banks; VDD is within the limit. The
   grid over the central band needs reading; with the tile's 0.21% the sum is
@@ -134,8 +139,9 @@ work:
   placement, grid, macros, lvs, parasitics, corners, power, sdc, constrained
   and exceptions pass (structure, crossings, equiv and rtl in runs of their
   own after the configuration named the crossings and held the tiles'
-  rewired scan inputs); slack, electrical and clocks are open with the
-  figures above and in `signoff/pending`. Clock slew exceeds 60 ps at TT on
+  rewired scan inputs); slack, electrical, clocks, routing, drc and ir are
+  open with the figures above and in `signoff/pending` (SIGNOFF FAIL, run
+  `engine-24pe-col`). Clock slew exceeds 60 ps at TT on
   29 of 4,394 clock pins (worst 126.0 ps, a column-stage register behind an
   early-register delay buffer), and the ring port registers' skew at FF
   reaches 60.7 ps from the mean on 80 of 440 (55.6 ps allowed).
