@@ -17,7 +17,7 @@ engine in `doc/images/engine_placed.png`.
 
 The engine is **not signed off**. The tile is: `signoff run signoff/tile.toml`
 gives SIGNOFF PASS on the routed tile (runs `tile-24pe-route`, and again on
-this session's rebuild at commit `f4f27d2`). The engine is routed to GDS for
+a rebuild from an empty build folder at commit `f4f27d2`). The engine is routed to GDS for
 the first time (run `engine-24pe-col`): global route without overflow after
 the walker's read mux was split by column, detailed route with 2 spacing
 violations where the stacked base buffers abut. Its sign-off run and the own
