@@ -129,8 +129,12 @@ stacked base buffers; that change waits for the next whole run.
 
 The final stage fills the rows and writes the netlist. The clock stages had
 named 133 buffer output nets after their buffers, which a Verilog netlist
-cannot hold, and sign-off's netlist checks stopped on it; the final stage
-now renames such nets (commit ``00b5489``).
+cannot hold, and sign-off's netlist checks stopped on it. This run's final
+database was made by a final stage that renamed such nets (commit
+``00b5489``). The cause is now mended where it lies: the clock stage names
+each buffer's net apart from it, and the final stage stops (``FLW-0150``) on
+any clash that is left; on this run's detail-routed database it stops on
+the 133. Neither change has been through a whole run yet.
 
 Flat timing, views and abutment
 -------------------------------

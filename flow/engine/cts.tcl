@@ -128,7 +128,7 @@ proc clock_net_arrivals {} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
       lappend nets $output
-      if {[string match *_clock_join [$output getName]]} continue
+      if {[string match *_clock_join_net [$output getName]]} continue
       set drives_tile 0
       foreach load [$output getITerms] {
         if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "aln_tile"} {
@@ -157,9 +157,11 @@ proc place_buffer {name master x y} {
   return $inst
 }
 
+# A buffer's output net takes the buffer's name with _net added: a Verilog netlist cannot hold a
+# wire and a cell of one name.
 proc drive {driver loads name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach load $loads {

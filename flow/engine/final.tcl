@@ -9,17 +9,18 @@ check_placement -verbose
 source flow/common/supplies.tcl
 
 # NAMES
-# The clock stages name a buffer's output net after the buffer, and a Verilog netlist cannot
-# hold a wire and a cell of one name, so such nets are renamed here.
-set renamed 0
+# A Verilog netlist cannot hold a wire and a cell of one name; the clock stages name their nets
+# apart from their buffers, and a clash left by any stage stops the flow here.
 set block [ord::get_db_block]
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
+    lappend clashes [$net getName]
   }
 }
-puts "final: $renamed nets renamed apart from the instances of the same name"
+if {[llength $clashes]} {
+  utl::error FLW 150 "[llength $clashes] nets share a name with an instance, such as [lindex $clashes 0]"
+}
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
