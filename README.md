@@ -123,6 +123,11 @@ work:
   buffers (commit `b6ffb40`, trial run `engine-24pe-west`) brings all four
   within 6.2 ps but has not been routed. The traceback banks of tile 7 are
   10.8 and 12.4 ps late, one delay buffer's step.
+- The committed clock stage is ahead of the routed engine: the branch to the
+  base buffers (`b6ffb40`) and the clock nets' names (`7154ab8`) have not been
+  through a whole run, and the final stage now stops on a net named like an
+  instance instead of renaming it. `make engine` from this commit rebuilds
+  from the clock stage.
 - Detailed routing leaves 2 M4 spacing violations where the base buffers are
   stacked without a gap; the floorplan needs a gap between them.
 - DRC of the engine's GDS: the width rules M4.W.3, M5.W.3 and M6.W.3 flag
