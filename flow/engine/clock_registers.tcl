@@ -93,6 +93,47 @@ puts [format "cts: %d of %d leaves later than %.1f ps resized" $resized [dict si
 detailed_placement
 estimate_parasitics -placement
 
+# DELAY BUFFER SIZE
+# A delay buffer drives a whole leaf group: at the smallest size some groups' clock pins
+# slewed up to 126 ps at TT (run engine-24pe-col; 60 ps allowed). Each new one grows, through
+# the tree's buffers, until its clock pins slew no more than clock_slew_aim at SS; the next
+# round delays again whatever the stronger buffer left early.
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc size_for_slew {cells} {
+  global clock_buffers clock_slew_aim
+  set grown 0
+  set left 0
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst $name]
+    set sizes [lrange $clock_buffers [expr {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] + 1}] end]
+    set input [sta::find_net [[[$inst findITerm A] getNet] getName]]
+    set output [sta::find_net [[[$inst findITerm Y] getNet] getName]]
+    set slew [worst_load_slew $inst]
+    foreach master $sizes {
+      if {$slew <= $clock_slew_aim} break
+      replace_cell $name $master
+      est::estimate_parasitic_net $input
+      est::estimate_parasitic_net $output
+      set slew [worst_load_slew $inst]
+      incr grown
+    }
+    if {$slew > $clock_slew_aim} {
+      incr left
+    }
+  }
+  puts [format "cts: %d delay buffers, %d size steps for slew, %d still over %d ps" [llength $cells] $grown $left $clock_slew_aim]
+}
+
 # EARLY REGISTERS
 # Registers clocked well ahead of the aim get a delay buffer in front of each group that shares
 # a leaf, round by round. The aim is a high percentile of the arrivals rather than the latest
@@ -113,14 +154,89 @@ for {set round 0} {$round < 4} {incr round} {
   set index 0
   dict for {net pins} $early {
     insert_buffer -net $net -load_pins $pins -buffer_cell $clock_delay_buffer \
-      -buffer_name clock_delay_${round}_$index -net_name clock_delay_${round}_$index
+      -buffer_name clock_delay_${round}_${index}_ -net_name clock_delay_${round}_${index}_net
     incr index
   }
   puts [format "cts: round %d, %d registers more than %d ps ahead of the %d%% arrival %.1f ps (latest %.1f ps), %d delay buffers" \
     $round [llength [concat {*}[dict values $early]]] $clock_early_window $clock_early_percentile $aim [lindex $times end] $index]
   detailed_placement
   estimate_parasitics -placement
+  size_for_slew [get_cells clock_delay_${round}_*]
 }
+
+# PORT REGISTERS
+# Sign-off holds the registers on the ring and scan ports within 5% of the period (55.6 ps)
+# of their mean arrival at every corner. The output registers at the east end come last, and
+# at FF they stood 60.7 ps after the mean (run engine-24pe-col). The port registers clocked
+# more than port_clock_window before the latest one at both corners get delay buffers, which
+# draws the mean towards the late ones; the late ones cannot be made earlier here without
+# moving the whole east branch.
+set port_clock_window 40 ;# ps before the latest port register, at SS and at FF
+proc port_registers {arrivals} {
+  set clock_pins {}
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match {feed_in_*} $name] || [string match {result_in_*} $name] || [string match {scan_in*} $name]} {
+      lappend registers {*}[port_load_cells $bterm]
+    } elseif {[string match {feed_out_*} $name] || [string match {result_out_*} $name] || [string match {scan_out*} $name]} {
+      lappend registers {*}[port_driver_cells $bterm]
+    }
+  }
+  foreach inst $registers {
+    if {![[$inst getMaster] isSequential]} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set clock_pin [sta::get_full_name $pin]
+    if {[dict exists $arrivals $clock_pin]} {
+      dict set clock_pins $clock_pin 1
+    }
+  }
+  return [dict keys $clock_pins]
+}
+proc port_spread {ports arrivals} {
+  set times [lmap pin $ports {lindex [dict get $arrivals $pin] 0}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  return [list $mean $earliest $latest]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set at_ss [register_arrivals ss]
+  set at_ff [register_arrivals ff]
+  set ports [port_registers $at_ss]
+  lassign [port_spread $ports $at_ss] mean_ss earliest_ss latest_ss
+  lassign [port_spread $ports $at_ff] mean_ff earliest_ff latest_ff
+  puts [format "cts: %d port registers, SS %.1f to %.1f ps (mean %.1f), FF %.1f to %.1f ps (mean %.1f)" \
+    [llength $ports] $earliest_ss $latest_ss $mean_ss $earliest_ff $latest_ff $mean_ff]
+  set early {}
+  foreach pin $ports {
+    lassign [dict get $at_ss $pin] time_ss net
+    set time_ff [lindex [dict get $at_ff $pin] 0]
+    if {$latest_ss - $time_ss > $port_clock_window && $latest_ff - $time_ff > $port_clock_window} {
+      dict lappend early $net $pin
+    }
+  }
+  if {![dict size $early]} break
+  set index 0
+  dict for {net pins} $early {
+    insert_buffer -net $net -load_pins $pins -buffer_cell $clock_delay_buffer \
+      -buffer_name clock_port_${round}_${index}_ -net_name clock_port_${round}_${index}_net
+    incr index
+  }
+  puts [format "cts: port round %d, %d port registers more than %d ps before the latest, %d delay buffers" \
+    $round [llength [concat {*}[dict values $early]]] $port_clock_window $index]
+  detailed_placement
+  estimate_parasitics -placement
+  size_for_slew [get_cells clock_port_${round}_*]
+}
+set at_ss [register_arrivals ss]
+set at_ff [register_arrivals ff]
+set ports [port_registers $at_ss]
+lassign [port_spread $ports $at_ss] mean_ss earliest_ss latest_ss
+lassign [port_spread $ports $at_ff] mean_ff earliest_ff latest_ff
+puts [format "cts: port registers after the rounds, SS %.1f to %.1f ps (mean %.1f), FF %.1f to %.1f ps (mean %.1f)" \
+  $earliest_ss $latest_ss $mean_ss $earliest_ff $latest_ff $mean_ff]
 report_engine_clock
 
 write_db $build_dir/clock_registers.odb

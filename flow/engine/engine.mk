@@ -33,7 +33,7 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) flow/engine/config.mk flow/
 # OWN STAGES
 # Each stage reads the database of the one before, so any of them can be run again alone.
 ENGINE_STAGES = floorplan pdn pins scan global_place stitch resize detail_place \
-	clock_registers cts global_route detail_route final
+	clock_registers cts global_route detail_route eco final
 ENGINE_COMMON = flow/engine/settings.tcl flow/engine/macros.tcl flow/engine/query.tcl flow/common/libraries.tcl \
 	flow/common/constraints.tcl flow/common/optimization.tcl flow/common/supplies.tcl \
 	flow/common/checks.tcl flow/common/scan.tcl $(ENGINE_SDC)
@@ -50,7 +50,8 @@ $(ENGINE_BUILD)/clock_registers.odb: $(ENGINE_BUILD)/detail_place.odb flow/engin
 $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/clock_registers.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb
 $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
-$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/detail_route.odb
+$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/eco.odb
 
 $(ENGINE_BUILD)/%.odb: flow/engine/%.tcl $(ENGINE_COMMON)
 	mkdir -p $(ENGINE_BUILD)/logs

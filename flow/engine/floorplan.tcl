@@ -204,16 +204,19 @@ for { set pair 0 } { $pair < 12 } { incr pair } {
 # BASE BUFFERS
 # Query buffers at the north-west corner next to tile 11's band end, reference
 # buffers at the south-west corner next to tile 0's. Pins face east, toward
-# the streamer.
+# the streamer. The two of each pair stand four rows apart: abutted, the router
+# left M4 spacing violations between their pin shapes and the blockage edges
+# (run engine-24pe-col).
+set buffer_gap [expr { 4 * $row_height }]
 set y [expr { $core_y0 + $row_height }]
 foreach buffer $reference_buffers {
   place_macro -macro_name [$buffer getName] -location [list $core_x0 $y] -orientation MY
-  set y [expr { $y + $buffer_height }]
+  set y [expr { $y + $buffer_height + $buffer_gap }]
 }
 set y [expr { $core_y1 - $row_height - $buffer_height }]
 foreach buffer $query_buffers {
   place_macro -macro_name [$buffer getName] -location [list $core_x0 $y] -orientation MY
-  set y [expr { $y - $buffer_height }]
+  set y [expr { $y - $buffer_height - $buffer_gap }]
 }
 
 foreach inst [concat $tiles $traceback_banks $base_buffers] {

@@ -33,7 +33,13 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 # TILES
 # Over a tile the M7 straps keep the tile's own offset, so that none straddles
 # its edge and every one crosses the tile's M6 straps whole.
-define_pdn_grid -name tiles -macro -cells aln_tile -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+# Above and below a tile the engine's straps stop half a row inside the
+# placement halo: stopped at the halo's edge, they ended 24 nm short of the VSS
+# rail under the upper tiles and took no via to it, and that rail dropped
+# 27.2 mV, fed only from the channels (run engine-24pe-col).
+set strap_halo_y [expr { $macro_halo - 0.135 }]
+define_pdn_grid -name tiles -macro -cells aln_tile -voltage_domains CORE \
+  -halo [list $macro_halo $strap_halo_y $macro_halo $strap_halo_y]
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}

@@ -90,7 +90,7 @@ proc spread { names tracks } {
 }
 
 proc edge_pins { placed layer edge } {
-  set size [expr { 2 * [um [[$::tech findLayer $layer] getWidth]] }]
+  set size [um [[$::tech findLayer $layer] getWidth]]
   foreach { name position } $placed {
     switch $edge {
       west { set location [list 0 $position]; set pin_size [list 0.48 $size] }

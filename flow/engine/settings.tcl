@@ -47,6 +47,7 @@ set clock_cluster_diameter 30 ;# um
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_early_window 30 ;# ps, registers clocked earlier than this before the aim are delayed
 set clock_early_percentile 99 ;# the early registers' aim, a percentile of the register arrivals
+set clock_slew_aim 60 ;# ps at SS at a delay buffer's clock pins, 60 ps at TT allowed
 set sram_clock_advance 70 ;# ps ahead of the registers that drive an SRAM, 60 to 80 allowed
 set macro_clock_tolerance 8 ;# ps from a macro clock pin's target
 set macro_clock_reach 24 ;# nearest early clock nets tried for an SRAM clock pin

@@ -1,0 +1,106 @@
+source flow/engine/settings.tcl
+set read_lefs 0
+source flow/common/libraries.tcl
+source flow/engine/macros.tcl
+source flow/common/constraints.tcl
+read_db $build_dir/detail_route.odb
+source flow/common/optimization.tcl
+file mkdir $build_dir/reports
+
+# ECO ON THE ROUTED ENGINE
+# Slew and hold are repaired on the extracted wires of the routed engine, where global-route
+# estimates had left ring inputs short of hold at FF and long nets over the slew limit at SS
+# (run engine-24pe-col). Only the cells that repair adds, resizes or moves are legalized, only
+# their nets lose their wires, and detailed routing routes those again.
+
+# PARASITICS
+# Extracted as at the final stage, and read once for each corner.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+set ::clock_tree_built 1
+read_constraints $engine_sdc $build_dir/logs/eco.sdc.log
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+proc eco_figures {label} {
+  set setup [sta::worst_slack -max -scene ss]
+  set hold [sta::worst_slack -min -scene ff]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: %s: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance violations" \
+    $label $setup $hold $slews $caps]
+}
+eco_figures "routed"
+
+# SNAPSHOT
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin 0
+eco_figures "repaired, before legalization"
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+source flow/common/supplies.tcl
+
+# ROUTES
+# Every net of a changed cell loses its wires; global routing then routes it again, and
+# detailed routing joins it to the wires that stay.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts [format "eco: %d cells added, resized or moved, %d nets rerouted" [llength $changed] $destroyed]
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route \
+  -output_drc $build_dir/reports/eco_route_drc.rpt \
+  -output_maze $build_dir/reports/eco_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+
+write_db $build_dir/eco.odb
