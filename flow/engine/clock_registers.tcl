@@ -116,14 +116,11 @@ proc size_for_slew {cells} {
     set name [get_full_name $cell]
     set inst [[ord::get_db_block] findInst $name]
     set sizes [lrange $clock_buffers [expr {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] + 1}] end]
-    set input [sta::find_net [[[$inst findITerm A] getNet] getName]]
-    set output [sta::find_net [[[$inst findITerm Y] getNet] getName]]
     set slew [worst_load_slew $inst]
     foreach master $sizes {
       if {$slew <= $clock_slew_aim} break
       replace_cell $name $master
-      est::estimate_parasitic_net $input
-      est::estimate_parasitic_net $output
+      estimate_parasitics -placement
       set slew [worst_load_slew $inst]
       incr grown
     }
