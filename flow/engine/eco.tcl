@@ -12,6 +12,12 @@ file mkdir $build_dir/reports
 # estimates had left ring inputs short of hold at FF and long nets over the slew limit at SS
 # (run engine-24pe-col). Only the cells that repair adds, resizes or moves are legalized, only
 # their nets lose their wires, and detailed routing routes those again.
+# STATUS: outside the flow's chain ('make engine-eco'). On the routed database of run
+# engine-24pe-col the repair itself served (hold -8.3 to +10.0 ps at FF, slew misses 35 to 10,
+# 247 cells changed, 245 nets rerouted), but detailed routing then reported 304,168 violations
+# at 10% of its first iteration and 427,181 at 20%, with or without the kept nets' guides, and
+# was stopped. Until the reroute converges, the margins that this stage would have covered are
+# taken at global route instead (flow/engine/global_route.tcl).
 
 # PARASITICS
 # Extracted as at the final stage, and read once for each corner.
@@ -94,6 +100,20 @@ dict for {name net} $nets {
 }
 puts [format "eco: %d cells added, resized or moved, %d nets rerouted" [llength $changed] $destroyed]
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+# Read from the database, every net carries its guides, and the detailed router takes every
+# net that has guides as one to route: with them all, it rerouted the whole engine. The nets
+# that keep their wires lose their guides, so that the router routes only the changed ones.
+set kept 0
+foreach net [$block getNets] {
+  if {[dict exists $nets [$net getName]] || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts [format "eco: %d nets keep their wires and lose their guides" $kept]
+write_db $build_dir/eco_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route \

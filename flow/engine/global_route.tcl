@@ -3,6 +3,7 @@ set read_lefs 0
 source flow/common/libraries.tcl
 source flow/engine/macros.tcl
 source flow/common/constraints.tcl
+source flow/engine/query.tcl
 read_db $build_dir/cts.odb
 file mkdir $build_dir/reports
 set ::clock_tree_built 1
@@ -52,7 +53,9 @@ if {$overflow > 0} {
 # REPAIR
 # Global-route wires replace the placement estimate. Only cells that repair changes are
 # legalized, and only their nets are routed again.
-repair_design
+# Slew is repaired to 80% of the limit: on the detail-routed engine 35 pins exceeded the 320 ps
+# limit at SS that global-route wires had kept within it (run engine-24pe-col).
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
@@ -60,6 +63,41 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# RING INPUT HOLD
+# Ring inputs lost about 16 ps of hold from global route to the extracted routed engine, and
+# 9 of them missed at FF by up to 7.9 ps (run engine-24pe-col). Each register that a ring input
+# feeds with less than ring_hold_target of hold slack at FF gets one more delay buffer in front
+# of its data pin, where its setup slack at SS is more than ring_setup_reserve.
+set ring_hold_target 25 ;# ps at FF
+set ring_setup_reserve 60 ;# ps at SS
+set ring_hold_buffer BUFx2_ASAP7_75t_R
+set ring_pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {feed_in_*} [$bterm getName]] && ![string match {result_in_*} [$bterm getName]]} continue
+  foreach inst [port_load_cells $bterm] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set ring_pins [$inst getName]/D $iterm
+      }
+    }
+  }
+}
+set delayed 0
+set short 0
+dict for {name iterm} $ring_pins {
+  set pin [sta::find_pin $name]
+  set hold [get_property $pin slack_min]
+  if {$hold >= $ring_hold_target} continue
+  incr short
+  if {[get_property $pin slack_max] <= $ring_setup_reserve} continue
+  insert_buffer -net [sta::get_full_name [$pin net]] -load_pins [list [sta::get_full_name $pin]] -buffer_cell $ring_hold_buffer \
+    -buffer_name ring_hold_${delayed}_ -net_name ring_hold_${delayed}_net
+  incr delayed
+}
+puts [format "global_route: %d ring input registers, %d with less than %d ps of hold, %d delayed" \
+  [dict size $ring_pins] $short $ring_hold_target $delayed]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
