@@ -13,20 +13,19 @@ file mkdir $build_dir/reports
 # (run engine-24pe-col). Only the cells that repair adds, resizes or moves are legalized, only
 # their nets lose their wires, and detailed routing routes those again.
 # STATUS: outside the flow's chain ('make engine-eco'). On the routed database of run
-# engine-24pe-col the repair itself served (hold -8.3 to +10.0 ps at FF, slew misses 35 to 10,
-# 247 cells changed, 245 nets rerouted), but detailed routing then reported 304,168 violations
-# at 10% of its first iteration and 427,181 at 20%, with or without the kept nets' guides, and
-# was stopped. Until the reroute converges, the margins that this stage would have covered are
-# taken at global route instead (flow/engine/global_route.tcl).
+# engine-24pe-col the repair took hold from -8.3 to +10.0 ps at FF and the slew misses from 35
+# to 10, changing 247 cells and 245 nets. With the wires extracted in this same session,
+# detailed routing then reported 304,168 violations at 10% of its first iteration and 427,181
+# at 20%; with them read from a SPEF extracted in a session of their own, 181 at 10%. That
+# reroute has not yet run to its end, so the margins that this stage would cover are taken at
+# global route as well (flow/engine/global_route.tcl).
 
 # PARASITICS
-# Extracted as at the final stage, and read once for each corner.
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+# Extracted from the detail-routed database in a session of its own (extract.tcl), and read once
+# for each corner. Extracted in this session, the wires came back in a form that the detailed
+# router read as hundreds of thousands of violations.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/eco_routed.spef
+  read_spef -corner $corner $build_dir/detail_route.spef
 }
 set ::clock_tree_built 1
 read_constraints $engine_sdc $build_dir/logs/eco.sdc.log

@@ -51,9 +51,11 @@ $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/clock_registers.odb flow/engine/clock_a
 $(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb
 $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
 $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/detail_route.odb
-# Outside the chain: a repair on the routed engine's extracted wires, whose reroute does not
-# converge yet (see flow/engine/eco.tcl).
-$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb
+# Outside the chain: a repair on the routed engine's extracted wires, whose reroute has not yet
+# run to its end (see flow/engine/eco.tcl).
+$(ENGINE_BUILD)/detail_route.spef: $(ENGINE_BUILD)/detail_route.odb flow/engine/extract.tcl
+	EXTRACT_STAGE=detail_route $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_detail_route.log
+$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef
 
 $(ENGINE_BUILD)/%.odb: flow/engine/%.tcl $(ENGINE_COMMON)
 	mkdir -p $(ENGINE_BUILD)/logs
