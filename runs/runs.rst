@@ -120,3 +120,14 @@ routing.
      -
      - 658.26 x 292.95
      - `engine-24pe-col <engine-24pe-col.rst>`__
+   * - engine-24pe-ports
+     - engine (fixes of engine-24pe-col)
+     - detailed route, final, GDS, views; sign-off run; flat timing on extracted wires
+     - -23.8
+     - -63.1
+     - -13.9
+     - 0
+     - 0
+     - 38,279
+     - 658.26 x 292.95
+     - `engine-24pe-ports <engine-24pe-ports.rst>`__

@@ -56,6 +56,11 @@ $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/detail_route.odb
 $(ENGINE_BUILD)/detail_route.spef: $(ENGINE_BUILD)/detail_route.odb flow/engine/extract.tcl
 	EXTRACT_STAGE=detail_route $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_detail_route.log
 $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef
+$(ENGINE_BUILD)/eco.spef: $(ENGINE_BUILD)/eco.odb flow/engine/extract.tcl
+	EXTRACT_STAGE=eco $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_eco.log
+$(ENGINE_BUILD)/reports/eco/timing.rpt: $(ENGINE_BUILD)/eco.spef
+.PHONY: engine-eco-report
+engine-eco-report: $(ENGINE_BUILD)/reports/eco/timing.rpt
 
 $(ENGINE_BUILD)/%.odb: flow/engine/%.tcl $(ENGINE_COMMON)
 	mkdir -p $(ENGINE_BUILD)/logs

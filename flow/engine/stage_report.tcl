@@ -18,9 +18,10 @@ switch $stage {
   global_route {
     estimate_parasitics -global_routing
   }
-  final {
+  final -
+  eco {
     foreach corner {ss ff} {
-      read_spef -corner $corner $build_dir/final.spef
+      read_spef -corner $corner $build_dir/$stage.spef
     }
   }
 }

@@ -10,19 +10,19 @@ port on an asynchronous 100 MHz clock configures the engine.
 
 ![The routed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_routed.png)
 
-The routed engine (run `engine-24pe-col`): twelve tiles in two rows, the 24
+The routed engine (run `engine-24pe-ports`): twelve tiles in two rows, the 24
 traceback SRAMs in the central band, the base buffers and control in the
 west region. The routed tile is in `doc/images/tile_routed.png`, the placed
 engine in `doc/images/engine_placed.png`.
 
 The engine is **not signed off**. The tile is: `signoff run signoff/tile.toml`
 gives SIGNOFF PASS on the routed tile (runs `tile-24pe-route`, and again on
-a rebuild from an empty build folder at commit `f4f27d2`). The engine is routed to GDS for
-the first time (run `engine-24pe-col`): global route without overflow after
-the walker's read mux was split by column, detailed route with 2 spacing
-violations where the stacked base buffers abut. Its sign-off run and the own
-checks on it leave misses that are listed under Open and in
-`signoff/pending`.
+a rebuild from an empty build folder at commit `f4f27d2`). The engine's
+second routed run (`engine-24pe-ports`, commits `94a7e4c` to `9bdd523`)
+carries a fix for each layout, grid and clock miss of the first
+(`engine-24pe-col`): global route without overflow, detailed route without
+violations, and a static IR drop within the limit. Its sign-off run leaves
+timing and clock misses, listed under Open and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -30,35 +30,35 @@ The RTL is frozen at commit `20fd2b6`, with one change since (see RTL
 freeze). Each figure names the run record in `runs/` or the check that made
 it. Tile figures come from the tile's sign-off run (commit `a014cde`, the
 same figures again on the rebuild at `f4f27d2`); engine figures from run
-`engine-24pe-col` (commits `f4f27d2` to `00b5489`), its sign-off run and the
-own checks on its routed database.
+`engine-24pe-ports` (commits `94a7e4c` to `9bdd523`), its sign-off run and
+the own checks on its routed database.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine met in its sign-off run (tiles by their views), flat on both extracted netlists -22.3 ps (TNS -368.7 ps) | `tile-24pe-route`, engine sign-off `slack`, `make flat-timing` |
-| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -7.9 ps on 9 of 12,633 endpoints in its sign-off run (ring inputs into the result station), flat -21.6 ps (TNS -1,068.3 ps) | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine -23.8 ps on 1 of 12,635 endpoints in its sign-off run (tiles by their views, a walker column-window path), flat on both extracted netlists -23.8 ps (TNS -63.1 ps) | `tile-24pe-route`, engine sign-off `slack`, `make flat-timing` |
+| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine -13.9 ps on 10 of 12,633 endpoints in its sign-off run (TNS -41.3 ps; worst a scan hop into a ring output register), flat -13.9 ps (TNS -182.4 ps) | same |
 | uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
-| ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +493.7 ps at SS, hold +135.5 ps at FF | `make abutment` |
+| ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +499.3 ps at SS, hold +135.0 ps at FF | `make abutment` |
 | register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
 | cells per cycle | 12 x PEs per tile | 288 (24 PEs a tile, an accepted size) | specification, Sizing |
 | chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | engine sign-off run |
 | tile outline | square, 58% | 90.72 um square die (8,230 um2), 56.5% | `tile-24pe-route` |
 | tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations, drc and lvs pass | same |
-| engine outline | about 2:1 | 660.42 x 295.11 um (194,897 um2, 2.24:1) | `engine-24pe-col` |
-| engine routing | M1 to M7, clean | global route 0 overflow; detailed route 2 M4 spacing violations at the stacked base buffers | same |
+| engine outline | about 2:1 | 660.42 x 295.11 um (194,897 um2, 2.24:1) | `engine-24pe-ports` |
+| engine routing | M1 to M7, clean | global route 0 overflow; detailed route 0 violations after 4 iterations | same |
 | channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
 | ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
-| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 261.8 ps at SS; engine 573.4 ps at global route, 554.3 ps flat | `engine-24pe-col`, `make flat-timing` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 22.8 ps; engine over both levels 98.0 / 95.5 ps at SS / FF after the tree, 101.6 / 99.6 ps at global route (engine and tile registers, clock-gated ones aside); flat over every register 202.8 / 147.8 ps (missed) | same |
-| chain-neighbour tiles within 20 ps (review R2) | 20 ps | 12.6 ps at SS, 10.5 ps at FF at the tile clock pins (global route) | `engine-24pe-col` |
+| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 261.8 ps at SS; engine 574.0 ps at global route, 552.2 ps on the extracted engine, 547.4 ps flat | `engine-24pe-ports`, `make flat-timing` |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 22.8 ps; engine over both levels 96.9 / 97.2 ps at SS / FF after the tree, 104.8 / 111.7 ps at global route, 120.0 / 108.2 ps on the extracted engine (engine and tile registers, clock-gated ones aside; missed); flat over every register 186.9 / 142.5 ps (missed) | same |
+| chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 13.0 ps at SS (9.3 at FF) at global route, 23.6 ps (16.3) on the extracted engine (missed at SS) | `engine-24pe-ports` |
 | tile flops after traceback registers (review D5) | at most 20 ps | 18.2 ps at SS, 12.9 at TT, 11.2 at FF | `make tile-clock-check` |
-| SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | after the tree 22 of 24 traceback banks within 8 ps of a 70 ps advance, banks 7 10.8 and 12.4 ps late, query buffers 78.4 and 125.5 ps late; flat at SS 42.0 to 165.9 ps ahead (missed) | `engine-24pe-col`, `make flat-timing` |
-| hold buffers at the SRAM inputs (review R8) | about one an input | 2,662 buffers and delay cells on 3,608 inputs (0.74 an input) | `make sram-hold-buffers` |
-| SLVT share | at most 25% of cells | tile 3.9%, engine 4.5% | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 3.89% on VSS (missed), VDD within 2%; sum 4.10% (missed) | sign-off `ir` |
-| Liberty views agree with the routed engine | within 10 ps | 8.5 ps at SS, 6.6 at TT, 5.1 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
+| SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | after the tree 23 of 28 SRAM clock pins within 6.1 ps of a 70 ps advance (the four base buffers within 3.5 ps), traceback banks 1 and 7 up to 11.8 ps off; flat at SS 39.3 to 148.1 ps ahead (missed) | `engine-24pe-ports`, `make flat-timing` |
+| hold buffers at the SRAM inputs (review R8) | about one an input | 2,072 buffers and delay cells on 3,608 inputs (0.57 an input) | `make sram-hold-buffers` |
+| SLVT share | at most 25% of cells | tile 3.9%, engine 4.3% | `make slvt-share` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 1.14% on VDD, 0.83% on VSS; sum 1.35% | sign-off `ir`, `make ir-drop-sum` |
+| Liberty views agree with the routed engine | within 10 ps | 8.0 ps at SS, 6.4 at TT, 5.0 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
-| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,692 at global route | sign-off `size`, stage report |
+| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,279 at global route | sign-off `size`, stage report |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 26 of 30 / 19 of 20, engine 28 of 30 / 16 of 20 | sign-off runs |
 
 ## Closed
@@ -84,11 +84,20 @@ own checks on its routed database.
   are masked, shifted to a window of seven cells and registered beside the
   banks, so the engine's global route has no overflow (44,026 before).
 - The engine routed to GDS, with its abstract and its SS, TT and FF views,
-  each written in a session of its own. Its clock: a register tree built with
-  the macros off the clock, early registers delayed towards the 99th
-  percentile, a repeated tree of its own for the twelve tiles trimmed to
-  within 6 ps, and each SRAM on a join buffer of its own beside the driver of
-  the net it joins.
+  each written in a session of its own (run `engine-24pe-ports`): global
+  route without overflow and detailed route without violations. Its clock: a
+  register tree built with the macros off the clock, early registers delayed
+  towards the 99th percentile by delay buffers sized for clock slew, a
+  repeated tree of its own for the twelve tiles trimmed to within 6 ps, a
+  branch of that tree to the base buffers, and each SRAM on a join buffer of
+  its own beside the driver of the net it joins.
+- Fixes for the layout and grid misses of the first routed run: die-edge pins
+  one minimum width wide (the deck's width rules bar even multiples), four
+  rows between the stacked base buffers, and the engine's straps carried half
+  a row into the tiles' halo so that the rail under the upper tiles takes its
+  vias (VSS drop 3.89% before, 0.83% now).
+- Static IR drop at both levels within the specification: tile 0.21%, engine
+  1.14% on VDD and 0.83% on VSS, sum 1.35% against 3%.
 - Two abutted engines close both rings at every corner from the engine's
   views (`make abutment`), and the views agree with the routed engine within
   10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
@@ -100,56 +109,35 @@ own checks on its routed database.
 Every open item stands in `signoff/pending` with its figure. In order of the
 work:
 
-- Engine timing on extracted wires. Sign-off's timing, with the tiles by
-  their views, meets setup and misses hold by 7.9 ps at FF on 9 ring inputs
-  into the result station; 35 pins exceed the 320 ps slew limit at SS (worst
-  501.8 ps, the result station's output registers). Flat timing of both
-  routed netlists (`make flat-timing`) misses setup by 22.3 ps at SS (TNS
-  -368.7 ps) and hold by 21.6 ps at FF (TNS -1,068.3 ps); the tile-edge, turn
-  and move-select paths pass. The repair at global route left +10.2 ps and
-  -7.0 ps. The flat worst setup path is a ring input through eight hold
-  buffers (about 250 ps) into the feed station's input register, whose clock
-  (452.4 ps) is earlier than the register the budget counts from (555.3 ps):
-  the ring input registers need a clock matched to the budget's reference.
-  Then an ECO stage on the routed database, read with the extracted
-  parasitics, for the slews and the rest.
-- Engine clock. The early-register rounds bring the engine's registers up to
-  the late east end (ring stations and the best-cell reduction's last stage,
-  about 540 ps), which leaves 98 ps of skew over both levels at SS after the
-  tree and 101.6 ps at global route, against 100 ps; flat over every register
-  it reads 202.8 ps at SS. The east end needs an earlier branch rather than
-  the rest a later one. The two query buffers were clocked 78.4 and 125.5 ps
-  after their targets in this run; a branch of the tiles' tree to the base
-  buffers (commit `b6ffb40`, trial run `engine-24pe-west`) brings all four
-  within 6.2 ps but has not been routed. The traceback banks of tile 7 are
-  10.8 and 12.4 ps late, one delay buffer's step.
-- The committed clock stage is ahead of the routed engine: the branch to the
-  base buffers (`b6ffb40`) and the clock nets' names (`7154ab8`) have not been
-  through a whole run, and the final stage now stops on a net named like an
-  instance instead of renaming it. `make engine` from this commit rebuilds
-  from the clock stage.
-- Detailed routing leaves 2 M4 spacing violations where the base buffers are
-  stacked without a gap; the floorplan needs a gap between them.
-- DRC of the engine's GDS: the width rules M4.W.3, M5.W.3 and M6.W.3 flag
-  the die-edge pin shapes (356, 112 and 180 markers in the 402 windows the
-  deck ran): the engine's pins are drawn an even multiple of the minimum
-  width, which the tile's pins are not. Every other rule that the deck
-  judges passes.
-- Static IR drop of the engine: 3.89% on VSS (2.0% allowed), worst at the
-  band's upper edge by tile 5's traceback banks; VDD is within the limit. The
-  grid over the central band needs reading; with the tile's 0.21% the sum is
-  4.10% against 3%.
-- The engine's sign-off run on the routed database: lock, size, design,
-  structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
-  placement, grid, macros, lvs, parasitics, corners, power, sdc, constrained
-  and exceptions pass (structure, crossings, equiv and rtl in runs of their
-  own after the configuration named the crossings and held the tiles'
-  rewired scan inputs); slack, electrical, clocks, routing, drc and ir are
-  open with the figures above and in `signoff/pending` (SIGNOFF FAIL, run
-  `engine-24pe-col`). Clock slew exceeds 60 ps at TT on
-  29 of 4,394 clock pins (worst 126.0 ps, a column-stage register behind an
-  early-register delay buffer), and the ring port registers' skew at FF
-  reaches 60.7 ps from the mean on 80 of 440 (55.6 ps allowed).
+- Engine timing on extracted wires (run `engine-24pe-ports`). Sign-off's
+  timing, with the tiles by their views, misses setup by 23.8 ps at SS on one
+  endpoint (a walker column-window register) and hold by 13.9 ps at FF on 10
+  endpoints (TNS -41.3 ps; the worst a scan hop into a ring output register);
+  3 pins exceed the 320 ps slew limit at SS (worst 347.1 ps, 35 in
+  `engine-24pe-col`). Global route had left +9.0 / +9.8 ps with the 10 ps
+  margins. Flat timing of both routed netlists (`make flat-timing`) gives the
+  same worst paths: setup -23.8 ps (TNS -63.1 ps), hold -13.9 ps (TNS
+  -182.4 ps); the tile-edge, turn and move-select paths pass.
+- The ECO stage on the routed database (`make engine-eco`, outside the
+  chain). On this run's routed engine its repair on the extracted wires takes
+  setup to +14.6 ps and hold to +10.0 ps, changing 157 cells and 141 nets. Its
+  reroute works once the wires are read from a SPEF written in a session of
+  their own (extracted inside the ECO session, the router saw 304,168
+  violations at 10% of its first pass); whether the ECO's reroute ends clean,
+  and the ECO database's own sign-off, are not yet known.
+- Engine clock. On the extracted engine the skew over both levels is 120.0 ps
+  at SS (100 ps allowed; 96.9 ps after the tree, 104.8 ps at global route),
+  and chain-neighbour tiles' clock pins stand 23.6 ps apart (20 ps allowed,
+  review R2): the tiles' own tree is trimmed on placement estimates, and its
+  pins moved from 305.7-329.4 ps at global route to 263.8-307.6 ps on the
+  extracted wires. The ring output registers at the east end are clocked
+  last: sign-off's port-register skew reads 62.0 ps at TT and 69.9 ps at FF
+  from the mean (55.6 ps allowed); the stage that delays early port
+  registers moved only 9 of them, and the east branch itself needs to come
+  earlier. Clock slew exceeds 60 ps at TT on 5 of 4,394 pins (worst 64.0 ps;
+  29 pins and 126.0 ps in `engine-24pe-col`). The SRAM clocks are within
+  12 ps of their 70 ps advance after the tree but 39.3 to 148.1 ps ahead in
+  flat timing.
 - The tile's timing views carry the late clock-to-output in their early
   (hold) arcs; the engine's views add a second, early model for hold, the
   tile's do not yet.
@@ -160,6 +148,9 @@ work:
   fallback gives the same step, a saturation that cannot be reached by
   in-band differences, an overflow-count bit whose count still changes at
   every increment, and a lag test that the edge-validity rule decides).
+- The engine's power grid leaves 84 M5-M6 via sites on VDD at y = 104.43 um
+  without a via (PDN-0110, a strap edge over the traceback banks' halo); the
+  grid check and the IR drop pass with them missing.
 
 ## RTL freeze
 
