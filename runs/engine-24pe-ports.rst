@@ -190,3 +190,38 @@ netlist in each tile: SCAN SHIFT engine PASS, 26,846 flops in 17 chains,
 ``make sram-hold-buffers``: 2,072 buffers and delay cells on 3,608 SRAM
 inputs, 0.57 an input (pass). ``make utilization``: engine 11.8% of the core
 outside macros (no target).
+
+Sign-off run
+------------
+
+``signoff run signoff/engine.toml -j 10 --record`` on the routed engine
+(about 111 minutes): SIGNOFF FAIL, not signed off.
+
+.. code-block:: text
+
+   pass   lock size design structure equiv bench coverage gatesim rtl mutants crossings placement
+          grid parasitics corners lvs constrained exceptions sdc macros power levels goals
+   open   slack       setup/func/SS -23.8 ps, walker/select_shift[0] to walker/part_window[5][27], 1 of 12,635
+                      hold/func/FF and hold/shift/FF -13.9 ps, walker/part_window[5][1] to
+                      feed_station/feed_out_data[2]/SI, 10 of 12,633 endpoints, 41.3 ps in all
+   open   electrical  slew/func/SS and slew/shift/SS: 3 pins, worst walker/select_bank0[25]/SI 347.1 ps
+   open   clocks      slew/TT 64.0 ps at walker/part_window[3][13]/CLK, 5 of 4,394 pins
+                      port_skew TT 62.0 ps (80 of 440), FF 69.9 ps (109 of 440),
+                      feed_station/feed_out_data[61] late; SS 51.0 ps passes
+   fail   routing, ir, drc: every item passes except the pending rows of engine-24pe-col,
+          which no longer fail ("nothing fails under the pending row ... remove the row");
+          the rows are removed
+   ir     VDD 1.14%, 7.95 mV; VSS 0.83%, 5.82 mV (2.0% allowed); 3.89% on VSS before
+   drc    402 of 2,010 windows; no M4/M5/M6.W.3 marker (648 before); 159,580 markers in the
+          18 rules that stock blocks break too, not judged
+   n/a    frozen, antenna (no rules in the kit), rebuilt, faults, record
+
+The figures were written to ``runs/signoff.csv``. ``make ir-drop-sum``
+passes: tile 0.208% and engine 1.136% make 1.344%, against 3%.
+
+Not yet done with this database: the ECO stage (``make engine-eco``) ran on
+it with 4 threads beside the sign-off run. Its repair on the extracted wires
+took setup from -23.8 to +14.6 ps at SS and hold from -13.9 to +10.0 ps at
+FF (the 3 slew pins stayed), changing 157 cells and 141 nets; its reroute
+reported 491 violations after the first iteration and was still running at
+the time of this record.

@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_chunk_cycles,1345
-engine,cell_area_um2,5132.73
+engine,cell_area_um2,5097.69
 engine,core_area_um2,192837
 engine,die_area_um2,194897
 engine,excepted_endpoints,4600
-engine,exceptions,14
-engine,hold_slack_ns,-0.00786
+engine,exceptions,13
+engine,hold_slack_ns,-0.013891
 engine,max_delays_ns,11.111
 engine,period_ns,1.111
-engine,power_mw,161.819
-engine,setup_slack_ns,0.008656
+engine,power_mw,162.16
+engine,setup_slack_ns,-0.023812
 engine,synth_cells,29320
 engine,timed_endpoints,25784
-engine,wire_length_um,740398
+engine,wire_length_um,745034
 tile,bench_chunk_cycles,1344
 tile,cell_area_um2,4397.09
 tile,core_area_um2,7842.87

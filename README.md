@@ -21,8 +21,10 @@ a rebuild from an empty build folder at commit `f4f27d2`). The engine's
 second routed run (`engine-24pe-ports`, commits `94a7e4c` to `9bdd523`)
 carries a fix for each layout, grid and clock miss of the first
 (`engine-24pe-col`): global route without overflow, detailed route without
-violations, and a static IR drop within the limit. Its sign-off run leaves
-timing and clock misses, listed under Open and in `signoff/pending`.
+violations, and a static IR drop within the limit. Its sign-off run (SIGNOFF
+FAIL) passes 23 checks; routing, drc and ir failed only on the first run's
+pending rows, which nothing breaks any more and which are removed; slack,
+electrical and clocks stay open, listed under Open and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -55,7 +57,7 @@ the own checks on its routed database.
 | SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | after the tree 23 of 28 SRAM clock pins within 6.1 ps of a 70 ps advance (the four base buffers within 3.5 ps), traceback banks 1 and 7 up to 11.8 ps off; flat at SS 39.3 to 148.1 ps ahead (missed) | `engine-24pe-ports`, `make flat-timing` |
 | hold buffers at the SRAM inputs (review R8) | about one an input | 2,072 buffers and delay cells on 3,608 inputs (0.57 an input) | `make sram-hold-buffers` |
 | SLVT share | at most 25% of cells | tile 3.9%, engine 4.3% | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 1.14% on VDD, 0.83% on VSS; sum 1.35% | sign-off `ir`, `make ir-drop-sum` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 1.14% on VDD, 0.83% on VSS; sum 1.34% | sign-off `ir`, `make ir-drop-sum` |
 | Liberty views agree with the routed engine | within 10 ps | 8.0 ps at SS, 6.4 at TT, 5.0 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
 | cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,279 at global route | sign-off `size`, stage report |
@@ -92,12 +94,14 @@ the own checks on its routed database.
   branch of that tree to the base buffers, and each SRAM on a join buffer of
   its own beside the driver of the net it joins.
 - Fixes for the layout and grid misses of the first routed run: die-edge pins
-  one minimum width wide (the deck's width rules bar even multiples), four
-  rows between the stacked base buffers, and the engine's straps carried half
-  a row into the tiles' halo so that the rail under the upper tiles takes its
-  vias (VSS drop 3.89% before, 0.83% now).
+  one minimum width wide (the deck's width rules bar even multiples; 648
+  markers before, none now in the 402 windows the deck ran), four rows
+  between the stacked base buffers (2 spacing violations before, none now),
+  and the engine's straps carried half a row into the tiles' halo so that
+  the rail under the upper tiles takes its vias (VSS drop 3.89% before,
+  0.83% now). Sign-off's routing, drc, lvs and ir items pass on the engine.
 - Static IR drop at both levels within the specification: tile 0.21%, engine
-  1.14% on VDD and 0.83% on VSS, sum 1.35% against 3%.
+  1.14% on VDD and 0.83% on VSS, sum 1.34% against 3%.
 - Two abutted engines close both rings at every corner from the engine's
   views (`make abutment`), and the views agree with the routed engine within
   10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
