@@ -222,6 +222,22 @@ passes: tile 0.208% and engine 1.136% make 1.344%, against 3%.
 Not yet done with this database: the ECO stage (``make engine-eco``) ran on
 it with 4 threads beside the sign-off run. Its repair on the extracted wires
 took setup from -23.8 to +14.6 ps at SS and hold from -13.9 to +10.0 ps at
-FF (the 3 slew pins stayed), changing 157 cells and 141 nets; its reroute
-reported 491 violations after the first iteration and was still running at
-the time of this record.
+FF (the 3 slew pins stayed), changing 157 cells and 141 nets. Its reroute went from 491 violations after
+the first iteration to 21 and then 8, which stayed through the stubborn-tile
+iterations (stopped at the 11th, about two hours on 4 threads). All 8 are M2
+shorts between a net of a new buffer and a kept wire of an unchanged
+neighbour:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:clock_delay_2_140_net16376 net:net20789
+       bbox = (31.4230, 176.6160) - (31.4870, 176.6340) on Layer M2
+   violation type: Short
+       srcs: net:band_ctrl/best_reduce/_2647_ net:net20806
+       bbox = (448.5910, 93.9960) - (448.6190, 94.0140) on Layer M2
+
+The unchanged nets lose their guides in this stage, so the router may not
+move their wires; the next version keeps the guides of the nets whose wires
+pass by a changed cell, so that the router can rip them up too. No sign-off
+run has been made on an ECO database.

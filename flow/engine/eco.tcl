@@ -16,9 +16,12 @@ file mkdir $build_dir/reports
 # engine-24pe-col the repair took hold from -8.3 to +10.0 ps at FF and the slew misses from 35
 # to 10, changing 247 cells and 245 nets. With the wires extracted in this same session,
 # detailed routing then reported 304,168 violations at 10% of its first iteration and 427,181
-# at 20%; with them read from a SPEF extracted in a session of their own, 181 at 10%. That
-# reroute has not yet run to its end, so the margins that this stage would cover are taken at
-# global route as well (flow/engine/global_route.tcl).
+# at 20%; with them read from a SPEF extracted in a session of their own, 181 at 10%. On the
+# routed database of run engine-24pe-ports (157 cells, 141 nets) the reroute went from 491
+# violations to 8 M2 shorts between new nets and kept wires of unchanged nets, which stayed:
+# those nets have no guides here, so the router may not move them. Until the reroute ends
+# clean, the margins that this stage would cover are taken at global route as well
+# (flow/engine/global_route.tcl).
 
 # PARASITICS
 # Extracted from the detail-routed database in a session of its own (extract.tcl), and read once

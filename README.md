@@ -125,10 +125,12 @@ work:
 - The ECO stage on the routed database (`make engine-eco`, outside the
   chain). On this run's routed engine its repair on the extracted wires takes
   setup to +14.6 ps and hold to +10.0 ps, changing 157 cells and 141 nets. Its
-  reroute works once the wires are read from a SPEF written in a session of
+  reroute runs once the wires are read from a SPEF written in a session of
   their own (extracted inside the ECO session, the router saw 304,168
-  violations at 10% of its first pass); whether the ECO's reroute ends clean,
-  and the ECO database's own sign-off, are not yet known.
+  violations at 10% of its first pass), and went from 491 violations to 8 M2
+  shorts between new buffers' nets and kept wires of unchanged neighbours,
+  which the router may not move because the stage takes their guides away.
+  It was stopped there; no ECO database has been through sign-off.
 - Engine clock. On the extracted engine the skew over both levels is 120.0 ps
   at SS (100 ps allowed; 96.9 ps after the tree, 104.8 ps at global route),
   and chain-neighbour tiles' clock pins stand 23.6 ps apart (20 ps allowed,
@@ -229,5 +231,8 @@ with an empty HOME at commit `0b1d8d0` (about 35 minutes on 4 threads).
 `signoff run` on the tile and then the engine, and then the own checks above.
 It takes hours and runs outside CI. Other targets: `make tile`, `make
 tile-views`, `make engine`, `make engine-views`, `make cases`, `make
-model-self-test`, `make xcheck`. `build/` is made on first use; keep it out of
+model-self-test`, `make xcheck`. `make engine-eco` repairs the routed engine
+on its extracted wires and reroutes the changed nets, and `make
+engine-eco-report` times the result; the stage is outside the chain that
+`make engine` builds (see Open). `build/` is made on first use; keep it out of
 the repository.
