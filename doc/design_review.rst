@@ -1,11 +1,11 @@
 Design review
 =============
 
-The design was reviewed before design work by reviewers who had only the
-requirements and the first draft of the specification, and a second time by
-reading that draft and the requirements alone, with nothing run. Each row below is a fault that they
-showed with a failing case, the fix that the specification now carries, and
-the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
+The first draft of the specification was reviewed against the requirements
+twice before design work, the second time by reading alone, with nothing
+run. Each row below is a fault that the review showed with a failing case,
+the fix that the specification now carries, and the test or run that covers
+it. Bench runs are named as ``+test=NAME`` of the
 engine testbench.
 
 First review

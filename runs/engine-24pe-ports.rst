@@ -216,7 +216,10 @@ Sign-off run
           18 rules that stock blocks break too, not judged
    n/a    frozen, antenna (no rules in the kit), rebuilt, faults, record
 
-The figures were written to ``runs/signoff.csv``. ``make ir-drop-sum``
+Run again alone once the rows were removed (``--only ir,routing``, a
+separate output folder), routing and ir pass; drc was not run again (about
+80 minutes), its items having passed in the whole run. The figures were
+written to ``runs/signoff.csv``. ``make ir-drop-sum``
 passes: tile 0.208% and engine 1.136% make 1.344%, against 3%.
 
 Not yet done with this database: the ECO stage (``make engine-eco``) ran on

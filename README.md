@@ -23,8 +23,9 @@ carries a fix for each layout, grid and clock miss of the first
 (`engine-24pe-col`): global route without overflow, detailed route without
 violations, and a static IR drop within the limit. Its sign-off run (SIGNOFF
 FAIL) passes 23 checks; routing, drc and ir failed only on the first run's
-pending rows, which nothing breaks any more and which are removed; slack,
-electrical and clocks stay open, listed under Open and in `signoff/pending`.
+pending rows, which nothing breaks any more and which are removed (routing
+and ir, run again alone, pass; drc was not run again); slack, electrical and
+clocks stay open, listed under Open and in `signoff/pending`.
 
 ## Targets and measured results
 
