@@ -226,7 +226,9 @@ tile flow through global placement and chain stitching with its constraint,
 supply and floorplan checks (each also shown to fail on a bad input), the
 early sign-off run of the placed tile, and `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. `.ci/run` passed from a clean clone
-with an empty HOME at commit `0b1d8d0` (about 35 minutes on 4 threads).
+with an empty HOME at commit `bb1611c` (about 27 minutes on 6 threads); the
+commits after it change the documents, the run records and the ECO stage,
+which `make ci` does not run.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
