@@ -25,8 +25,8 @@ file mkdir $build_dir/reports
 
 # PARASITICS
 # Extracted from the detail-routed database in a session of its own (extract.tcl), and read once
-# for each corner. Extracted in this session, the wires came back in a form that the detailed
-# router read as hundreds of thousands of violations.
+# for each corner. With the extraction run in this session, the detailed router then saw
+# hundreds of thousands of violations; what the extractor changed was not read.
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/detail_route.spef
 }
