@@ -156,8 +156,9 @@ work:
   in-band differences, an overflow-count bit whose count still changes at
   every increment, and a lag test that the edge-validity rule decides).
 - The engine's power grid leaves 84 M5-M6 via sites on VDD at y = 104.43 um
-  without a via (PDN-0110, a strap edge over the traceback banks' halo); the
-  grid check and the IR drop pass with them missing.
+  without a via (PDN-0110: the M5 and M6 straps overlap there by only 14 nm,
+  just below the traceback banks' halo, whose edge is at 104.52 um); the grid
+  check and the IR drop pass with them missing.
 
 ## RTL freeze
 
