@@ -227,9 +227,8 @@ tile flow through global placement and chain stitching with its constraint,
 supply and floorplan checks (each also shown to fail on a bad input), the
 early sign-off run of the placed tile, and `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. `.ci/run` passed from a clean clone
-with an empty HOME at commit `bb1611c` (about 27 minutes on 6 threads); the
-commits after it change the documents, the run records and the ECO stage,
-which `make ci` does not run.
+with an empty HOME at commit `8bf2a1f` (about 25 minutes on 8 threads); the
+commits after it change only the README.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
