@@ -83,17 +83,19 @@ print(f"utilization: {arguments.level}, standard cells (taps in, fillers out) {c
       f"core {core_area:.1f} um2, {len(keepouts)} macros with halos {core_area - free_area:.1f} um2")
 
 # TARGET
-# The floorplan check holds the tile's target and the window that placement and repair may take.
+# The routed tile is held within a point of its target. The floorplan check allows a wider
+# window, for the stages before repair.
+routed_window = 0.01
 target = TARGETS[arguments.level]
 if target["utilization"] is None:
     print(f"utilization: {arguments.level} {100 * utilization:.1f}% of the core outside macros (no target)")
     sys.stdout.flush()
 else:
-    low = target["utilization"] - target["below"]
-    high = target["utilization"] + target["above"]
+    low = target["utilization"] - routed_window
+    high = target["utilization"] + routed_window
     inside = low <= utilization <= high
     print(f"utilization: {arguments.level} {'PASS' if inside else 'FAIL'} {100 * utilization:.1f}% of the core outside macros, "
-          f"target {100 * target['utilization']:.0f}% at the floorplan, {100 * low:.0f} to {100 * high:.0f}% allowed")
+          f"target {100 * target['utilization']:.0f}%, {100 * low:.0f} to {100 * high:.0f}% allowed when routed")
     sys.stdout.flush()
     # openroad -python turns any SystemExit into a failure, so only a miss raises one.
     if not inside:

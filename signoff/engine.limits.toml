@@ -52,3 +52,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 1700
+
+# OUTLINE
+# Two rows of six tiles at the 58% outline (89.3 um square), 8 um channels, the west region and
+# the traceback band as frozen: about 651.8 x 292.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 190600

@@ -20,3 +20,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# OUTLINE
+# The specification's 58% utilization on the frozen tile's 4,397 um2 of cells gives an 87.1 um
+# square core, and with the 1.08 um core margin a die of about 7,962 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 7970

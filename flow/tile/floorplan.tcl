@@ -19,14 +19,18 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# The core side is a whole number of row pairs. Sized for 58% of the routed tile it would be
+# 87.48 um, whose die exceeds the outline limit, so the largest side within the limit is taken
+# and the routed tile ends slightly above 58%.
 set row_pair 0.54
-set side [expr {sqrt($area * (1.0 + $repair_allowance) / $core_utilization)}]
-set side [expr {ceil($side / $row_pair) * $row_pair}]
+set side [expr {ceil(sqrt($area * (1.0 + $repair_growth) / $core_utilization) / $row_pair) * $row_pair}]
+set side_limit [expr {floor((sqrt($die_area_limit) - 2 * $core_margin) / $row_pair) * $row_pair}]
+set side [expr {min($side, $side_limit)}]
 set die [expr {$side + 2 * $core_margin}]
 puts [format "floorplan: %d instances, %d flops, cell area after scan %.1f um2" [llength [$block getInsts]] $flops $area]
-puts [format "floorplan: allowance %.0f%%, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% after scan, %.1f%% with the allowance" \
-  [expr {100 * $repair_allowance}] $side $side $die $die [expr {100 * $area / $side / $side}] \
-  [expr {100 * $area * (1 + $repair_allowance) / $side / $side}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2), utilization %.1f%% after scan, %.1f%% expected when routed" \
+  $side $side $die $die [expr {$die * $die}] [expr {100 * $area / $side / $side}] \
+  [expr {100 * $area * (1 + $repair_growth) / $side / $side}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die $die] \

@@ -2,9 +2,10 @@ set design aln_tile
 set build_dir [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/tile"}]
 
 # FLOORPLAN
-set core_utilization 0.58
-set repair_allowance 0.10 ;# area that buffering and sizing add after scan
+set core_utilization 0.58 ;# of the routed tile, cells and taps
+set repair_growth 0.076 ;# cells and taps of the routed tile over the scan netlist (run tile-24pe-route)
 set core_margin 1.08 ;# die edge to core edge, room for the pins outside the straps
+set die_area_limit 7970 ;# um2
 set chain_end_square 20.0 ;# um, region of the first and the last PE
 
 # PINS
