@@ -5,6 +5,7 @@ source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/query.tcl
 source flow/engine/clock_arrivals.tcl
+source flow/common/stages.tcl
 read_db $build_dir/detail_place.odb
 read_constraints $engine_sdc $build_dir/logs/clock_registers.sdc.log
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -132,34 +133,13 @@ proc size_for_slew {cells} {
 }
 
 # EARLY REGISTERS
-# Registers clocked well ahead of the aim get a delay buffer in front of each group that shares
-# a leaf, round by round. The aim is a high percentile of the arrivals rather than the latest
-# one, so that a single late leaf does not pull the whole tree towards it: aimed at the latest,
-# the rounds kept finding new early groups and did not settle in four rounds.
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals [register_arrivals]
-  set times [lsort -real [lmap {pin entry} $arrivals {lindex $entry 0}]]
-  set aim [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
-  set early {}
-  dict for {pin entry} $arrivals {
-    lassign $entry time net
-    if {$aim - $time > $clock_early_window} {
-      dict lappend early $net $pin
-    }
-  }
-  if {![dict size $early]} break
-  set index 0
-  dict for {net pins} $early {
-    insert_buffer -net $net -load_pins $pins -buffer_cell $clock_delay_buffer \
-      -buffer_name clock_delay_${round}_${index}_ -net_name clock_delay_${round}_${index}_net
-    incr index
-  }
-  puts [format "cts: round %d, %d registers more than %d ps ahead of the %d%% arrival %.1f ps (latest %.1f ps), %d delay buffers" \
-    $round [llength [concat {*}[dict values $early]]] $clock_early_window $clock_early_percentile $aim [lindex $times end] $index]
-  detailed_placement
-  estimate_parasitics -placement
+# The aim is a high percentile of the arrivals rather than the latest one, so that a single late
+# leaf does not pull the whole tree towards it: aimed at the latest, the rounds kept finding new
+# early groups and did not settle in four rounds. Each round's buffers then grow for slew.
+proc size_round_for_slew {round} {
   size_for_slew [get_cells clock_delay_${round}_*]
 }
+delay_early_registers $clock_delay_buffer $clock_early_window $clock_early_percentile 4 size_round_for_slew
 
 # PORT REGISTERS
 # Sign-off holds the registers on the ring and scan ports within 5% of the period (55.6 ps)
@@ -169,19 +149,9 @@ for {set round 0} {$round < 4} {incr round} {
 # draws the mean towards the late ones; the late ones cannot be made earlier here without
 # moving the whole east branch.
 set port_clock_window 40 ;# ps before the latest port register, at SS and at FF
-proc port_registers {arrivals} {
+proc port_clock_pins {arrivals} {
   set clock_pins {}
-  set registers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[string match {feed_in_*} $name] || [string match {result_in_*} $name] || [string match {scan_in*} $name]} {
-      lappend registers {*}[port_load_cells $bterm]
-    } elseif {[string match {feed_out_*} $name] || [string match {result_out_*} $name] || [string match {scan_out*} $name]} {
-      lappend registers {*}[port_driver_cells $bterm]
-    }
-  }
-  foreach inst $registers {
-    if {![[$inst getMaster] isSequential]} continue
+  foreach inst [port_registers] {
     set pin [sta::find_pin [$inst getName]/CLK]
     if {$pin eq "NULL" || $pin eq ""} continue
     set clock_pin [sta::get_full_name $pin]
@@ -201,7 +171,7 @@ proc port_spread {ports arrivals} {
 for {set round 0} {$round < 3} {incr round} {
   set at_ss [register_arrivals ss]
   set at_ff [register_arrivals ff]
-  set ports [port_registers $at_ss]
+  set ports [port_clock_pins $at_ss]
   lassign [port_spread $ports $at_ss] mean_ss earliest_ss latest_ss
   lassign [port_spread $ports $at_ff] mean_ff earliest_ff latest_ff
   puts [format "cts: %d port registers, SS %.1f to %.1f ps (mean %.1f), FF %.1f to %.1f ps (mean %.1f)" \
@@ -229,7 +199,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set at_ss [register_arrivals ss]
 set at_ff [register_arrivals ff]
-set ports [port_registers $at_ss]
+set ports [port_clock_pins $at_ss]
 lassign [port_spread $ports $at_ss] mean_ss earliest_ss latest_ss
 lassign [port_spread $ports $at_ff] mean_ff earliest_ff latest_ff
 puts [format "cts: port registers after the rounds, SS %.1f to %.1f ps (mean %.1f), FF %.1f to %.1f ps (mean %.1f)" \

@@ -5,6 +5,7 @@ source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/query.tcl
 source flow/engine/clock_arrivals.tcl
+source flow/common/stages.tcl
 read_db $build_dir/clock_registers.odb
 read_constraints $engine_sdc $build_dir/logs/cts.sdc.log
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -114,7 +115,9 @@ proc hang_clock {inst target} {
 
 # Nets of the ungated clock tree below the port, with the arrival at each driver: the register
 # tree and the tiles' tree. The tiles and the SRAMs take the free-running clock, so nets behind
-# a clock gate are left out, and so are the tile clock pins' own nets.
+# a clock gate are left out. So are the nets from each tile's leaf buffer to its clock pin,
+# since the ECO stage may take out the trims there: that moved an SRAM joined behind one by
+# 14 ps (run engine-24pe-eco).
 proc clock_net_arrivals {} {
   global block
   set result {}
@@ -129,6 +132,7 @@ proc clock_net_arrivals {} {
       if {$output eq "NULL"} continue
       lappend nets $output
       if {[string match *_clock_join_net [$output getName]]} continue
+      if {[string match *_tile_clock [$inst getName]] || [string match *_tile_trim_* [$inst getName]]} continue
       set drives_tile 0
       foreach load [$output getITerms] {
         if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "aln_tile"} {
@@ -396,15 +400,7 @@ report_worst_slack -min
 write_db $build_dir/cts_tree.odb
 
 # REPAIR
-# Setup is repaired at SS and hold at FF, with a margin for the difference between the
-# placement estimate and the extracted wires.
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-source flow/common/supplies.tcl
-check_placement -verbose
+repair_after_tree $setup_margin $hold_margin
 
 estimate_parasitics -placement
 report_engine_clock

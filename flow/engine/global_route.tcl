@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/query.tcl
+source flow/common/stages.tcl
 read_db $build_dir/cts.odb
 file mkdir $build_dir/reports
 set ::clock_tree_built 1
@@ -51,18 +52,9 @@ if {$overflow > 0} {
 }
 
 # REPAIR
-# Global-route wires replace the placement estimate. Only cells that repair changes are
-# legalized, and only their nets are routed again.
 # Slew is repaired to 80% of the limit: on the detail-routed engine 35 pins exceeded the 320 ps
 # limit at SS that global-route wires had kept within it (run engine-24pe-col).
-repair_design -slew_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_global_route $build_dir/reports 20 $setup_margin $hold_margin
 
 # RING INPUT HOLD
 # Ring inputs lost about 16 ps of hold from global route to the extracted routed engine, and
@@ -98,19 +90,6 @@ dict for {name iterm} $ring_pins {
 }
 puts [format "global_route: %d ring input registers, %d with less than %d ps of hold, %d delayed" \
   [dict size $ring_pins] $short $ring_hold_target $delayed]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
-source flow/common/supplies.tcl
-check_placement -verbose
-
-# ANTENNAS
-# The ASAP7 technology LEF has no antenna rules, so this reports nothing to repair.
-check_antennas -report_file $build_dir/reports/antenna_global_route.rpt
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+reroute_repaired $build_dir/reports
 
 write_db $build_dir/global_route.odb

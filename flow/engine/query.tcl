@@ -129,3 +129,17 @@ proc port_load_cells { bterm } {
   }
   return $cells
 }
+
+# The registers on the ring and scan ports, which sign-off holds to the mean clock arrival.
+proc port_registers {} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match {feed_in_*} $name] || [string match {result_in_*} $name] || [string match {scan_in*} $name]} {
+      lappend registers {*}[port_load_cells $bterm]
+    } elseif {[string match {feed_out_*} $name] || [string match {result_out_*} $name] || [string match {scan_out*} $name]} {
+      lappend registers {*}[port_driver_cells $bterm]
+    }
+  }
+  return [lsort -unique [lmap inst $registers {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]]
+}

@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/clock_arrivals.tcl
+source flow/common/stages.tcl
 set stage $::env(REPORT_STAGE)
 read_db $build_dir/$stage.odb
 source flow/common/optimization.tcl
@@ -30,15 +31,7 @@ set reports $build_dir/reports/$stage
 file mkdir $reports
 
 # TIMING
-set setup_wns [sta::worst_slack -max -scene ss]
-set setup_tns [sta::total_negative_slack -max -scene ss]
-set hold_wns [sta::worst_slack -min -scene ff]
-set hold_tns [sta::total_negative_slack -min -scene ff]
-report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/timing.setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/timing.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+lassign [write_timing_reports $reports] setup_wns setup_tns hold_wns hold_tns
 
 # CELLS
 set block [ord::get_db_block]

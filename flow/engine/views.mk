@@ -3,7 +3,7 @@ ENGINE_TILE_LIB_TT ?= $(TILE_BUILD)/aln_tile_tt.lib
 export ENGINE_TILE_LIB_TT
 
 ENGINE_VIEWS_COMMON = flow/engine/settings.tcl flow/engine/macros.tcl flow/common/libraries.tcl \
-	flow/common/constraints.tcl
+	flow/common/constraints.tcl flow/common/views.tcl
 ENGINE_MODELS = $(foreach corner,ss tt ff,\
 	$(ENGINE_BUILD)/aln_engine_$(corner).lib $(ENGINE_BUILD)/aln_engine_$(corner)_early.lib)
 ENGINE_MODEL_PAIRS = $(foreach corner,ss tt ff,$(corner)=$(ENGINE_BUILD)/aln_engine_$(corner).lib)

@@ -3,132 +3,15 @@ set view_corner $::env(VIEW_CORNER)
 set library_corners [list $view_corner [string toupper $view_corner]]
 set read_lefs 0
 
-# TILE VIEW
-# The engine's model is only as good as the tile's view of the same corner, so a missing one
-# stops the session instead of leaving the tiles without arcs.
 dict set tile_libs tt $::env(ENGINE_TILE_LIB_TT)
-set tile_lib [dict get $tile_libs $view_corner]
-if {![file exists $tile_lib]} {
-  error "views: no $view_corner Liberty of aln_tile at $tile_lib"
-}
 
 source flow/common/libraries.tcl
 source flow/engine/macros.tcl
 source flow/common/constraints.tcl
+source flow/common/views.tcl
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 read_constraints constraints/engine_views.sdc $build_dir/logs/views_$view_corner.sdc.log
 
-# PORT SLEWS
-# Every input takes the slews that the driving cell of the engine's own constraints gives it,
-# as transitions alone, so that the clock tree and the input stages see the slews they are
-# signed off with. OpenSTA has no command to take a driving cell off again, so its cell is set
-# to none.
-set port_driver BUFx4_ASAP7_75t_R
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-set slews {}
-foreach port [all_inputs] {
-  foreach delay {min max} {
-    foreach edge {rise fall} {
-      dict set slews $port $delay $edge [get_property $port slew_${delay}_$edge]
-    }
-  }
-}
-dict for {port figures} $slews {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
-  dict for {delay edges} $figures {
-    dict for {edge slew} $edges {
-      set_input_transition -$delay -$edge $slew $port
-    }
-  }
-}
-
-# TIMING MODEL
-# One corner a session: with several loaded, every view gets the slow clock-to-output.
-set model $build_dir/${design}_$view_corner
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $model.partial
-
-# EARLY MODEL
-# write_timing_model gives each clock-to-output arc its late arrival alone, and the kit's early
-# pin capacitances are smaller, so hold would see the outputs later than the routed engine
-# does. A copy of the model, read for the early analysis, has every clock-to-output table
-# lowered by the difference between late and early arrival at its output.
-set lowering {}
-foreach port [all_outputs] {
-  foreach clock [all_clocks] {
-    foreach edge {rise fall} {
-      set arrivals {}
-      foreach delay {min max} {
-        set ends [find_timing_paths -unconstrained -from $clock -path_delay $delay -${edge}_to $port]
-        if {[llength $ends]} {
-          lappend arrivals [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
-        }
-      }
-      if {[llength $arrivals] == 2} {
-        set clock_pin [get_full_name [get_property $clock sources]]
-        dict set lowering [get_full_name $port] $clock_pin $edge \
-          [expr {max(0.0, [lindex $arrivals 1] - [lindex $arrivals 0])}]
-      }
-    }
-  }
-}
-
-proc group_end {text start} {
-  set depth 0
-  for {set at [string first "\{" $text $start]} {$at < [string length $text]} {incr at} {
-    switch -- [string index $text $at] {
-      "\{" {incr depth}
-      "\}" {if {[incr depth -1] == 0} {return $at}}
-    }
-  }
-  error "views: unbalanced group at $start"
-}
-
-set channel [open $model.partial]
-set text [read $channel]
-close $channel
-if {![regsub "library \\(${design}_$view_corner\\)" $text "library (${design}_${view_corner}_early)" text]} {
-  error "views: no library group in $model.partial"
-}
-set lowered 0
-dict for {port clocks} $lowering {
-  set at [string first "pin(\"$port\")" $text]
-  if {$at < 0} {
-    error "views: no pin $port in $model.partial"
-  }
-  set pin_end [group_end $text $at]
-  while {[set at [string first "timing()" $text $at]] >= 0 && $at < $pin_end} {
-    set end [group_end $text $at]
-    set arc [string range $text $at $end]
-    if {[regexp {related_pin : "([^"]+)";} $arc -> clock_pin] && [dict exists $clocks $clock_pin]
-        && [regexp {timing_type : (rising|falling)_edge;} $arc]} {
-      dict for {edge delay} [dict get $clocks $clock_pin] {
-        set table [string first "cell_$edge\(" $arc]
-        if {$table < 0} {
-          error "views: no cell_$edge table for $port in $model.partial"
-        }
-        set first [expr {[string first "values(\"" $arc $table] + 8}]
-        set last [expr {[string first "\"" $arc $first] - 1}]
-        set values [lmap value [split [string range $arc $first $last] ,] {
-          format %.5f [expr {[string trim $value] - $delay}]
-        }]
-        set arc [string replace $arc $first $last [join $values ,]]
-      }
-      set text "[string range $text 0 [expr {$at - 1}]]$arc[string range $text [expr {$end + 1}] end]"
-      set pin_end [group_end $text [string last "pin(\"$port\")" $text $at]]
-      set end [expr {$at + [string length $arc] - 1}]
-      incr lowered
-    }
-    set at [expr {$end + 1}]
-  }
-}
-if {$lowered == 0} {
-  error "views: no clock-to-output arc in $model.partial"
-}
-set channel [open ${model}_early.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "views: $lowered clock-to-output arcs lowered in ${model}_early.lib"
-
-# The late model is renamed last, so that it is never older than the early one.
-file rename -force $model.partial $model.lib
+# TIMING MODELS
+write_views $design $view_corner $build_dir BUFx4_ASAP7_75t_R

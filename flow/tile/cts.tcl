@@ -3,6 +3,7 @@ set read_lefs 0
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/tile/clock_arrivals.tcl
+source flow/common/stages.tcl
 read_db $build_dir/resize.odb
 read_constraints constraints/tile_func.sdc $build_dir/logs/cts.sdc.log
 source flow/common/optimization.tcl
@@ -47,28 +48,8 @@ report_clock_arrivals
 
 # EARLY REGISTERS
 # The builder hangs a few registers on trunk nets or short branches, 50 to 70 ps ahead of the
-# rest. Each such group gets a delay buffer in front of it, round by round.
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals [register_arrivals]
-  set latest [tcl::mathfunc::max {*}[lmap {pin entry} $arrivals {lindex $entry 0}]]
-  set early {}
-  dict for {pin entry} $arrivals {
-    lassign $entry time net
-    if {$latest - $time > $clock_early_window} {
-      dict lappend early $net $pin
-    }
-  }
-  if {![dict size $early]} break
-  set index 0
-  dict for {net pins} $early {
-    insert_buffer -net $net -load_pins $pins -buffer_cell $clock_delay_buffer \
-      -buffer_name clock_delay_${round}_$index -net_name clock_delay_${round}_$index
-    incr index
-  }
-  puts "cts: round $round, [llength [concat {*}[dict values $early]]] registers more than $clock_early_window ps ahead of the latest, $index delay buffers"
-  detailed_placement
-  estimate_parasitics -placement
-}
+# rest, so they are delayed towards the latest register.
+delay_early_registers $clock_delay_buffer $clock_early_window 100 4
 report_clock_arrivals
 
 # LEAF DRIVERS
@@ -188,15 +169,7 @@ report_worst_slack -min
 write_db $build_dir/cts_tree.odb
 
 # REPAIR
-# Setup is repaired at SS and hold at FF, with a margin for the difference between the
-# placement estimate and the extracted wires.
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-source flow/common/supplies.tcl
-check_placement -verbose
+repair_after_tree $setup_margin $hold_margin
 
 estimate_parasitics -placement
 report_clock_arrivals

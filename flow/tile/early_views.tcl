@@ -10,14 +10,15 @@ if {$corner eq "abstract"} {
   exit
 }
 
-# TIMING MODEL
-# One corner a session, on placement parasitics.
+# TIMING MODELS
+# One corner a session, on placement parasitics, late and early.
 set library_corners [list $corner [string toupper $corner]]
 set read_lefs 0
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
+source flow/common/views.tcl
 read_db $build_dir/cts.odb
 read_constraints constraints/tile_views.sdc $views/views_$corner.sdc.log
 source flow/common/optimization.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_views $design $corner $views BUFx4_ASAP7_75t_R

@@ -20,7 +20,7 @@ $(TILE_BUILD)/synth.v: $(TILE_RTL) constraints/tile_func.sdc constraints/tile_po
 TILE_STAGES = floorplan pins pdn taps scan global_place stitch detail_place resize \
 	cts global_route detail_route final
 TILE_COMMON = flow/tile/settings.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
-	flow/tile/clock_arrivals.tcl \
+	flow/tile/clock_arrivals.tcl flow/common/stages.tcl \
 	flow/common/optimization.tcl flow/common/supplies.tcl flow/common/scan.tcl \
 	constraints/tile_func.sdc constraints/tile_ports.tcl constraints/derates.tcl
 
@@ -59,9 +59,14 @@ $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb flow/tile/extract.tcl
 $(TILE_BUILD)/aln_tile.lef: $(TILE_BUILD)/final.odb flow/tile/abstract.tcl
 	$(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_BUILD)/logs/abstract.log
 
-# Each corner's timing model is written in a session with only that corner loaded.
-$(TILE_BUILD)/aln_tile_%.lib: $(TILE_BUILD)/final.spef flow/tile/views.tcl constraints/tile_views.sdc $(TILE_COMMON)
+# Each corner's timing model is written in a session with only that corner loaded. The same
+# session writes the early model for hold, and the late one last.
+$(TILE_BUILD)/aln_tile_%.lib: $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/common/views.tcl \
+		constraints/tile_views.sdc $(TILE_COMMON)
 	VIEW_CORNER=$* $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log
+
+$(TILE_BUILD)/aln_tile_%_early.lib: $(TILE_BUILD)/aln_tile_%.lib
+	test -f $@
 
 # GDS
 # Streamed through the platform's layer map, with the kit's cells as instances. KLayout finds
@@ -92,7 +97,7 @@ tile-synth: $(TILE_BUILD)/synth.v
 tile-place: $(TILE_BUILD)/resize.odb tile-report
 tile-report: $(TILE_BUILD)/reports/resize/timing.rpt
 tile-route: $(TILE_BUILD)/final.odb $(TILE_BUILD)/reports/global_route/timing.rpt $(TILE_BUILD)/reports/final/timing.rpt
-tile-views: $(TILE_BUILD)/aln_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/aln_tile_$(corner).lib)
+tile-views: $(TILE_BUILD)/aln_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/aln_tile_$(corner).lib $(TILE_BUILD)/aln_tile_$(corner)_early.lib)
 tile-gds: $(TILE_BUILD)/final.gds
 tile: tile-route tile-views tile-gds $(TILE_BUILD)/tile.png
 $(addprefix tile-,$(TILE_STAGES)): tile-%: $(TILE_BUILD)/%.odb
@@ -133,4 +138,6 @@ tile-check-constraints-bad: $(TILE_BUILD)/stitch.odb
 
 # Constraints and taps of the placed tile as signoff reads them.
 tile-early: $(TILE_BUILD)/stitch.odb
-	signoff run signoff/tile.toml --early $(TILE_BUILD)/stitch.odb
+	signoff run signoff/tile.toml --early $(TILE_BUILD)/stitch.odb --out $(SIGNOFF_OUT)/tile_early -j $(NUM_CORES) 2>&1 \
+		| tee $(TILE_BUILD)/logs/early.log
+	tail -n 1 $(TILE_BUILD)/logs/early.log | grep -q '^SIGNOFF PARTIAL '
