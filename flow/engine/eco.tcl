@@ -1,13 +1,6 @@
-source flow/engine/settings.tcl
-set read_lefs 0
-source flow/common/libraries.tcl
-source flow/engine/macros.tcl
-source flow/common/constraints.tcl
-source flow/engine/clock_arrivals.tcl
-source flow/engine/query.tcl
-read_db $build_dir/detail_route.odb
-source flow/common/optimization.tcl
-file mkdir $build_dir/reports
+set eco_input detail_route
+set eco_output eco
+source flow/engine/eco_session.tcl
 
 # ECO ON THE ROUTED ENGINE
 # The tree and the repairs before routing were judged on estimated wires. This stage judges them
@@ -16,62 +9,6 @@ file mkdir $build_dir/reports
 # and setup and hold. Only the cells that it adds, resizes or moves are legalized; their nets
 # and the nets that pass over them near the cells' pins are routed again, the rest keep their
 # wires.
-
-# PARASITICS
-# Extracted from the detail-routed database in a session of its own (extract.tcl), and read once
-# for each corner. With the extraction run in this session, the detailed router then saw
-# hundreds of thousands of violations; what the extractor changed was not read.
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/detail_route.spef
-}
-set ::clock_tree_built 1
-read_constraints $engine_sdc $build_dir/logs/eco.sdc.log
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-proc eco_figures {label} {
-  set setup [sta::worst_slack -max -scene ss]
-  set hold [sta::worst_slack -min -scene ff]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  puts [format "eco: %s: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance violations" \
-    $label $setup $hold $slews $caps]
-}
-eco_figures "routed"
-report_engine_clock
-
-# SNAPSHOT
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-# Nets that lose a load or a driver to a removed cell, routed again with the changed ones.
-set merged {}
-
-# The database escapes brackets in some names that the timer does not: a pin or net is looked up
-# by its name as the database gives it, then without the escapes.
-proc sta_find {kind name} {
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set object [sta::find_$kind $candidate]
-    if {$object ne "NULL" && $object ne ""} {
-      return $object
-    }
-  }
-  error "eco: no $kind $name"
-}
-proc sta_pin {name} {
-  return [sta_find pin $name]
-}
-proc sta_net {name} {
-  return [sta_find net $name]
-}
-proc arrival {name {corner ss}} {
-  return [pin_arrival [sta::get_full_name [sta_pin $name]] $corner]
-}
-proc iterm_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
 
 # LATE CLOCK TRUNK
 # Sign-off holds the registers on the ring and scan ports within 5% of the period (55.6 ps) of
@@ -86,18 +23,6 @@ proc iterm_name {iterm} {
 set port_late_window 40 ;# ps after the mean register arrival at FF
 set trunk_length 100 ;# um, half-perimeter
 set trunk_layers M6-M7
-proc port_registers {} {
-  set registers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[string match {feed_in_*} $name] || [string match {result_in_*} $name] || [string match {scan_in*} $name]} {
-      lappend registers {*}[port_load_cells $bterm]
-    } elseif {[string match {feed_out_*} $name] || [string match {result_out_*} $name] || [string match {scan_out*} $name]} {
-      lappend registers {*}[port_driver_cells $bterm]
-    }
-  }
-  return [lsort -unique [lmap inst $registers {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]]
-}
 proc half_perimeter {net} {
   set xs {}
   set ys {}
@@ -199,20 +124,32 @@ global_route -start_incremental
 # neighbours tiles 5 and 6 stood 23.6 ps apart (review R2 allows 20; run engine-24pe-ports).
 # A trim can only be taken out here: each tile whose pin is more than tile_clock_tolerance
 # after the target loses the set of its trims whose delays at SS bring it nearest the target.
-# The target is the earliest tile pin plus tile_clock_tolerance. The stage does not yet look at
-# SRAMs whose clock joins the tiles' tree behind a trim: taking out a trim ahead of such a join
-# moves that SRAM too (run engine-24pe-eco: traceback[6].even_bank came 14 ps earlier).
+# The target is the earliest tile pin plus tile_clock_tolerance. Taking out a trim ahead of an
+# SRAM's clock join would move that SRAM too (run engine-24pe-eco: traceback[6].even_bank came
+# 14 ps earlier), so a trim with a join behind it is kept. The tree stage no longer joins SRAMs
+# behind a trim, so none is expected.
 proc tile_trims {tile} {
   set trims {}
-  set net [[[ord::get_db_block] findInst $tile] findITerm clk]
-  set net [$net getNet]
+  set carries 0
+  set load [[[ord::get_db_block] findInst $tile] findITerm clk]
+  set net [$load getNet]
   while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $load} {
+        set carries 1
+      }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {![string match *_trim_* [$inst getName]]} break
-    lappend trims $inst
-    set net [[$inst findITerm A] getNet]
+    if {$carries} {
+      puts "eco: [$inst getName] kept, since a clock join hangs behind it"
+    } else {
+      lappend trims $inst
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
   }
   return $trims
 }
@@ -319,170 +256,4 @@ foreach net [$block getNets] {
 report_engine_clock
 eco_figures "clock mended"
 
-# REPAIR
-repair_design
-eco_figures "after repair_design"
-
-# Pins that repair_design leaves over the slew limit: with the extracted wires annotated it does
-# not see the long wire behind them (run engine-24pe-ports: a scan flop drove a load 80 um away).
-# Each such net gets a buffer at its driver for the loads more than slew_fix_reach away.
-set slew_fix_reach 10.0 ;# um
-set slew_fix_buffer BUFx4_ASAP7_75t_R
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set nets {}
-foreach line [split $text \n] {
-  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    dict set nets [sta::get_full_name [$pin net]] 1
-  }
-}
-set index 0
-foreach net_name [dict keys $nets] {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [$driver getAvgXY] found dx dy
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $slew_fix_reach} {
-      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  if {![llength $far]} continue
-  insert_buffer -net [sta_net $net_name] -load_pins [lmap name $far {sta_pin $name}] -buffer_cell $slew_fix_buffer \
-    -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
-    -buffer_name slew_fix_${index}_ -net_name slew_fix_${index}_net
-  puts "eco: net $net_name: buffer slew_fix_${index}_ at its driver for [llength $far] far loads"
-  incr index
-}
-eco_figures "after slew buffers"
-
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-repair_timing -setup -setup_margin 5
-eco_figures "repaired, before legalization"
-
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-source flow/common/supplies.tcl
-
-# ROUTES
-# Every net of a changed cell, and every net that a taken-out trim joined, loses its wires;
-# global routing routes them again.
-set nets $merged
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts [format "eco: %d cells added, resized or moved, %d trims taken out, %d nets rerouted" \
-  [llength $changed] $removed $destroyed]
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-
-# NEIGHBOURS
-# A first trial left 8 M2 shorts between new nets and the kept wires of unchanged nets, which
-# the router could not move (run engine-24pe-ports). Unchanged nets whose global-route guides on
-# M1 to M3 cover a changed cell, or come within eco_reach of it, lose their wires too and keep
-# their guides, so that the detailed router may route them round the new cells.
-set eco_reach 0.5 ;# um
-set bucket [expr {10 * $dbu}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set reach [expr {int($eco_reach * $dbu)}]
-  set rect [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  for {set bx [expr {[lindex $rect 0] / $bucket}]} {$bx <= [lindex $rect 2] / $bucket} {incr bx} {
-    for {set by [expr {[lindex $rect 1] / $bucket}]} {$by <= [lindex $rect 3] / $bucket} {incr by} {
-      dict lappend boxes $bx,$by $rect
-    }
-  }
-}
-set neighbours 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
-  set near 0
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
-    set box [$guide getBox]
-    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
-      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
-        if {![dict exists $boxes $bx,$by]} continue
-        foreach rect [dict get $boxes $bx,$by] {
-          lassign $rect rx0 ry0 rx1 ry1
-          if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} break
-  }
-  if {$near} {
-    odb::dbWire_destroy [$net getWire]
-    dict set nets [$net getName] 1
-    incr neighbours
-  }
-}
-puts [format "eco: %d unchanged nets near changed cells routed again on their guides" $neighbours]
-
-# Read from the database, every net carries its guides, and the detailed router takes every
-# net that has guides as one to route: with them all, it rerouted the whole engine. The nets
-# that keep their wires lose their guides, so that the router routes only the ones above.
-set kept 0
-foreach net [$block getNets] {
-  if {[dict exists $nets [$net getName]] || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts [format "eco: %d nets keep their wires and lose their guides" $kept]
-write_db $build_dir/eco_placed.odb
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route \
-  -output_drc $build_dir/reports/eco_route_drc.rpt \
-  -output_maze $build_dir/reports/eco_maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $build_dir/reports/eco_antenna.rpt
-
-write_db $build_dir/eco.odb
+source flow/engine/eco_repair.tcl

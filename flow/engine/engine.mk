@@ -33,12 +33,14 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) flow/engine/config.mk flow/
 # OWN STAGES
 # Each stage reads the database of the one before, so any of them can be run again alone.
 ENGINE_STAGES = floorplan pdn pins scan global_place stitch resize detail_place \
-	clock_registers cts global_route detail_route eco final
+	clock_registers cts global_route detail_route eco eco_retime final
 ENGINE_COMMON = flow/engine/settings.tcl flow/engine/macros.tcl flow/engine/query.tcl flow/common/libraries.tcl \
 	flow/common/constraints.tcl flow/common/optimization.tcl flow/common/supplies.tcl \
-	flow/common/checks.tcl flow/common/scan.tcl $(ENGINE_SDC)
+	flow/common/checks.tcl flow/common/scan.tcl flow/common/stages.tcl $(ENGINE_SDC)
 
-$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_TILE_LEF)
+ENGINE_TILE_LIBS = $(foreach lib,$(ENGINE_TILE_LIB_SS) $(ENGINE_TILE_LIB_FF),$(lib) $(basename $(lib))_early.lib)
+
+$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIBS)
 $(ENGINE_BUILD)/pdn.odb: $(ENGINE_BUILD)/floorplan.odb
 $(ENGINE_BUILD)/pins.odb: $(ENGINE_BUILD)/pdn.odb
 $(ENGINE_BUILD)/scan.odb: $(ENGINE_BUILD)/pins.odb
@@ -54,9 +56,15 @@ $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
 # session of its own (see flow/engine/eco.tcl).
 $(ENGINE_BUILD)/detail_route.spef: $(ENGINE_BUILD)/detail_route.odb flow/engine/extract.tcl
 	EXTRACT_STAGE=detail_route $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_detail_route.log
-$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef flow/engine/clock_arrivals.tcl \
+ENGINE_ECO = flow/engine/eco_session.tcl flow/engine/eco_repair.tcl flow/engine/clock_arrivals.tcl \
 	$(TILE_BUILD)/reports/final/timing.rpt
-$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/eco.odb
+$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef $(ENGINE_ECO)
+# A second round times the first one's routes on their own extracted wires and repairs what
+# misses there.
+$(ENGINE_BUILD)/eco.spef: $(ENGINE_BUILD)/eco.odb flow/engine/extract.tcl
+	EXTRACT_STAGE=eco $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_eco.log
+$(ENGINE_BUILD)/eco_retime.odb: $(ENGINE_BUILD)/eco.odb $(ENGINE_BUILD)/eco.spef $(ENGINE_ECO)
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/eco_retime.odb
 
 $(ENGINE_BUILD)/%.odb: flow/engine/%.tcl $(ENGINE_COMMON)
 	mkdir -p $(ENGINE_BUILD)/logs
@@ -130,6 +138,38 @@ engine-ci: $(ENGINE_BUILD)/stitch.odb
 
 engine-check-floorplan: $(ENGINE_BUILD)/detail_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level engine $(ENGINE_BUILD)/detail_place.odb
+
+# CI does not place the engine, so its settings are checked alone and its constraints on the
+# synthesized netlist.
+CI_TARGETS += engine-check-settings engine-check-settings-bad engine-early
+.PHONY: engine-check-settings engine-check-settings-bad engine-early
+
+engine-check-settings:
+	python3 scripts/check_settings.py
+
+# The settings check must refuse each of these edits.
+ENGINE_BAD_SETTINGS = $(ENGINE_BUILD)/settings_bad
+engine-check-settings-bad:
+	mkdir -p $(ENGINE_BAD_SETTINGS)
+	sed -e 's/^set tile_channel .*/set tile_channel 12.0/' -e 's/^set max_routing_layer .*/set max_routing_layer M8/' \
+		-e '/^set scan_chains /d' flow/engine/settings.tcl > $(ENGINE_BAD_SETTINGS)/settings.tcl
+	sed 's/edge_pins $$east $$layer east/edge_pins $$east $$layer south/' flow/engine/pins.tcl > $(ENGINE_BAD_SETTINGS)/pins.tcl
+	sed 's/-orientation R180/-orientation R0/' flow/engine/floorplan.tcl > $(ENGINE_BAD_SETTINGS)/floorplan.tcl
+	sed 's/^set tile_chains .*/set tile_chains 3/' flow/engine/stitch.tcl > $(ENGINE_BAD_SETTINGS)/stitch.tcl
+	! python3 scripts/check_settings.py --settings $(ENGINE_BAD_SETTINGS)/settings.tcl --pins $(ENGINE_BAD_SETTINGS)/pins.tcl \
+		--floorplan $(ENGINE_BAD_SETTINGS)/floorplan.tcl --stitch $(ENGINE_BAD_SETTINGS)/stitch.tcl > $(ENGINE_BAD_SETTINGS)/check.log
+	cat $(ENGINE_BAD_SETTINGS)/check.log
+	for fault in 'channels: tile_channel 12' 'routing: max_routing_layer M8' 'settings: scan_chains is not set' \
+			'pins: feed_out_data goes on the south edge' 'macros: the top row of tiles is R0' 'scan: the engine stitches 3 chains'; do \
+		grep -qF "FAIL $$fault" $(ENGINE_BAD_SETTINGS)/check.log || { echo "not refused: $$fault"; exit 1; }; \
+	done
+
+# Without the tile's views, paths into and out of the tiles are left to the full run. The
+# early run's best verdict is PARTIAL, and OPEN exits 0 too, so the verdict line is read.
+engine-early: $(ENGINE_BUILD)/synth.v
+	mkdir -p $(ENGINE_BUILD)/logs
+	signoff run signoff/engine.toml --early $< --out $(SIGNOFF_OUT)/engine_early -j $(NUM_CORES) 2>&1 | tee $(ENGINE_BUILD)/logs/early.log
+	tail -n 1 $(ENGINE_BUILD)/logs/early.log | grep -q '^SIGNOFF PARTIAL '
 
 .PHONY: clean-engine
 clean-engine:

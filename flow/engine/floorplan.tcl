@@ -101,6 +101,11 @@ set core_y0 $margin
 set core_x1 [expr { $margin + $core_width }]
 set core_y1 [expr { $margin + $core_height }]
 
+if { $die_width * $die_height > $die_area_limit } {
+  utl::error FLW 106 [format "die %.2f x %.2f um (%.0f um2) exceeds the outline of %.0f um2" \
+    $die_width $die_height [expr { $die_width * $die_height }] $die_area_limit]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

@@ -8,6 +8,7 @@ set tile_libs [list ss $::env(ENGINE_TILE_LIB_SS) ff $::env(ENGINE_TILE_LIB_FF)]
 
 # FLOORPLAN
 set core_margin 1.08 ;# die edge to core edge, room for the pins outside the straps
+set die_area_limit 190600 ;# um2
 set west_region 60.0 ;# base buffers, band controller, streamer, register file, input stations
 set pin_channel 7.0 ;# shared pin channel of a traceback bank pair
 set tile_channel 8.0

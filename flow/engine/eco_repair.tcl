@@ -1,0 +1,174 @@
+# REPAIR
+repair_design
+eco_figures "after repair_design"
+
+# Pins that repair_design leaves over the slew limit: with the extracted wires annotated it does
+# not see the long wire behind them (run engine-24pe-ports: a scan flop drove a load 80 um away).
+# Each such net gets a buffer at its driver for the loads more than slew_fix_reach away.
+set slew_fix_reach 10.0 ;# um
+set slew_fix_buffer BUFx4_ASAP7_75t_R
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set nets {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    dict set nets [sta::get_full_name [$pin net]] 1
+  }
+}
+set index 0
+foreach net_name [dict keys $nets] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $slew_fix_reach} {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {![llength $far]} continue
+  insert_buffer -net [sta_net $net_name] -load_pins [lmap name $far {sta_pin $name}] -buffer_cell $slew_fix_buffer \
+    -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+    -buffer_name ${eco_output}_slew_fix_${index}_ -net_name ${eco_output}_slew_fix_${index}_net
+  puts "eco: net $net_name: buffer ${eco_output}_slew_fix_${index}_ at its driver for [llength $far] far loads"
+  incr index
+}
+eco_figures "after slew buffers"
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin 5
+eco_figures "repaired, before legalization"
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+source flow/common/supplies.tcl
+
+# ROUTES
+# Every net of a changed cell, and every net that a taken-out trim joined, loses its wires;
+# global routing routes them again.
+set nets $merged
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts [format "eco: %d cells added, resized or moved, %d trims taken out, %d nets rerouted" \
+  [llength $changed] $removed $destroyed]
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$eco_output.rpt
+
+# A round that changes nothing keeps the routes as they are.
+if {![llength $changed] && !$destroyed} {
+  puts "eco: nothing to mend, the routed database is kept"
+  write_db $build_dir/$eco_output.odb
+  return
+}
+
+# NEIGHBOURS
+# A first trial left 8 M2 shorts between new nets and the kept wires of unchanged nets, which
+# the router could not move (run engine-24pe-ports). Unchanged nets whose global-route guides on
+# M1 to M3 cover a changed cell, or come within eco_reach of it, lose their wires too and keep
+# their guides, so that the detailed router may route them round the new cells.
+set eco_reach 0.5 ;# um
+set bucket [expr {10 * $dbu}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set reach [expr {int($eco_reach * $dbu)}]
+  set rect [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set bx [expr {[lindex $rect 0] / $bucket}]} {$bx <= [lindex $rect 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $rect 1] / $bucket}]} {$by <= [lindex $rect 3] / $bucket} {incr by} {
+      dict lappend boxes $bx,$by $rect
+    }
+  }
+}
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+    set box [$guide getBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
+        if {![dict exists $boxes $bx,$by]} continue
+        foreach rect [dict get $boxes $bx,$by] {
+          lassign $rect rx0 ry0 rx1 ry1
+          if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} break
+  }
+  if {$near} {
+    odb::dbWire_destroy [$net getWire]
+    dict set nets [$net getName] 1
+    incr neighbours
+  }
+}
+puts [format "eco: %d unchanged nets near changed cells routed again on their guides" $neighbours]
+
+# Read from the database, every net carries its guides, and the detailed router takes every
+# net that has guides as one to route: with them all, it rerouted the whole engine. The nets
+# that keep their wires lose their guides, so that the router routes only the ones above.
+set kept 0
+foreach net [$block getNets] {
+  if {[dict exists $nets [$net getName]] || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts [format "eco: %d nets keep their wires and lose their guides" $kept]
+write_db $build_dir/${eco_output}_placed.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route \
+  -output_drc $build_dir/reports/${eco_output}_route_drc.rpt \
+  -output_maze $build_dir/reports/${eco_output}_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file $build_dir/reports/${eco_output}_antenna.rpt
+
+write_db $build_dir/$eco_output.odb
