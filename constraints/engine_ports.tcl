@@ -9,9 +9,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # PORT BUDGETS
+# Flat timing over both levels defines port_reference, which counts the budgets from the
+# engine's own registers as the engine's sign-off does: there the tiles are macros, and their
+# registers would otherwise pull the mean about 35 ps earlier.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+if {[info commands port_reference] ne ""} {
+  set outside [port_reference clk]
+  set cfg_outside [port_reference cfg_clk]
+} else {
+  set outside [at_mean_arrival clk]
+  set cfg_outside [at_mean_arrival cfg_clk]
+}
 
 # Feed and result rings
 # An engine at the end of a row sees the dispatcher or the collector across the die over

@@ -169,7 +169,49 @@ if {[llength $faults]} {
 }
 
 # CONSTRAINTS
-# The port budgets count from the mean clock arrival of the built trees.
+# The port budgets count from the register nearest the mean clock arrival of the engine's own
+# registers, the rule of at_mean_arrival applied to the registers outside the tiles. The
+# engine's sign-off sees the tiles as macros, so this is the reference it uses at this corner.
+proc port_reference {clock} {
+  foreach other [sta::all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      sta::set_propagated_clock $other
+    }
+  }
+  set found [::clock_arrival::latencies]
+  if {![dict exists $found $clock]} {
+    error "flat_timing: $clock reaches no register"
+  }
+  set pins {}
+  set times {}
+  dict for {pin corners} [dict get $found $clock] {
+    if {[string match {tiles\[*} [sta::get_full_name [$pin instance]]]} continue
+    dict set pins $pin $corners
+    dict for {scene time} $corners {
+      dict lappend times $scene $time
+    }
+  }
+  set means [dict map {scene values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {scene time} [dict get $rising $clock] {
+      set off [expr {max($off, abs($time - [dict get $means $scene]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "flat_timing: no engine register on $clock is clocked upright"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  set mean [expr {[lindex [dict values $means] 0] * 1e12}]
+  lappend ::port_references [format "%-8s %-60s mean of %d engine registers %.1f ps, reference %.1f ps off" \
+    $clock $name [dict size $pins] $mean [expr {$off * 1e12}]]
+  return [list -clock $clock -reference_pin $pin]
+}
+set port_references {}
 set ::clock_tree_built 1
 set sdc_log [capture {read_sdc constraints/engine_func.sdc}]
 set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $sdc_log]
@@ -189,6 +231,8 @@ if {[llength $banner]} {
 puts $report "Flat timing of aln_engine at [string toupper $corner], $check checks"
 puts $report "engine $engine_netlist, [expr {$estimate ? "no SPEF" : $engine_spef}]"
 puts $report "tile   $tile_netlist, $tile_spef for every instance"
+puts $report "\nPORT BUDGET REFERENCES"
+puts $report [join $port_references \n]
 puts $report "\nPARASITIC ANNOTATION (drivers with loads)"
 puts $report [format "%-16s %8s %8s" owner open partly]
 puts $report [join $annotation \n]
@@ -280,14 +324,51 @@ judge "${check}_move_select_slack_ps" [format %.1f $slack] [expr {$slack >= 0}] 
 
 # CLOCK INSERTION
 # Each clock pin's arrival midway between early and late, from the same measure as the port
-# budgets. The SRAM clock pins count in the engine's skew, because they are sinks of its tree.
+# budgets. Skew and insertion are judged over the registers of both levels, those behind clock
+# gates included. The SRAM clock pins are clocked ahead of their writers by design and are
+# judged against them below; the tile clock pins are shown for the tiles' own trees.
 set latencies [::clock_arrival::latencies]
 set sram_arrivals {}
 set register_arrivals {}
 puts $report "\nCLOCK INSERTION (ps from the clock pin, arrival midway between early and late)"
 puts $report [format "%-8s %-22s %8s %8s %8s %8s %8s" clock sinks count min max mean spread]
+# Whether a clock pin's net is driven through buffers and inverters from a clock gate, by net.
+set gate_memo {}
+proc behind_gate {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set name [sta::get_full_name $net]
+  if {[dict exists $::gate_memo $name]} {
+    return [dict get $::gate_memo $name]
+  }
+  set gated 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_driver] || [$other is_hierarchical] || [$other is_top_level_port]} continue
+    set cell [get_property [$other instance] ref_name]
+    if {[string match ICG* $cell]} {
+      set gated 1
+    } elseif {[string match BUF* $cell] || [string match INV* $cell]} {
+      set gated [behind_gate [sta::find_pin [sta::get_full_name [$other instance]]/A]]
+    }
+    break
+  }
+  $pins finish
+  dict set ::gate_memo $name $gated
+  return $gated
+}
+
+proc spread_line {clock group times} {
+  return [format "%-8s %-22s %8d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
 foreach clock [lsort [dict keys $latencies]] {
-  set groups [dict create "top registers" {} "tile registers" {} "SRAM clock pins" {}]
+  set groups [dict create "top registers" {} "top gated registers" {} "tile registers" {} "SRAM clock pins" {}]
   dict for {pin corners} [dict get $latencies $clock] {
     set time [expr {[dict get $corners $corner] * 1e12}]
     set instance [sta::get_full_name [$pin instance]]
@@ -298,27 +379,34 @@ foreach clock [lsort [dict keys $latencies]] {
       dict lappend groups "tile registers" $time
       dict set register_arrivals $instance $time
     } else {
-      dict lappend groups "top registers" $time
+      set gated [behind_gate $pin]
+      dict lappend groups [expr {$gated ? "top gated registers" : "top registers"}] $time
       dict set register_arrivals $instance $time
     }
   }
-  set all {}
+  set registers {}
   dict for {group times} $groups {
     if {[llength $times]} {
-      puts $report [format "%-8s %-22s %8d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
-      lappend all {*}$times
+      puts $report [spread_line $clock $group $times]
+      if {$group ne "SRAM clock pins"} {
+        lappend registers {*}$times
+      }
     }
   }
-  set insertion [tcl::mathfunc::max {*}$all]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
-  puts $report [format "%-8s %-22s %8d %8.1f %8.1f %8.1f %8.1f" $clock "all sinks" [llength $all] \
-    [tcl::mathfunc::min {*}$all] $insertion [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $skew]
-  judge "${clock}_insertion_ps" [format %.1f $insertion] [expr {$insertion <= 595}] "<= 595"
-  judge "${clock}_skew_ps" [format %.1f $skew] [expr {$skew <= 100}] "<= 100"
+  if {![llength $registers]} {
+    error "flat_timing: $clock reaches no register"
+  }
+  puts $report [spread_line $clock "registers" $registers]
+  set insertion [tcl::mathfunc::max {*}$registers]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$registers]}]
+  judge "${clock}_insertion_ps" [format %.1f $insertion] [expr {$insertion <= 595}] "<= 595 (registers of both levels)"
+  judge "${clock}_skew_ps" [format %.1f $skew] [expr {$skew <= 100}] "<= 100 (registers of both levels, gated ones in)"
 }
+set tile_pins {}
+foreach t $tile_indices {
+  lappend tile_pins [format %.1f [expr {[sta::time_sta_ui [get_property [lindex [tile_pins $t clk] 0] arrival_max_rise]]}]]
+}
+puts $report "tile clock pins, tiles 0 to 11 (late arrival, ps): [join $tile_pins { }]"
 
 # SRAM CLOCK AGAINST THE TB_DATA REGISTERS
 # Each traceback SRAM is clocked ahead of the tile registers that drive its write data, which
