@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 # engine-24pe-cts2); joined at the pin end of a long wire, the wire slowed whole branches of
 # the register tree. The tiles' tree runs along the band next to the traceback banks and
 # arrives well ahead of them, so its nets are candidates too. A traceback bank is aimed
-# sram_clock_advance ahead of its tile's tb_data registers, a base buffer sram_clock_advance
-# ahead of the engine's registers.
+# sram_clock_advance ahead of the middle of its tile's tb_data registers, which spread over
+# up to 18 ps (run tile-24pe-route), a base buffer sram_clock_advance ahead of the engine's
+# registers.
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]
   return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -367,7 +368,7 @@ set engine_mean [register_mean]
 set clock_nets [clock_net_arrivals]
 set targets {}
 foreach tile $tiles {
-  set traceback [expr {[pin_arrival [$tile getName]/clk] + [tile_figure traceback_earliest]}]
+  set traceback [expr {[pin_arrival [$tile getName]/clk] + ([tile_figure traceback_earliest] + [tile_figure traceback_latest]) / 2.0}]
   foreach load [block_loads [[$tile findITerm {tb_data[0]}] getNet] 3] {
     if {[[[$load getInst] getMaster] getName] eq "fakeram_256x128"} {
       dict set targets [$load getInst] [expr {$traceback - $sram_clock_advance}]
