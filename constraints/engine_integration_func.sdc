@@ -3,7 +3,7 @@
 # after the pin. The session names its corner (ss, tt or ff) in integration_corner before it
 # reads this file. Insertion in ps, clk and cfg_clk, run engine-24pe-eco.
 if {![info exists integration_corner] || $integration_corner ni {ss tt ff}} {
-  error "engine_integration_func.sdc: set integration_corner to ss, tt or ff first"
+  error "aln_engine functional constraints: set integration_corner to ss, tt or ff first"
 }
 set insertion [dict get {
   ss {clk 476.1 cfg_clk 115.1}

@@ -4,7 +4,7 @@
 # reads this file. Insertion in ps, clk and cfg_clk, run engine-24pe-eco, as measured in the
 # functional mode.
 if {![info exists integration_corner] || $integration_corner ni {ss tt ff}} {
-  error "engine_integration_shift.sdc: set integration_corner to ss, tt or ff first"
+  error "aln_engine shift constraints: set integration_corner to ss, tt or ff first"
 }
 set insertion [dict get {
   ss {clk 476.1 cfg_clk 115.1}

@@ -65,14 +65,15 @@ tile-views-agree-bad:
 
 # ABSTRACTS
 # Each abstract must carry pin shapes, obstructions and supply pins, and two instances placed
-# side by side must meet pin for pin at the shared edge: the engine's rings, the tile's chain.
+# side by side must meet pin for pin where their outlines touch (the engine's rings, the
+# tile's chain).
 abstract-abutment:
 	mkdir -p $(HANDOFF_CHECKS)
 	{ $(OPENROAD_PYTHON) scripts/abstract_abutment.py --tech $(HANDOFF_TECH_LEF) $(HANDOFF_ENGINE)/aln_engine.lef \
 		&& $(OPENROAD_PYTHON) scripts/abstract_abutment.py --tech $(HANDOFF_TECH_LEF) $(HANDOFF_TILE)/aln_tile.lef; } 2>&1 \
 		| tee $(HANDOFF_CHECKS)/abstract_abutment.log
 
-# Copies of the engine's abstract with one ring output moved by two M4 tracks, without its
+# Copies of the engine's abstract with one ring output moved by one M4 track, without its
 # obstructions and without its power pin.
 HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 abstract-abutment-bad:
