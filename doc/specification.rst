@@ -518,8 +518,17 @@ any tile flop                          at most 20 ps after the
                                        tile's traceback registers
 =====================================  ========================
 
-The last row comes from the second review (D5): with the SRAM clock early,
-a late flop elsewhere in the tile would push the engine's spread past 100 ps.
+The insertion and skew limits count the clock pins of every register of both
+levels, including the registers behind the engine's three clock gates and
+each tile's PE array gate. The SRAM clock pins are not registers. They are
+clocked early by design, so that their inputs meet 50 ps of hold with few
+buffers, and are held to their own window against the registers that drive
+their inputs (see SRAM clock window below). The tile clock pins are the roots
+of the tiles' own trees and do not count either.
+
+The last row comes from the second review (D5). The traceback SRAMs are
+clocked up to 80 ps ahead of their tile's traceback registers, and the row
+keeps every register of the tile within 100 ps of them.
 
 Each tile carries its own tree, about 240 ps from its clock pin to its
 registers at SS, so the engine clocks the tiles' pins that much ahead of its

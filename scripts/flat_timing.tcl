@@ -408,50 +408,78 @@ foreach t $tile_indices {
 }
 puts $report "tile clock pins, tiles 0 to 11 (late arrival, ps): [join $tile_pins { }]"
 
-# SRAM CLOCK AGAINST THE TB_DATA REGISTERS
-# Each traceback SRAM is clocked ahead of the tile registers that drive its write data, which
-# are found from the paths through the tile's tb_data pins.
-set write_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "lib_pin_name =~ wd_in*"]
-puts $report "\nTRACEBACK SRAM CLOCK AGAINST THE TB_DATA REGISTERS (ps, register arrival minus SRAM arrival)"
-puts $report [format "%-16s %-34s %8s %9s %9s %8s %8s" tile SRAM arrival "regs min" "regs max" "ahead min" "ahead max"]
+# SRAM CLOCK AGAINST ITS WRITERS
+# Each SRAM is clocked ahead of the registers that write its data: a traceback bank's are its
+# tile's tb_data registers, a base buffer's the feed station's. The writers are the start
+# points of the worst path to each write-data pin. The worst slack into all of the SRAM's
+# inputs and out of its read port is reported at this corner too.
+set sram_ahead_low 60 ;# ps at SS, specification, Clocking
+set sram_ahead_high 80
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
+if {[llength $sram_cells] != 28} {
+  error "flat_timing: [llength $sram_cells] SRAMs, not 28"
+}
+puts $report "\nSRAM CLOCK AGAINST ITS WRITERS (ps; ahead is writer arrival minus SRAM arrival)"
+puts $report [format "%-34s %8s %7s %9s %9s %9s %9s %9s %9s" SRAM arrival writers "regs min" "regs max" \
+  "ahead min" "ahead max" "in slack" "out slack"]
 set aheads {}
-foreach t $tile_indices {
-  set name [tile_name $t]
-  set paths [find_timing_paths -path_delay max -through [tile_pins $t tb_data*] -to $write_data \
-    -group_path_count 1000 -endpoint_path_count 1]
-  set drivers {}
-  foreach path $paths {
-    set register [sta::get_full_name [[get_property $path startpoint] instance]]
-    set sram [sta::get_full_name [[get_property $path endpoint] instance]]
-    if {![dict exists $register_arrivals $register]} {
-      error "flat_timing: $register drives $sram through $name/tb_data but has no clock arrival"
+set in_worst {}
+set out_worst {}
+foreach cell $sram_cells {
+  set sram [get_full_name $cell]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
     }
-    dict lappend drivers $sram [dict get $register_arrivals $register]
   }
-  if {[dict size $drivers] != 2} {
-    error "flat_timing: the tb_data registers of $name reach [dict size $drivers] SRAMs, not 2"
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set paths [find_timing_paths -path_delay $delay -to $inputs -group_path_count 1000 -endpoint_path_count 1]
+  set times {}
+  set in_slack {}
+  foreach path $paths {
+    lappend in_slack [get_property $path slack]
+    if {![string match wd_in* [get_property [get_property $path endpoint] lib_pin_name]]} continue
+    set register [sta::get_full_name [[get_property $path startpoint] instance]]
+    if {![dict exists $register_arrivals $register]} {
+      error "flat_timing: $register writes $sram but has no clock arrival"
+    }
+    lappend times [dict get $register_arrivals $register]
   }
-  dict for {sram times} $drivers {
-    set arrival [dict get $sram_arrivals $sram]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts $report [format "%-16s %-34s %8.1f %9.1f %9.1f %8.1f %8.1f" $name $sram $arrival $low $high \
-      [expr {$low - $arrival}] [expr {$high - $arrival}]]
-    lappend aheads [expr {$low - $arrival}] [expr {$high - $arrival}]
+  if {![llength $times]} {
+    error "flat_timing: no register writes $sram"
   }
+  set out_paths [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $out_paths]} {
+    error "flat_timing: the read port of $sram reaches no register"
+  }
+  set out_slack [get_property [lindex $out_paths 0] slack]
+  set arrival [dict get $sram_arrivals $sram]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set worst_in [tcl::mathfunc::min {*}$in_slack]
+  puts $report [format "%-34s %8.1f %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $sram $arrival [llength $times] $low $high \
+    [expr {$low - $arrival}] [expr {$high - $arrival}] $worst_in $out_slack]
+  lappend aheads [expr {$low - $arrival}] [expr {$high - $arrival}]
+  lappend in_worst $worst_in
+  lappend out_worst $out_slack
 }
 
-# The window of 60 to 80 ps is a budget at SS. The tree is faster at FF, so the advance shrinks
-# there and is only reported.
+# The window is a budget at SS. The tree is faster at FF, so the advance shrinks there and is
+# only reported; the slacks into and out of the SRAMs are judged at both corners.
 set ahead_min [tcl::mathfunc::min {*}$aheads]
 set ahead_max [tcl::mathfunc::max {*}$aheads]
 if {$corner eq "ss"} {
-  judge "sram_clock_ahead_min_ps" [format %.1f $ahead_min] [expr {$ahead_min >= 60}] ">= 60"
-  judge "sram_clock_ahead_max_ps" [format %.1f $ahead_max] [expr {$ahead_max <= 80}] "<= 80"
+  judge "sram_clock_ahead_min_ps" [format %.1f $ahead_min] [expr {$ahead_min >= $sram_ahead_low}] ">= $sram_ahead_low"
+  judge "sram_clock_ahead_max_ps" [format %.1f $ahead_max] [expr {$ahead_max <= $sram_ahead_high}] "<= $sram_ahead_high"
 } else {
-  judge "sram_clock_ahead_min_ps" [format %.1f $ahead_min] {} "60 to 80 at SS"
-  judge "sram_clock_ahead_max_ps" [format %.1f $ahead_max] {} "60 to 80 at SS"
+  judge "sram_clock_ahead_min_ps" [format %.1f $ahead_min] {} "$sram_ahead_low to $sram_ahead_high at SS"
+  judge "sram_clock_ahead_max_ps" [format %.1f $ahead_max] {} "$sram_ahead_low to $sram_ahead_high at SS"
 }
+set worst [tcl::mathfunc::min {*}$in_worst]
+judge "sram_input_${check}_slack_ps" [format %.1f $worst] [expr {$worst >= 0}] ">= 0"
+set worst [tcl::mathfunc::min {*}$out_worst]
+judge "sram_read_${check}_slack_ps" [format %.1f $worst] [expr {$worst >= 0}] ">= 0"
 
 # SUMMARY
 puts $report "\nSUMMARY"

@@ -15,15 +15,16 @@ tile-clock-bad: $(TILE_BUILD)/final.odb
 # Every level from the checkout to GDS and its views, the sign-off command on each level, and
 # the project's own checks. A failed step does not stop the others, and the target fails at the
 # end if any of them failed. It takes hours, so it stays out of CI.
-SIGNOFF_OWN_CHECKS = tile-clock-check scan-shift-tile scan-shift-engine flat-timing views-agree abutment own-checks
+SIGNOFF_OWN_CHECKS = tile-clock-check scan-shift-tile scan-shift-engine flat-timing views-agree abutment own-checks \
+	tile-views-agree abstract-abutment
 
 .PHONY: signoff
 signoff:
 	$(MAKE) tile tile-views
 	$(MAKE) engine engine-views
 	status=0; \
-	signoff run signoff/tile.toml -j $(NUM_CORES) --out build/signoff/tile || status=1; \
-	signoff run signoff/engine.toml -j $(NUM_CORES) --out build/signoff/engine || status=1; \
+	signoff run signoff/tile.toml -j $(NUM_CORES) --record --out build/signoff/tile || status=1; \
+	signoff run signoff/engine.toml -j $(NUM_CORES) --record --out build/signoff/engine || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

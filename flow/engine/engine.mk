@@ -117,7 +117,8 @@ engine-floorplan: $(ENGINE_BUILD)/pins.odb
 engine-place: $(ENGINE_BUILD)/detail_place.odb engine-report engine-image
 engine-report: $(ENGINE_BUILD)/reports/placed.rpt
 engine-image: $(ENGINE_BUILD)/engine_placed.png
-engine-route: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/reports/cts/timing.rpt $(ENGINE_BUILD)/reports/global_route/timing.rpt
+engine-route: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/reports/cts/timing.rpt $(ENGINE_BUILD)/reports/global_route/timing.rpt \
+	$(ENGINE_BUILD)/reports/final/timing.rpt
 engine-gds: $(ENGINE_BUILD)/final.gds
 engine: engine-route engine-gds $(ENGINE_BUILD)/engine.png
 $(addprefix engine-,$(ENGINE_STAGES)): engine-%: $(ENGINE_BUILD)/%.odb
