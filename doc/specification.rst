@@ -512,8 +512,9 @@ insertion from the engine pin          at most 595 ps
 skew inside a tile                     at most 80 ps
 skew across the engine                 at most 100 ps
 chain-neighbour tiles (5 and 6 too)    within 20 ps
-SRAM clock pins                        60 to 80 ps ahead of the
-                                       flops that drive them
+SRAM clock pins                        inside the window below (aim
+                                       60 to 80 ps ahead of the
+                                       flops that drive them)
 any tile flop                          at most 20 ps after the
                                        tile's traceback registers
 =====================================  ========================
@@ -550,6 +551,38 @@ The register tree is delayed at the port until the engine's registers meet
 the tiles' registers on average. The two trees use different thresholds and
 scale differently from SS to FF (about 0.67 against 0.53), which the balance
 must allow for at both corners.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+The kit's SRAM models need 50 ps of setup and 50 ps of hold at every input
+and launch their read data 218 ps after the clock, all from a typical view
+that the constraints derate by 10% either way. Clocking an SRAM ``A`` ps ahead
+of the registers that write it moves three checks:
+
+* write hold at FF: the write path's shortest delay, its hold buffers and the
+  advance at FF must cover 50 ps of hold and 8 ps of uncertainty, so a larger
+  advance needs fewer buffers;
+* write setup at SS: the advance, the write path's longest delay, 50 ps of
+  setup and 33 ps of uncertainty must fit in the 1,111 ps period;
+* read hold at FF: the read data leave the SRAM at least 196 ps after its
+  clock and must reach each capturing register no earlier than that
+  register's clock plus its hold time and 8 ps, so a larger advance eats
+  this margin.
+
+The advance is therefore bounded below by write hold with the budget of about
+one hold buffer an input (review R8), and above by write setup and read
+hold. The tree's delays shrink by different factors from SS to FF (the
+register tree's SLVT buffers by about 0.67, the tiles' RVT trees by about
+0.53), so the advance at FF is not a fixed share of the advance at SS, and no
+single window in ps at SS holds for every SRAM. The window is judged instead
+by what bounds it, on the flat extracted netlists: every SRAM's input hold at
+FF and read hold at FF and input setup at SS must have non-negative slack,
+and the SRAM inputs must take at most one hold buffer or delay cell an input
+on average (``make flat-timing``, ``make sram-hold-buffers``). The tree aims
+each traceback bank 60 to 80 ps ahead of the middle of its tile's tb_data
+registers and each base buffer as far ahead of the engine's mean, and the
+advance over every writer is reported.
 
 Power
 -----
