@@ -256,4 +256,4 @@ foreach net [$block getNets] {
 report_engine_clock
 eco_figures "clock mended"
 
-source flow/engine/eco_repair.tcl
+source flow/common/eco_repair.tcl

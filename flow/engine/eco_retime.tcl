@@ -9,4 +9,4 @@ source flow/engine/eco_session.tcl
 # misses there, with the same margins.
 set removed 0
 global_route -start_incremental
-source flow/engine/eco_repair.tcl
+source flow/common/eco_repair.tcl

@@ -1,5 +1,5 @@
 source flow/tile/settings.tcl
-read_db $build_dir/detail_route.odb
+read_db $build_dir/eco.odb
 
 # FILL
 # Plain fillers in every gap, taps kept. Decap cells are left out because their M1 can

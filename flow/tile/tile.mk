@@ -18,7 +18,7 @@ $(TILE_BUILD)/synth.v: $(TILE_RTL) constraints/tile_func.sdc constraints/tile_po
 # OWN STAGES
 # Each stage reads the database of the one before, so any of them can be run again alone.
 TILE_STAGES = floorplan pins pdn taps scan global_place stitch detail_place resize \
-	cts global_route detail_route final
+	cts global_route detail_route eco final
 TILE_COMMON = flow/tile/settings.tcl flow/common/libraries.tcl flow/common/constraints.tcl \
 	flow/tile/clock_arrivals.tcl flow/common/stages.tcl \
 	flow/common/optimization.tcl flow/common/supplies.tcl flow/common/scan.tcl \
@@ -36,7 +36,11 @@ $(TILE_BUILD)/resize.odb: $(TILE_BUILD)/detail_place.odb
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/resize.odb
 $(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/cts.odb
 $(TILE_BUILD)/detail_route.odb: $(TILE_BUILD)/global_route.odb
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/detail_route.odb
+# The ECO stage judges the routed tile on its extracted wires, written in a session of its own.
+$(TILE_BUILD)/detail_route.spef: $(TILE_BUILD)/detail_route.odb flow/tile/extract.tcl
+	EXTRACT_STAGE=detail_route $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TILE_BUILD)/logs/extract_detail_route.log
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/detail_route.odb $(TILE_BUILD)/detail_route.spef flow/common/eco.tcl flow/common/eco_repair.tcl
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/eco.odb
 
 $(TILE_BUILD)/%.odb: flow/tile/%.tcl $(TILE_COMMON)
 	mkdir -p $(TILE_BUILD)/logs

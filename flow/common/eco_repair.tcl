@@ -89,7 +89,7 @@ foreach name [dict keys $nets] {
     incr destroyed
   }
 }
-puts [format "eco: %d cells added, resized or moved, %d trims taken out, %d nets rerouted" \
+puts [format "eco: %d cells added, resized or moved, %d taken out, %d nets rerouted" \
   [llength $changed] $removed $destroyed]
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$eco_output.rpt
 
