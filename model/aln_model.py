@@ -9,6 +9,9 @@ BAND_WIDTH = TILES * PES_PER_TILE
 CHUNK_DIAGONALS = 512
 MOVE_LAG = 5
 
+# The engine sees a Z-drop a few anti-diagonals late and sweeps on meanwhile, writing their traceback words.
+DROP_OVERRUN = 16
+
 # BASE CODES
 CODE_N = 4
 CODE_BOUNDARY = 6
@@ -575,6 +578,7 @@ class ChunkRecord:
     moves: list
     drops: list
     bests: list
+    words: list = field(default_factory=list)
 
 
 @dataclass
@@ -727,6 +731,10 @@ class JobRunner:
                 end_diagonal, end_index, end_score = diagonal, best_index, best_score
                 break
 
+        words = [tile_words(bits) for bits in traceback[1:]]
+        if reason == REASON_ZDROP:
+            words += self.overrun(band, len(moves), last_diagonal, edge_history)
+
         operations = self.walk(traceback, valid, moves, end_diagonal, end_index)
         runs = self.runs(operations)
         end_row = tops[end_diagonal] + end_index
@@ -742,7 +750,18 @@ class JobRunner:
             counters.longest_run = max(counters.longest_run, max(length for _, length in runs))
         return ChunkRecord(origin=origin, start_score=start_score, diagonals=diagonals, reason=reason,
                            end=end, score=end_score, operations=operations, runs=runs, moves=moves[1:],
-                           drops=drops, bests=bests)
+                           drops=drops, bests=bests, words=words)
+
+    def overrun(self, band, first_diagonal, last_diagonal, edge_history):
+        """Traceback words of the anti-diagonals after a Z-drop, swept by the same rules but not counted."""
+        band.counters = Counters()
+        words = []
+        for diagonal in range(first_diagonal, min(first_diagonal + DROP_OVERRUN, last_diagonal + 1)):
+            move = self.next_move(band, diagonal, edge_history, band.counters)
+            bits, _, _, _ = band.step(diagonal, move)
+            edge_history.append(band.edges())
+            words.append(tile_words(bits))
+        return words
 
     def run(self, descriptor, query, reference):
         counters = Counters()
@@ -767,6 +786,12 @@ class JobRunner:
             start_score = chunk.score
         return JobRecord(descriptor=descriptor, scoring=self.scoring, chunks=chunks, results=results,
                          maximum=job_state["maximum"], counters=counters)
+
+
+def tile_words(bits):
+    """One anti-diagonal's traceback word of each tile, with PE k of the tile in bits 4k+3:4k."""
+    return [sum(value << (4 * k) for k, value in enumerate(bits[start:start + PES_PER_TILE]))
+            for start in range(0, len(bits), PES_PER_TILE)]
 
 
 def chunk_cycles(width, diagonals, walk_diagonals):

@@ -25,6 +25,8 @@ module aln_engine_tb;
 
   localparam logic [31:0] SCORE_DEFAULT = 32'h0204_0402;
 
+  localparam int TILES = 12;
+
   // Status word with reason "reset", tag 0, positions 0, last set and score 0
   localparam logic [63:0] RESET_WORD = 64'h8018_0000_0100_0000;
 
@@ -149,6 +151,16 @@ module aln_engine_tb;
   int            case_first[string];
   int            case_count[string];
 
+  // Model traceback words of each job, its chunks in order, and of each chunk the anti-diagonals that its sweep
+  // must write and the words given, which run further after a Z-drop
+  logic [95:0]   traceback_words[$];
+  int            chunk_first_word[$];
+  int            chunk_diagonals[$];
+  int            chunk_word_count[$];
+  int            job_first_chunk[$];
+  int            job_chunk_count[$];
+  bit            traceback_check = 1;
+
   task automatic load_case(input string name);
     string        path;
     string        line;
@@ -194,6 +206,8 @@ module aln_engine_tb;
           job.config_index = configs.size() - 1;
           job.tag = tag;
           jobs.push_back(job);
+          job_first_chunk.push_back(-1);
+          job_chunk_count.push_back(0);
           feed_left = feed_count;
           result_left = result_count;
         end
@@ -218,6 +232,79 @@ module aln_engine_tb;
     case_count[name] = jobs.size() - case_first[name];
     if (case_count[name] == 0) fail($sformatf("%s holds no job", path));
     $display("case %s: %0d jobs", name, case_count[name]);
+    if (traceback_check) load_traceback(name);
+  endtask
+
+  // Each job of the case gives its chunks, each chunk a line of TILES words per anti-diagonal from d = 1
+  task automatic load_traceback(input string name);
+    string        path;
+    string        line;
+    int           file;
+    int           line_number;
+    int           job;
+    int           fields;
+    int           chunks_left;
+    int           words_left;
+    int           status_words;
+    bit           ended;
+    logic [7:0]   tag;
+    int           chunk_count;
+    int           diagonals;
+    int           word_count;
+    logic [95:0]  word [TILES];
+
+    path = {case_folder, "/", name, ".tbw"};
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("cannot read %s", path));
+    line_number = 0;
+    job = case_first[name] - 1;
+    chunks_left = 0;
+    words_left = 0;
+    ended = 0;
+    while (!ended && $fgets(line, file) != 0) begin
+      line_number++;
+      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n") continue;
+      case (line.getc(0))
+        "J": begin
+          fields = $sscanf(line, "J %h %d", tag, chunk_count);
+          job++;
+          if (fields != 2 || chunks_left != 0 || words_left != 0 || chunk_count < 1 || job >= case_first[name] + case_count[name]
+              || tag != jobs[job].tag)
+            fail($sformatf("%s line %0d: bad J line", path, line_number));
+          status_words = 0;
+          for (int index = 0; index < jobs[job].result_count; index++)
+            if (result_words[jobs[job].result_first + index][63:62] == 2'b10) status_words++;
+          if (status_words != chunk_count)
+            fail($sformatf("%s line %0d: %0d chunks, the case file has %0d status words", path, line_number, chunk_count,
+                           status_words));
+          job_first_chunk[job] = chunk_first_word.size();
+          job_chunk_count[job] = chunk_count;
+          chunks_left = chunk_count;
+        end
+        "K": begin
+          fields = $sscanf(line, "K %d %d", diagonals, word_count);
+          if (fields != 2 || chunks_left == 0 || words_left != 0 || diagonals < 1 || word_count < diagonals || word_count > 512)
+            fail($sformatf("%s line %0d: bad K line", path, line_number));
+          chunk_first_word.push_back(traceback_words.size());
+          chunk_diagonals.push_back(diagonals);
+          chunk_word_count.push_back(word_count);
+          chunks_left--;
+          words_left = word_count;
+        end
+        "T": begin
+          fields = $sscanf(line, "T %h %h %h %h %h %h %h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5],
+                           word[6], word[7], word[8], word[9], word[10], word[11]);
+          if (fields != TILES || words_left == 0) fail($sformatf("%s line %0d: bad T line", path, line_number));
+          foreach (word[tile]) traceback_words.push_back(word[tile]);
+          words_left--;
+        end
+        "X": ended = 1;
+        default: fail($sformatf("%s line %0d: unknown line", path, line_number));
+      endcase
+    end
+    $fclose(file);
+    if (!ended || chunks_left != 0 || words_left != 0 || job != case_first[name] + case_count[name] - 1)
+      fail($sformatf("%s ends early", path));
   endtask
 
   // JOB INSTANCES
@@ -246,6 +333,7 @@ module aln_engine_tb;
   // EXPECTED RESULT WORDS
   // The instances whose results are due, in order; the words are read from the case file as they arrive
   int expected_ids[$];
+  int sweep_chunks[$];    // model chunk of every sweep due, in order
   int expected_index = 0;
   int expected_words = 0;
   int aborted_ids[$];
@@ -264,6 +352,8 @@ module aln_engine_tb;
     if (expected_words == 0) last_result_cycle = cycle;
     expected_ids.push_back(id);
     expected_words += jobs[instance_job[id]].result_count;
+    for (int chunk = 0; chunk < job_chunk_count[instance_job[id]]; chunk++)
+      sweep_chunks.push_back(job_first_chunk[instance_job[id]] + chunk);
   endfunction
 
   function automatic logic [63:0] expected_word(input int id, input int index);
@@ -543,6 +633,114 @@ module aln_engine_tb;
     else accept_result(result_out_engine, result_out_data);
   endtask
 
+  // TRACEBACK WRITES
+  // The traceback SRAM models report their writes, which are compared word for word with the model's. Every tile
+  // writes its chunks in the order of the sweeps due, each from d = 1 up, one anti-diagonal a cycle. A sweep cut
+  // short by rst_n may still write in the first cycles of the reset, and each tile then starts on the first chunk
+  // expected after the reset.
+  int  tile_sweep[TILES];           // position in sweep_chunks
+  int  tile_diagonal[TILES];        // last anti-diagonal written, -1 between chunks
+  bit  tile_reset[TILES];
+  int  sweep_resume = 0;
+  int  source_tile[int];
+  bit  source_odd[int];
+  int  traceback_writes = 0;
+  int  overrun_writes = 0;
+
+  initial begin
+    foreach (tile_sweep[tile]) begin
+      tile_sweep[tile] = -1;
+      tile_diagonal[tile] = -1;
+      tile_reset[tile] = 0;
+    end
+  end
+
+  // The bank is named by the instance path, which holds traceback[TILE] and the bank in RTL and netlists alike
+  task automatic name_source(input int source);
+    string name;
+    int    start;
+    int    tile;
+    name = fakeram_monitor::names[source];
+    start = -1;
+    for (int position = 0; position + 10 <= name.len(); position++)
+      if (name.substr(position, position + 9) == "traceback[") start = position + 10;
+    tile = 0;
+    while (start >= 0 && start < name.len() && name.getc(start) >= "0" && name.getc(start) <= "9") begin
+      tile = 10 * tile + int'(name.getc(start)) - int'("0");
+      start++;
+    end
+    if (start < 0 || start >= name.len() || name.getc(start) != "]" || tile >= TILES)
+      fail($sformatf("write to %s, which is no traceback bank", name));
+    source_tile[source] = tile;
+    source_odd[source] = 0;
+    for (int position = start; position + 8 <= name.len(); position++)
+      if (name.substr(position, position + 7) == "odd_bank") source_odd[source] = 1;
+  endtask
+
+  task automatic check_traceback_write(input int source, input logic [7:0] address, input logic [127:0] data);
+    int           tile;
+    int           diagonal;
+    int           chunk;
+    logic [127:0] wanted;
+
+    if (!source_tile.exists(source)) name_source(source);
+    tile = source_tile[source];
+    diagonal = {address, source_odd[source]} == 9'd0 ? 512 : int'({address, source_odd[source]});
+    if (tile_reset[tile] && cycle > reset_assert_cycle + 3) begin
+      tile_reset[tile] = 0;
+      tile_sweep[tile] = sweep_resume - 1;
+      tile_diagonal[tile] = -1;
+    end
+
+    if (diagonal == 1) begin
+      if (tile_diagonal[tile] >= 0 && tile_diagonal[tile] < chunk_diagonals[sweep_chunks[tile_sweep[tile]]])
+        fail($sformatf("tile %0d began a sweep at cycle %0d after d = %0d of sweep %0d, which ends at d = %0d", tile, cycle,
+                       tile_diagonal[tile], tile_sweep[tile], chunk_diagonals[sweep_chunks[tile_sweep[tile]]]));
+      tile_sweep[tile]++;
+      if (tile_sweep[tile] >= sweep_chunks.size())
+        fail($sformatf("tile %0d began a sweep at cycle %0d with none due", tile, cycle));
+    end
+    else if (tile_diagonal[tile] < 0 || diagonal != tile_diagonal[tile] + 1)
+      fail($sformatf("tile %0d wrote d = %0d at cycle %0d after d = %0d", tile, diagonal, cycle, tile_diagonal[tile]));
+
+    chunk = sweep_chunks[tile_sweep[tile]];
+    if (diagonal > chunk_word_count[chunk])
+      fail($sformatf("tile %0d wrote d = %0d of sweep %0d at cycle %0d, past its last d = %0d", tile, diagonal,
+                     tile_sweep[tile], cycle, chunk_diagonals[chunk]));
+    wanted = {32'd0, traceback_words[chunk_first_word[chunk] + TILES * (diagonal - 1) + tile]};
+    if (data !== wanted)
+      fail($sformatf("tile %0d traceback word of d = %0d in sweep %0d at cycle %0d: expected %h, got %h", tile, diagonal,
+                     tile_sweep[tile], cycle, wanted, data));
+    tile_diagonal[tile] = diagonal;
+    traceback_writes++;
+    if (diagonal > chunk_diagonals[chunk]) overrun_writes++;
+  endtask
+
+  task automatic check_traceback_writes();
+    while (fakeram_monitor::writer.size() != 0) begin
+      check_traceback_write(fakeram_monitor::writer.pop_front(), fakeram_monitor::address.pop_front(),
+                            fakeram_monitor::data.pop_front());
+    end
+  endtask
+
+  // After a reset the sweeps of the aborted jobs are no longer due
+  function automatic void abort_sweeps();
+    sweep_resume = sweep_chunks.size();
+    foreach (tile_reset[tile]) tile_reset[tile] = 1;
+  endfunction
+
+  // Every sweep due has been written whole by every tile
+  task automatic check_sweeps_done();
+    int last;
+    foreach (tile_sweep[tile]) begin
+      last = tile_reset[tile] ? sweep_resume - 1 : tile_sweep[tile];
+      if (last != sweep_chunks.size() - 1 || (!tile_reset[tile] && last >= 0 &&
+                                              tile_diagonal[tile] < chunk_diagonals[sweep_chunks[last]]))
+        fail($sformatf("tile %0d wrote %0d of %0d sweeps, the last to d = %0d", tile, last + 1, sweep_chunks.size(),
+                       tile_diagonal[tile]));
+    end
+  endtask
+
   // CLOCKS
   // Half periods are whole picoseconds so that the clk period is exact at 1 ps resolution
   task automatic run_clk();
@@ -581,6 +779,7 @@ module aln_engine_tb;
     feed_slot_t   feed_slot;
     result_slot_t result_slot;
 
+    check_traceback_writes();
     check_feed_output();
     check_result_output();
     if ((expected_words != 0 || reset_word_due) && cycle - last_result_cycle > progress_cycles)
@@ -612,7 +811,7 @@ module aln_engine_tb;
 
   // reg_ack must stay low from the first cfg_clk edge of a reset to its end, and after it while a request that
   // was already high at that first edge has not yet been seen low. A request raised during the reset is served
-  // once the reset ends.
+  // once the reset ends. reg_rdata is 0 whenever reg_ack is low, from the first cfg_clk edge of a reset on.
   always @(posedge cfg_clk) begin
     reset_sampled <= !cfg_rst_n;
     if (!cfg_rst_n && !reset_sampled && reg_req) request_held <= 1;
@@ -626,6 +825,8 @@ module aln_engine_tb;
       fail($sformatf("reg_ack high at cfg_clk cycle %0d for a request held across cfg_rst_n", cfg_cycle));
     if (reg_ack === 1'b1 && !reg_req && !register_req_sampled && !reset_sampled && !register_busy)
       fail($sformatf("reg_ack high at cfg_clk cycle %0d with no request", cfg_cycle));
+    if (reg_ack === 1'b0 && reg_rdata !== 32'd0 && cfg_rst_n && !reset_sampled)
+      fail($sformatf("reg_rdata %h with reg_ack low at cfg_clk cycle %0d", reg_rdata, cfg_cycle));
   end
 
   // Requests are served in order by one agent process, which keeps every caller small. A request is a plain
@@ -881,6 +1082,7 @@ module aln_engine_tb;
     wait_cycles(3);
     #(real'($urandom_range(900)) / 1000.0);
     rst_n = 1'b1;
+    fakeram_monitor::enabled = traceback_check;
     while (reset_word_due) @(negedge clk);
     avoided_engines[engine] = 1'b1;
     register_write(ENGINE_ID, {27'd0, engine});
@@ -899,6 +1101,11 @@ module aln_engine_tb;
   task automatic print_summary();
     $display("%0d jobs, %0d result words checked, %0d feed and %0d result slots checked, %0d feed words taken, %0d register accesses",
              jobs_completed, words_checked, feed_slots_checked, result_slots_checked, feed_words_taken, register_accesses);
+    if (traceback_check)
+      $display("%0d traceback words checked in %0d sweeps, %0d of them after a Z-drop", traceback_writes, sweep_chunks.size(),
+               overrun_writes);
+    else
+      $display("traceback words not checked");
   endtask
 
   // Checks the flags and counters at the end of a run, once no word has arrived for 200 cycles
@@ -1154,6 +1361,7 @@ module aln_engine_tb;
     reset_word_due = 1;
     aborted_ids = expected_ids;
     aborted_index = expected_index;
+    abort_sweeps();
     expected_ids.delete();
     expected_index = 0;
     expected_words = 0;
@@ -1348,6 +1556,7 @@ module aln_engine_tb;
     empty_slot_junk = 1;
     case (test_name)
       "workload": begin
+        traceback_check = 0;
         feed_traffic_percent = 0;
         result_traffic_percent = 0;
         empty_slot_junk = 0;
@@ -1402,6 +1611,7 @@ module aln_engine_tb;
       default: run_case(test_name);
     endcase
     if (test_name != "resets") finish_run();
+    if (traceback_check) check_sweeps_done();
     print_summary();
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -9,6 +9,15 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
+  // Start contents for gate-level runs, set by +start=ones or +start=random
+  initial begin
+    string start;
+    if ($value$plusargs("start=%s", start) && (start == "ones" || start == "random")) begin
+      for (int word = 0; word < 256; word++) memory[word] = start == "ones" ? '1 : {$urandom, $urandom};
+      rd_out = start == "ones" ? '1 : {$urandom, $urandom};
+    end
+  end
+
   // A write replaces the word and the read port returns the old word in the same cycle
   always @(posedge clk) begin
     if (ce_in) begin
