@@ -7,6 +7,7 @@ include flow/common/flat.mk
 include flow/common/own_checks.mk
 include flow/common/scan_shift.mk
 include flow/common/handoff.mk
+include flow/common/tests.mk
 
 # ENGINE ON EARLY TILE VIEWS
 # The engine can be placed before the tile is routed, on an abstract and timing views written

@@ -56,8 +56,13 @@ First review
      - high
      - Every clock gate is held open while its domain's reset is asserted.
      - Four-state reset simulation (``scripts/xcheck.sh``) with the gates
-       closed before the reset, both resets and each alone; gate-level
-       simulation from random and all-ones starts (not yet run).
+       closed before the reset, both resets and each alone. Gate-level
+       simulation of both final netlists from random, all-ones and unknown
+       flops, clock gates and SRAMs (``make gate-sim-random``, ``make
+       gate-sim-ones``, ``make gate-sim-unknown``): the power-up reset,
+       then the reset word, the register defaults and one job with its
+       traceback words against the model. A netlist whose ``clk`` reset
+       synchronizer ignores ``rst_n`` fails (``make gate-sim-bad``).
    * - R5
      - One move register per tile drove about 1,150 select pins through a
        four-stage tree, so the path reached about 1,118 ps.
