@@ -613,5 +613,9 @@ regenerates the case files, and ``python3 model/aln_model.py --trace
 tests/cases/NAME.vec`` prints each chunk's origin, moves and result words.
 
 The exclusions at the band ends cannot be seen at the result ring: removing
-any one of them changes no result word of the cases. The engine testbench
-therefore does not cover them, and this gap is listed in the README.
+any one of them changes no result word of the cases. They do change the
+traceback words. The model also gives each tile's traceback word for every
+swept anti-diagonal, and for up to 16 after a Z-drop, which the engine may
+sweep before it sees the drop. ``make_cases.py`` writes them beside each case
+as ``NAME.tbw``, and the engine testbench compares them with every write of
+the traceback SRAMs in every run but the workload.
