@@ -149,13 +149,58 @@ foreach net [$block getNets] {
 }
 puts [format "eco: %d unchanged nets near changed cells routed again on their guides" $neighbours]
 
+# An ECO's detailed route on the tile stopped with DRT-1231 (a pin without an access point) at a
+# cell beside a new hold buffer, on a net that kept its wires (run clean-rebuild). The nets of
+# every cell within eco_reach of a changed cell are routed again on their guides as well, where
+# they still have guides.
+set adjacent 0
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  set near 0
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
+      if {![dict exists $boxes $bx,$by]} continue
+      foreach rect [dict get $boxes $bx,$by] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set nets [$net getName] 1
+    incr adjacent
+  }
+}
+puts [format "eco: %d nets of cells beside changed cells routed again on their guides" $adjacent]
+
 # Read from the database, every net carries its guides, and the detailed router takes every
 # net that has guides as one to route: with them all, it rerouted the whole engine. The nets
 # that keep their wires lose their guides, so that the router routes only the ones above.
+# A level that sets eco_reroute_all instead routes every net again on its guides: on the tile
+# the router ripped up kept nets beside rerouted ones, which then had no access points
+# (DRT-1231, run clean-rebuild), in two runs of the stage.
 set kept 0
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
 foreach net [$block getNets] {
   if {[dict exists $nets [$net getName]] || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} continue
+  if {$reroute_all && [llength [$net getGuides]]} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
     $net clearGuides
     incr kept
   }

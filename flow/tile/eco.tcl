@@ -78,6 +78,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 report_clock_arrivals
 
+# REPAIR AND ROUTES
+# The tile is small enough to route again whole on its guides.
 set removed 0
+set eco_reroute_all 1
 global_route -start_incremental
 source flow/common/eco_repair.tcl
