@@ -273,10 +273,25 @@ We set ``PES_PER_TILE`` to 24, which comes nearest the estimate, so the band
 is 288 cells and the engine computes 288 cells a cycle. The tile is still 29%
 over the estimate, because the PE forms every result against each candidate
 in parallel to keep the recurrence inside its 650 ps budget. The top
-synthesized to about 19,900 cells with the tiles and macros as black boxes,
-before the SRAM hold buffers, against the estimate of 16,000 that includes
-about 3,600 of them. The walker and the 16-word result FIFO make up half of
-it. Both levels stay under their locked ceilings (52,000 and 32,000).
+synthesized to 29,360 cells with the tiles and macros as black boxes, before
+scan, the clock tree and the SRAM hold buffers, against the estimate of
+16,000 that includes about 3,600 hold buffers. The walker, its column read
+stages and the 16-word result FIFO make up about half of it. Both levels
+stay under their locked ceilings (52,000 and 32,000 synthesized cells).
+
+The corrected planned size, as routed (run engine-24pe-eco):
+
+=================  ===========  ===========  ===================================
+level              estimate     routed       reason
+=================  ===========  ===========  ===================================
+tile               26,000       35,543       24 PEs at about 1,190 cells, scan
+                                             flops, the tree and hold repair
+top                16,000       38,411       the walker's column stages, scan,
+                                             the three clock trees and 2,112
+                                             SRAM hold buffers and delay cells
+engine             330,000      about        twelve tiles and the top
+                                465,000
+=================  ===========  ===========  ===================================
 
 Microarchitecture
 -----------------
