@@ -32,11 +32,15 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Sign-off reads one Liberty a corner for the tile. Hold binds at FF, so FF takes the tile's
+# early model, whose clock-to-output arcs carry the early arrival; setup at FF, which passes
+# with over 150 ps to spare, is then read from the early arcs too. SS and TT take the late
+# models.
 [[macro]]
 name = "aln_tile"
 lef = "build/tile/aln_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/aln_tile_ss.lib", typical = "build/tile/aln_tile_tt.lib", fast = "build/tile/aln_tile_ff.lib" }
+lib = { slow = "build/tile/aln_tile_ss.lib", typical = "build/tile/aln_tile_tt.lib", fast = "build/tile/aln_tile_ff_early.lib" }
 
 # In functional mode a tile's scan inputs are read by nothing, since its scan enable is held
 # low with the engine's; the stitched chains rewire them, so they are held too.
