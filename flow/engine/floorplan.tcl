@@ -86,6 +86,17 @@ lassign $tile_east_gap least_east_gap most_east_gap
 set east_gap [expr { ($least_east_gap + $most_east_gap) / 2.0 }]
 set content [expr { max($sram_row_width + $east_strip + $margin, $tile_span + $east_gap) }]
 set core_width [expr { ceil(($west_region + $content - $margin) / $site_width - 1e-6) * $site_width }]
+# The grid's M5 strap pairs repeat every 5.4 um from the core's west edge. A pair that the east
+# core edge cuts loses the vias down to the rails (PDN-0195 at 167 places), so the core widens
+# by whole sites until its edge clears the pair by 0.1 um.
+set strap_pair { 0.24 0.552 }
+while { 1 } {
+  set phase [expr { fmod($core_width, 5.4) }]
+  if { $phase <= [lindex $strap_pair 0] - 0.1 || $phase >= [lindex $strap_pair 1] + 0.1 } {
+    break
+  }
+  set core_width [expr { $core_width + $site_width }]
+}
 set die_width [expr { $core_width + 2 * $margin }]
 set row_x0 [expr { $margin + $west_region }]
 set row_x1 [expr { $margin + $core_width - $east_strip }]

@@ -104,7 +104,8 @@ foreach inst [$block getInsts] {
   set rows [strap_bands $core_y 0.513 0.288 0.096 5.4 [expr {$y0 - 10}] [expr {$y1 + 10}]]
   set halo [list [strap_halo $x0 1 $columns] [strap_halo $y0 1 $rows] \
     [strap_halo $x1 -1 $columns] [strap_halo $y1 -1 $rows]]
-  dict lappend halos $halo [$inst getName]
+  # define_pdn_grid matches instance names as patterns, so the database name is escaped.
+  dict lappend halos $halo [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
 }
 set index 0
 dict for {halo names} $halos {
