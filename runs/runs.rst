@@ -142,3 +142,25 @@ routing.
      - 38,411
      - 658.26 x 292.95
      - `engine-24pe-eco <engine-24pe-eco.rst>`__
+   * - clean-rebuild (tile)
+     - tile at the 58% outline, rebuilt from synthesis
+     - detailed route, ECO (full reroute), final, GDS, views; sign-off run
+     - +8.4
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 35,584
+     - 86.94 x 86.94
+     - `clean-rebuild <clean-rebuild.rst>`__
+   * - clean-rebuild (engine)
+     - engine at the outline limit, rebuilt from synthesis
+     - floorplan and grid; later stages running
+     -
+     -
+     -
+     -
+     -
+     -
+     - 648.70 x 289.71
+     - `clean-rebuild <clean-rebuild.rst>`__

@@ -1,0 +1,173 @@
+clean-rebuild
+=============
+
+Both levels rebuilt from synthesis at the outline limits that the locked
+limits now hold (tile die at most 7,970 um2, engine at most 190,600 um2), on
+the flow of commits ``7a33953`` to ``885dfdc``. The build folder was emptied
+first. The run goes stage by stage, ``make tile tile-views NUM_CORES=8`` and
+then ``make engine NUM_CORES=10``; each stage's output depends on committed
+files only. This record says which stages have run.
+
+Stages run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages
+     - state
+   * - tile
+     - synthesis to GDS, ECO, views at SS, TT and FF with early models
+     - done (commit ``677dd74`` for the ECO stage)
+   * - tile
+     - ``signoff run signoff/tile.toml --record``
+     - SIGNOFF PASS at commit ``885dfdc``
+   * - engine
+     - synthesis
+     - done
+   * - engine
+     - floorplan onwards
+     - started at commit ``885dfdc``; the stages after the grid had not
+       finished when this record was written
+
+Tile
+----
+
+The floorplan now sizes the core for 58% of the routed tile and caps it by
+the die limit. Sized by the first rule it would have been 87.48 um, whose die
+is over the limit, so the core is 86.94 um (161 row pairs) and the die
+89.10 um square (7,939 um2).
+
+.. code-block:: text
+
+   floorplan: 33559 instances, 1872 flops, cell area after scan 4117.1 um2
+   floorplan: core 86.94 x 86.94 um, die 89.10 x 89.10 um (7939 um2), utilization 54.5% after scan, 58.6% expected when routed
+
+Detailed routing ended clean in seven passes (8,592, 1,309, 883, 20, 4, 4,
+0). On the extracted wires the latest register came 21.4 ps after the
+earliest tb_data register at SS, against 20 ps (review D5): 10.7 ps on the
+tree stage's estimate, 18.3 ps at global route. The smaller tile added about
+3 ps to what routing adds to this gap (7.6 ps in ``tile-24pe-route``). One
+PE-array leaf of 17 registers was the latest, one leaf of four tb_data
+registers the earliest.
+
+The tile therefore gained an ECO stage (``flow/tile/eco.tcl``) on its
+detail-routed database and wires extracted in a session of their own:
+
+.. code-block:: text
+
+   eco: round 0: clkbuf_leaf_44_clk_regs to BUFx4_ASAP7_75t_R, latest register after tb_data 21.4 to 18.4 ps
+   eco: round 1: clkbuf_leaf_33_array_clk to BUFx6f_ASAP7_75t_R, latest register after tb_data 18.4 to 17.2 ps
+   eco: round 2: clkbuf_leaf_45_clk_regs to BUFx4_ASAP7_75t_R, latest register after tb_data 17.2 to 16.8 ps
+   eco: repaired, before legalization: setup 10.7 ps at SS, hold 10.0 ps at FF, 0 slew and 0 capacitance violations
+   eco: 29 cells added, resized or moved, 0 taken out, 5 nets rerouted
+
+The first two attempts rerouted only the changed nets and their neighbours,
+and both stopped in the third pass of detailed routing with ``[ERROR
+DRT-1231] Pin pe\[1\].element/_1572_/A does not have access point``. The cell
+and its neighbours were unchanged; the router had ripped up a kept net
+beside a rerouted one, and kept nets carry no guides. Routing the nets of
+every cell next to a changed cell again did not help. The tile now routes
+every net again on its guides in the ECO (8,679, 1,302, 862, 19, 0; 24.5
+minutes on 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile figure
+     - tile-24pe-route
+     - clean-rebuild, before the ECO
+     - clean-rebuild, final
+   * - die
+     - 90.72 um square, 8,230 um2
+     - 89.10 um square, 7,939 um2
+     - 89.10 um square, 7,939 um2
+   * - utilization (cells and taps)
+     - 56.5%
+     - 58.7%
+     - 58.7%
+   * - setup WNS at SS
+     - +6.6 ps
+     - +10.7 ps
+     - +8.4 ps
+   * - hold WNS at FF
+     - +8.5 ps
+     - +6.7 ps
+     - +9.1 ps
+   * - cells (taps and fill aside)
+     - 35,543
+     - 35,558
+     - 35,584
+   * - insertion / skew at SS
+     - 261.8 / 22.8 ps
+     - 265.0 / 30.3 ps
+     - 265.1 / 29.4 ps
+   * - latest register after tb_data, SS / TT / FF
+     - 18.2 / 12.9 / 11.2 ps
+     - 21.4 / - / 14.9 ps
+     - 17.3 / 13.2 / 11.9 ps
+   * - SLVT share
+     - 3.9%
+     - 4.1%
+     - 4.1%
+
+The views now carry an early model at each corner beside the late one
+(``views: 210 clock-to-output arcs lowered``), which the engine reads for
+hold.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/tile.toml -j 4 --record`` (45 minutes, beside the
+engine's placement) on the final tile:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_chunk_cycles=1345 synth_cells=33559 die_area_um2=7938.8 core_area_um2=7558.6 cell_area_um2=4403.5 wire_length_um=1.6724e+05 power_mw=3.892 period_ns=1.111 setup_slack_ns=0.008461 hold_slack_ns=0.009114 timed_endpoints=7910 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The IR drop is 0.19% on VDD and 0.17% on VSS; port-register skew 21.7 ps at
+SS and 16.5 ps at TT (55.6 ps allowed); clock slew 46.7 ps at TT; mutants 29
+of 30 and 19 of 20. The tile's own checks on the same database:
+
+.. code-block:: text
+
+   tile_clock: ss, 1872 registers, insertion 265.1 ps, skew 29.4 ps, latest register 17.3 ps after the earliest tb_data register
+   utilization: tile PASS 58.7% of the core outside macros, target 58%, 57 to 59% allowed when routed
+   SCAN SHIFT tile PASS
+   tile_views_agree: PASS (4.8 / 4.0 / 3.0 ps at SS / TT / FF), and the FF view given as the SS one is refused
+   slvt_share: tile PASS SLVT 4.1% of logic cells, at most 25%
+
+Engine
+------
+
+Synthesis gave 29,360 cells for the top. The floorplan came to 650.70 x
+291.87 um with the 89.10 um tile, and the grid stage then printed PDN-0195 at
+167 places: the east core edge cut the last M5 strap pair, whose rail vias
+were removed. The core now widens by whole sites until its east edge clears
+the pair, to 648.70 um (die 650.86 x 291.87 um, 189,967 um2). The grid stage
+of the rebuild prints no PDN warning, so PDN-0110 (84 M5-M6 crossings without
+a via in ``engine-24pe-eco``) is gone with it, and every VDD and VSS shape is
+connected. Each SRAM's supply halo clears the straps:
+
+.. code-block:: text
+
+   pdn: 17 SRAMs with halo 1.080 1.080 1.080 1.080 um
+   pdn: 1 SRAMs with halo 0.610 1.080 1.080 1.080 um
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+The first start of the grid stage stopped with PDN-1030: ``define_pdn_grid``
+matches ``-instances`` as patterns, and the SRAMs' names hold brackets. The
+names are now escaped for it.
+
+Not run yet
+-----------
+
+The engine's stages from placement on, its ECO rounds, views and sign-off,
+flat timing and the own checks that need the routed engine.

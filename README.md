@@ -10,36 +10,45 @@ port on an asynchronous 100 MHz clock configures the engine.
 
 ![The routed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_routed.png)
 
-The routed engine (run `engine-24pe-eco`): twelve tiles in two rows, the 24
-traceback SRAMs in the central band, the base buffers and control in the
-west region. The routed tile is in `doc/images/tile_routed.png`, the placed
+The routed engine of run `engine-24pe-eco`, at the previous outline (660.42
+x 295.11 um): twelve tiles in two rows, the 24 traceback SRAMs in the
+central band, the base buffers and control in the west region. The routed
+tile of run `clean-rebuild` is in `doc/images/tile_routed.png`, the placed
 engine in `doc/images/engine_placed.png`.
 
-The engine and the tile are **signed off**: `signoff run` gives SIGNOFF
-PASS on both. The tile's run is `tile-24pe-route` (again on a rebuild from
-an empty build folder at commit `f4f27d2`). The engine's (29 checks, at
-commit `04e6f83`) is on the database of run `engine-24pe-eco`: the engine
-routed in run `engine-24pe-ports`, then mended on its extracted wires by the
-ECO stage, which is now part of `make engine`. What stays open is in the own
-checks: flat timing of both netlists (a hold miss on a port path whose
-budget the flat netlist counts from a tile flop, and the flat skew over
-every register), and the SRAM clocks' advance over their writers (review
-R8); see Open and `signoff/pending`.
+The locked limits now hold an outline goal at each level: a tile die of at
+most 7,970 um2 (58% utilization) and an engine die of at most 190,600 um2.
+Both levels are being rebuilt from an empty build folder at these outlines
+(run `clean-rebuild`, commits `7a33953` to `885dfdc`):
+
+- The tile is **signed off** at the new outline: rebuilt to GDS and views at
+  89.10 um square (7,939 um2, 58.7% utilization), with a new ECO stage that
+  mends its latest register after the tb_data registers on the extracted
+  wires. `signoff run signoff/tile.toml --record` gives SIGNOFF PASS (27
+  checks, commit `885dfdc`), recorded in `runs/signoff.csv`.
+- The engine is **not signed off at the current limits**. Its last
+  sign-off, SIGNOFF PASS at commit `04e6f83` on the database of run
+  `engine-24pe-eco`, has a die of 194,897 um2, over the new limit. The
+  rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2) and its grid
+  has no missing via; its stages from placement on were running when these
+  figures were written, and continue from the saved databases.
 
 ## Targets and measured results
 
 The RTL is frozen at commit `20fd2b6`, with one change since (see RTL
 freeze). Each figure names the run record in `runs/` or the check that made
-it. Tile figures come from the tile's sign-off run (commit `a014cde`, the
-same figures again on the rebuild at `f4f27d2`); engine figures from run
-`engine-24pe-eco` (the ECO stage of commit `90fe89e` on the routed engine of
-run `engine-24pe-ports`, commits `94a7e4c` to `9bdd523`), its sign-off run
-at commit `04e6f83` and the own checks on its database.
+it. Tile figures come from run `clean-rebuild` and its sign-off run. Engine
+figures come from run `engine-24pe-eco` at the previous outline (the ECO
+stage of commit `90fe89e` on the routed engine of run `engine-24pe-ports`),
+its sign-off run at commit `04e6f83` and the own checks on its database;
+flat timing and the SRAM window were measured again on those databases with
+the flat script of commit `5fd79f7`. They stand until the rebuilt engine is
+routed.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +6.6 ps (signed off); engine +17.7 ps at SS in its sign-off run (tiles by their views; +142.4 ps at TT, +193.9 ps at FF; signed off), flat on both extracted netlists +0.8 ps (a ring input) | `engine-24pe-eco`, engine sign-off `slack`, `make flat-timing` |
-| hold at FF | slack >= 0 | tile +8.5 ps (signed off); engine +0.9 ps at FF in its sign-off run (+12.1 ps at TT, +20.3 ps at SS; signed off); flat -5.5 ps (TNS -31.4 ps) on a scan-input port path, whose budget the flat netlist counts from a tile flop (missed; see Open) | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +8.5 ps in its sign-off run; engine +17.7 ps at SS in its sign-off run (tiles by their views; +142.4 ps at TT, +193.9 ps at FF), flat on both extracted netlists +7.3 ps | `clean-rebuild`; `engine-24pe-eco`, engine sign-off `slack`, `make flat-timing` |
+| hold at FF | slack >= 0 | tile +9.1 ps in its sign-off run; engine +0.9 ps at FF in its sign-off run (+12.1 ps at TT, +20.3 ps at SS), with the tile's early model +2.0 ps through the tile outputs (+10.0 ps from the late model); flat -0.6 ps (TNS -1.5 ps) into `traceback[7].odd_bank` (missed; see Open) | same |
 | uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
 | ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +525.0 ps at SS, hold +136.4 ps at FF | `make abutment` |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 24.7 / 35.9 / 43.5 ps at SS / TT / FF (69.9 ps at FF before the ECO) | engine sign-off `clocks` |
@@ -47,24 +56,24 @@ at commit `04e6f83` and the own checks on its database.
 | register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
 | cells per cycle | 12 x PEs per tile | 288 (24 PEs a tile, an accepted size) | specification, Sizing |
 | chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | engine sign-off run |
-| tile outline | square, 58% | 90.72 um square die (8,230 um2), 56.5% | `tile-24pe-route` |
-| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations, drc and lvs pass | same |
-| engine outline | about 2:1 | 660.42 x 295.11 um (194,897 um2, 2.24:1) | `engine-24pe-eco` |
+| tile outline | square, 58%, die at most 7,970 um2 | 89.10 um square die (7,939 um2), 58.7% | `clean-rebuild`, `make utilization` |
+| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations after the ECO's reroute | `clean-rebuild` |
+| engine outline | about 2:1, die at most 190,600 um2 | rebuilt floorplan 650.86 x 291.87 um (189,967 um2, 2.23:1); `engine-24pe-eco` 660.42 x 295.11 um (194,897 um2, over the limit) | `clean-rebuild`, `engine-24pe-eco` |
 | engine routing | M1 to M7, clean | global route 0 overflow, detailed route 0 violations (`engine-24pe-ports`); the ECO's reroute 0 violations after 11 iterations; sign-off routing, drc and lvs pass | `engine-24pe-eco` |
 | channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
 | ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
-| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 261.8 ps at SS; engine 519.3 ps at SS on the extracted engine (552.2 ps before the ECO), 519.3 ps flat | `engine-24pe-eco`, `make flat-timing` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 22.8 ps; engine over both levels 87.1 / 85.3 ps at SS / FF on the extracted engine (engine and tile registers, clock-gated ones aside; 120.0 / 108.2 ps before the ECO); flat over every register, gated ones included, 173.2 / 127.0 ps (missed) | same |
+| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 265.1 ps at SS; engine 519.3 ps at SS, flat over the registers of both levels | `clean-rebuild`; `engine-24pe-eco`, `make flat-timing` |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 29.4 ps; engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF | same |
 | chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 8.5 ps at SS and 13.8 ps at FF on the extracted engine (23.6 ps before the ECO) | `engine-24pe-eco` |
-| tile flops after traceback registers (review D5) | at most 20 ps | 18.2 ps at SS, 12.9 at TT, 11.2 at FF | `make tile-clock-check` |
-| SRAM clocks ahead of their writers (review R8) | 60 to 80 ps | flat at SS 39.2 to 162.3 ps ahead (missed; two SRAMs hang on the tiles' trims) | `engine-24pe-eco`, `make flat-timing` |
+| tile flops after traceback registers (review D5) | at most 20 ps | 17.3 ps at SS, 13.2 at TT, 11.9 at FF (21.4 ps at SS before the tile's ECO) | `make tile-clock-check`, `clean-rebuild` |
+| SRAM clock window (review R8, specification SRAM clock window) | input hold and read hold at FF, input setup at SS, all >= 0 | input hold -0.6 ps (missed), read hold +152.6 ps, input setup +84.4 ps; advance over the data writers 8.4 to 162.3 ps at SS against the tree's aim of 60 to 80 ps | `engine-24pe-eco`, `make flat-timing` |
 | hold buffers at the SRAM inputs (review R8) | about one an input | 2,112 buffers and delay cells on 3,608 inputs (0.59 an input) | `make sram-hold-buffers` |
-| SLVT share | at most 25% of cells | tile 3.9%, engine 4.3% | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.21%; engine 1.14% on VDD, 0.82% on VSS; sum 1.34% | sign-off `ir`, `make ir-drop-sum` |
+| SLVT share | at most 25% of cells | tile 4.1%, engine 4.3% | `make slvt-share` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.19% (`clean-rebuild`); engine 1.14% on VDD, 0.82% on VSS (`engine-24pe-eco`) | sign-off `ir` |
 | Liberty views agree with the routed engine | within 10 ps | 8.0 ps at SS, 6.4 at TT, 5.0 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
-| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized, top 38,411 after the ECO | sign-off `size`, stage report |
-| bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 26 of 30 / 19 of 20, engine 28 of 30 / 16 of 20 | sign-off runs |
+| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,360 synthesized; tile 35,584 routed, top 38,411 after the ECO of `engine-24pe-eco` | sign-off `size`, stage reports |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 29 of 30 / 19 of 20, engine 28 of 30 / 17 of 20 with the traceback-word check | sign-off runs |
 
 ## Closed
 
@@ -74,13 +83,27 @@ at commit `04e6f83` and the own checks on its database.
   full-matrix check (`make model-check`, `make model-self-test`).
 - RTL of every unit at full size, and the testbench: all twelve runs pass in
   sign-off's `bench` check, with 100% of lines and branches covered and the
-  mutant bars met at both levels (tile 26 of 30, engine 28 of 30).
-- Four-state reset simulation with the clock gates closed (`make xcheck`).
+  mutant bars met at both levels (tile 29 of 30, engine 28 of 30). The bench
+  compares every traceback SRAM write with the model's words, so the
+  band-end candidate exclusions, which the result ring cannot show, are
+  covered: each of the four taken out of a copy of the PE fails 8 of the 12
+  runs.
+- Four-state reset simulation with the clock gates closed (`make xcheck`),
+  and gate-level reset simulation of both final netlists from random,
+  all-ones and unknown starts (review R4; `make gate-sim-random`, `make
+  gate-sim-ones`, `make gate-sim-unknown`, run on the databases of
+  `engine-24pe-eco`).
 - Constraints for both levels and both modes.
-- The tile from synthesis to GDS, with a clock tree designed for the
-  traceback rule (latest register 18.2 ps after the tb_data registers at SS),
-  its abstract and its SS, TT and FF views, each written in a session of its
-  own: SIGNOFF PASS, recorded in `runs/signoff.csv`.
+- The tile at the 58% outline from synthesis to GDS (run `clean-rebuild`):
+  a clock tree designed for the traceback rule, an ECO stage that resizes
+  leaf drivers on the extracted wires until the latest register is within
+  17 ps of the tb_data registers (17.3 ps at SS after routing, 21.4 ps
+  before the ECO), its abstract and its SS, TT and FF views with an early
+  model each, every corner written in a session of its own.
+- The steps that both levels repeat are shared procedures in `flow/common`
+  (early-register rounds, repair after the tree and after global routing,
+  stage timing reports, timing views with early models, the ECO session and
+  its repair and reroute). A missing tile view stops an engine stage.
 - Scan: 4 chains in the tile, 17 in the engine (16 on `clk` through three
   tile chains each, one on `cfg_clk`); the tile's chains shift a pattern end
   to end on the final netlist (`make scan-shift-tile`).
@@ -88,8 +111,9 @@ at commit `04e6f83` and the own checks on its database.
   the global-route congestion report as its reason): each column's four banks
   are masked, shifted to a window of seven cells and registered beside the
   banks, so the engine's global route has no overflow (44,026 before).
-- The engine routed to GDS, with its abstract and its SS, TT and FF views,
-  each written in a session of its own (run `engine-24pe-ports`): global
+- At the previous outline, the engine routed to GDS, with its abstract and
+  its SS, TT and FF views, each written in a session of its own (run
+  `engine-24pe-ports`): global
   route without overflow and detailed route without violations. Its clock: a
   register tree built with the macros off the clock, early registers delayed
   towards the 99th percentile by delay buffers sized for clock slew, a
@@ -112,9 +136,9 @@ at commit `04e6f83` and the own checks on its database.
   clock slew limit a buffer of their own, buffers one long scan hop, and
   repairs hold and setup (142 hold buffers). Nets that pass within 0.5 um of
   a changed cell are routed again on their guides; detailed routing ends
-  with no violation. The engine's sign-off run on its database gives SIGNOFF
-  PASS (29 checks): setup +17.7 ps at SS, hold +0.9 ps at FF, no slew or
-  capacitance miss, clock slew 52.7 ps at TT.
+  with no violation. The engine's sign-off run on its database gave SIGNOFF
+  PASS (29 checks) under the limits of that time: setup +17.7 ps at SS, hold
+  +0.9 ps at FF, no slew or capacitance miss, clock slew 52.7 ps at TT.
 - Static IR drop at both levels within the specification: tile 0.21%, engine
   1.14% on VDD and 0.82% on VSS (run `engine-24pe-eco`), sum 1.34% against 3%.
 - Two abutted engines close both rings at every corner from the engine's
@@ -122,48 +146,55 @@ at commit `04e6f83` and the own checks on its database.
   10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
   stay under one an input (review R8). All 17 engine chains shift a pattern
   end to end on the routed netlist (`make scan-shift-engine`, 26,846 flops).
+- The engine's grid at the new outline: each SRAM's supply halo clears the
+  M5 and M6 straps, and the core's east edge clears the last M5 strap pair,
+  so the grid stage prints no PDN warning (PDN-0110 left 84 crossings without
+  a via in `engine-24pe-eco`).
+- Flat timing counts the engine's port budgets from the engine's own
+  registers, as its sign-off does, and judges skew over every register of
+  both levels with the gated ones; the SRAM pins are judged against their
+  writers (specification, SRAM clock window).
+- CI runs the early sign-off run of the synthesized engine and a check of the
+  engine's flow settings against the floorplan and scan targets.
+- Hand-off: `make handoff HANDOFF_RUN=...` collects both levels' GDS,
+  abstracts, late and early Liberty at SS, TT and FF, netlists, SPEF, pin
+  order and the integration SDC with a manifest, once the view checks pass
+  (`doc/integration.rst`). It has not been run on a signed-off database at the
+  new outline.
 
 ## Open
 
 Every open item of the own checks stands in `signoff/pending` with its
 figure. In order of the work:
 
-- Flat timing of both routed netlists (`make flat-timing`, run
-  `engine-24pe-eco`). Setup passes (+0.8 ps at SS, on a ring input) and so do
-  the tile-edge, turn and move-select paths, but hold misses by 5.5 ps at FF
-  (TNS -31.4 ps) on a scan-input port path. Both worst paths start at engine
-  ports, whose budgets count from the mean clock arrival over the registers:
-  in the flat netlist the reference is a tile flop at 289.1 ps at FF, against
-  the engine's own mean of about 325 ps that its sign-off and its views use,
-  so the flat run gives the ports' data about 36 ps less hold. The flat clock
-  skew over every register of both levels, clock-gated ones included, is
-  173.2 ps at SS and 127.0 ps at FF (100 ps allowed).
-- SRAM clocks against their writers (review R8). Flat at SS the traceback
-  SRAMs stand 39.2 to 162.3 ps ahead of the tb_data registers that write
-  them (60 to 80 ps allowed); none has its whole window inside, since one
-  tile's tb_data registers spread over 17.6 ps. Two SRAMs join the tiles' tree
-  behind a trim: `traceback[6].even_bank` (162.3 ps at most) hangs on tile 4's
-  trims, two of which the ECO stage took out, so it came 14 ps earlier than
-  in `engine-24pe-ports`; `traceback[7].even_bank` is the latest (39.2 ps).
-- Hold margin. The ECO stage repaired hold to 10 ps with its new nets
-  unrouted; routed, the worst path is +0.9 ps at FF in the sign-off run (a
-  flop behind the new clock-slew buffer).
-- The tile's timing views carry the late clock-to-output in their early
-  (hold) arcs; the engine's views add a second, early model for hold, the
-  tile's do not yet.
-- Known test gaps: the band-end candidate exclusions cannot be seen at the
-  result ring, so the bench does not cover them. Four tile mutants and two
-  engine mutants survive; each was shown by reasoning to change no result
-  word (an ext_x or ext_y bit that the walker reads only in a state where the
-  fallback gives the same step, a saturation that cannot be reached by
-  in-band differences, an overflow-count bit whose count still changes at
-  every increment, and a lag test that the edge-validity rule decides).
-- The engine's power grid leaves 84 M5-M6 via sites on VDD at y = 104.43 um
-  without a via (PDN-0110: the M5 and M6 straps overlap there by only 14 nm,
-  just below the traceback banks' halo, whose edge is at 104.52 um); the grid
-  check and the IR drop pass with them missing.
-- Code: the port-register list is built twice, in the clock-register stage
-  and in the ECO stage.
+- The engine at the outline limit (run `clean-rebuild`): placement, the
+  trees, routing, the two ECO rounds, views and sign-off. The second ECO
+  round (`flow/engine/eco_retime.tcl`) times the first round's routes on
+  their own extracted wires and repairs what misses there, so the routed hold
+  margin is known inside the flow; it has not run yet.
+- Flat timing (`make flat-timing`) on the databases of `engine-24pe-eco`:
+  hold misses by 0.6 ps at FF into `traceback[7].odd_bank` (its clock joins
+  tile 8's leaf net and comes 27.9 ps after the writer at FF). The tree stage
+  no longer joins SRAMs to the nets between a tile's leaf buffer and its
+  clock pin, and the engine's hold repair now reads the tile's early models,
+  which give this path's tile output its early arrival.
+- SRAM clocks (review R8). The tree aims each traceback bank 70 ps ahead of
+  the middle of its tile's tb_data registers; on `engine-24pe-eco` the
+  advance over the data writers ran from 8.4 to 162.3 ps at SS. The window is
+  now derived from what bounds it (specification, SRAM clock window) and
+  judged by the input and read slacks; the input hold above is its miss.
+- The sign-off command reads one Liberty a corner for the tile, so the
+  engine's sign-off takes the tile's early model at FF, where hold binds, and
+  reads setup at FF from the early arcs too.
+- Known test gaps: tile mutants 12 and 101 and engine mutants 3, 7, 92, 104
+  and 110 survive; 12 needs a difference beyond the reach of in-band scores,
+  101 and 7 are overridden by the edge rules, 110 changes no value after the
+  sweep, and 3, 92 and 104 changed no run by hand. The gate-level runs use
+  own behavioural models of the eight sequential cells, whose start state the
+  kit's UDPs cannot take. The workload run's traceback words are not
+  compared.
+- CI took 28.0 minutes with four threads at commit `5fd79f7`, over the aim of
+  20; the mutants take 18 of them.
 
 ## RTL freeze
 
@@ -194,6 +225,12 @@ does not measure; each has a target that shows it failing on a bad input.
 | two abutted engines timed from their views | `make abutment` | `make abutment-bad` |
 | SLVT share, utilization, SRAM hold buffers, IR-drop sum | `make own-checks` | `make slvt-share-bad` and the like |
 | floorplan and scan targets of the placed levels | `make tile-ci`, `make engine-check-floorplan` | `make tile-check-floorplan-bad` |
+| engine flow settings against the floorplan and scan targets, without placement | `make engine-check-settings` | `make engine-check-settings-bad` |
+| tile views against the routed tile, within 10 ps | `make tile-views-agree` | `make tile-views-agree-bad` |
+| abstracts of two abutted engines (and tiles) meet at every ring pin | `make abstract-abutment` | `make abstract-abutment-bad` |
+| pin order of each level from its final database | `make handoff` | `make pin-order-bad` |
+| gate-level reset simulation of both final netlists | `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown` | `make gate-sim-bad` |
+| traceback words in the engine bench | sign-off `bench` | `make traceback-bad` |
 
 The scan shift simulation needs Icarus Verilog 13 or Verilator; the older
 Icarus 12 leaves inputs of the kit's flop models undriven, and the script
@@ -207,7 +244,7 @@ then stops.
 | `model/` | bit-exact reference model, its full-matrix check, the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | engine testbench, scan shift testbench, models of the two SRAM macros |
-| `tests/` | generated bench cases (`tests/cases`), the four-state reset check |
+| `tests/` | generated bench cases and traceback words (`tests/cases`), the four-state reset check, the gate-level reset simulation (`tests/gate`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and for the views |
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -229,19 +266,26 @@ The test command, which `.ci/run` calls:
 
 It runs the model's full-matrix check, the four-state reset simulation, the
 tile flow through global placement and chain stitching with its constraint,
-supply and floorplan checks (each also shown to fail on a bad input), the
-early sign-off run of the placed tile, and `signoff run` of the engine with
-`lock,design,bench,coverage,mutants`. `.ci/run` passed from a clean clone
-with an empty HOME at commit `1e1c532` (about 24 minutes on 8 threads); the
-commits after it change the README and drop an unused case from the engine's
-stage report, which CI does not run.
+supply and floorplan checks, and the early sign-off run of the placed tile.
+It checks the engine's flow settings against the floorplan and scan targets
+(`make engine-check-settings`), synthesizes the engine and runs the early
+sign-off run on that netlist (`make engine-early`); both early runs must end
+in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
+`lock,design,bench,coverage,mutants`. Each of these checks is also shown to
+fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
+clean clone with an empty HOME at commit `5fd79f7` in 28.0 minutes with
+`NUM_CORES=4` (mutants 17.6 minutes); the commits after it add the tile ECO,
+the traceback-word check, the gate-level runs and documents.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
 It takes hours and runs outside CI. Other targets: `make tile`, `make
 tile-views`, `make engine`, `make engine-views`, `make cases`, `make
-model-self-test`, `make xcheck`. `make engine` runs the engine's stages in
+model-self-test`, `make xcheck`. `make tile` mends the latest register after
+the tb_data registers on the routed tile's extracted wires in its ECO stage
+(`flow/tile/eco.tcl`) and routes the tile again. `make engine` runs the engine's stages in
 order; after detailed routing, the wires are extracted in a session of their
-own and the ECO stage (`flow/engine/eco.tcl`) mends the clock, slew and
+own and the ECO stage (`flow/engine/eco.tcl`, then `eco_retime.tcl` on the
+first round's own extracted wires) mends the clock, slew and
 timing misses that the extracted wires show, before the final stage. `build/`
 is made on first use; keep it out of the repository.
