@@ -1,7 +1,7 @@
 gananoque-aln engine integration notes
 ======================================
 
-The chip takes the engine as a hard macro, ``aln_engine``, 660.42 x 295.11 um,
+The chip takes the engine as a hard macro, ``aln_engine``, 650.862 x 291.870 um,
 and places 32 of them. Engines stand in rows, and within a row each engine
 abuts its neighbours so that the feed and result rings pass from one engine to
 the next through touching pins, with no wire of the chip between them. Only
@@ -21,10 +21,10 @@ Placement
 * Every engine is placed at R0. The views and the abutment check cover R0
   alone. A row at MX would keep its rings on the west and east edges, but no
   check has placed one.
-* Engines of a row stand at one y and 660.42 um apart, the width of the
+* Engines of a row stand at one y and 650.862 um apart, the width of the
   die, so that each engine's west edge lies on its neighbour's east edge. Any
   gap, however small, leaves the ring pins open.
-* The die is 12,230 sites of 0.054 um wide and 1,093 rows of 0.27 um high, so
+* The die is 12,053 sites of 0.054 um wide and 1,081 rows of 0.27 um high, so
   an engine whose origin is on the site grid keeps its neighbours on it.
 * No halo is needed on the west and east edges. The engine's rows end 1.08 um
   inside its die, so the standard cells of two engines stand 2.16 um apart.
@@ -39,9 +39,10 @@ Ring connection
 
 The ring pins stand on the west and east edges at the same offsets and
 layers: 134 feed pins on M4 (0.024 um wide) and 70 result pins on M6 (0.032
-um wide), between y = 94.14 and 201.04 um. Every pin is 0.48 um deep, so two
-abutted pins form one shape across the seam. The pin order files give every
-offset.
+um wide), in the band between the tile rows (between y = 94.14 and
+201.04 um on the previous outline of run ``engine-24pe-eco``). Every pin is
+0.48 um deep, so two abutted pins form one shape across the seam. The pin
+order files of the release give every offset.
 
 Between abutted engines the ring is a direct connection from an output
 register at the east edge of one engine to an input register at the west edge
