@@ -135,11 +135,15 @@ proc size_for_slew {cells} {
 # EARLY REGISTERS
 # The aim is a high percentile of the arrivals rather than the latest one, so that a single late
 # leaf does not pull the whole tree towards it: aimed at the latest, the rounds kept finding new
-# early groups and did not settle in four rounds. Each round's buffers then grow for slew.
+# early groups and did not settle in four rounds. Each round's buffers then grow for slew. A
+# round delays a group by one buffer, about 15 ps at SS, and after four rounds 3,279 registers
+# were still more than 30 ps ahead of the aim, the earliest 91 ps (run clean-rebuild), so the
+# rounds go on until none is left or eight have run.
+set early_rounds 8
 proc size_round_for_slew {round} {
   size_for_slew [get_cells clock_delay_${round}_*]
 }
-delay_early_registers $clock_delay_buffer $clock_early_window $clock_early_percentile 4 size_round_for_slew
+delay_early_registers $clock_delay_buffer $clock_early_window $clock_early_percentile $early_rounds size_round_for_slew
 
 # PORT REGISTERS
 # Sign-off holds the registers on the ring and scan ports within 5% of the period (55.6 ps)
