@@ -27,9 +27,11 @@ Stages run
      - synthesis
      - done
    * - engine
-     - floorplan onwards
-     - started at commit ``885dfdc``; the stages after the grid had not
-       finished when this record was written
+     - floorplan to the clock tree
+     - started at commit ``885dfdc``; stopped in the tree stage (see Engine)
+   * - engine
+     - clock-register stage onwards
+     - started again at commit ``46fe262``
 
 Tile
 ----
@@ -165,6 +167,23 @@ connected. Each SRAM's supply halo clears the straps:
 The first start of the grid stage stopped with PDN-1030: ``define_pdn_grid``
 matches ``-instances`` as patterns, and the SRAMs' names hold brackets. The
 names are now escaped for it.
+
+Placement and the register tree ran at commit ``885dfdc``. The tree stage
+then estimated the skew over both levels at 107.8 ps at SS and 104.0 ps at
+FF, against 100 ps (96.9 and 97.2 ps at this stage in ``engine-24pe-ports``,
+87.1 and 85.3 ps once extracted in ``engine-24pe-eco``):
+
+.. code-block:: text
+
+   cts: round 3, 3279 registers more than 30 ps ahead of the 99% arrival 535.5 ps (latest 542.5 ps), 174 delay buffers
+   clock clk at ss: 4166 engine registers 444.5 to 546.7 ps (mean 507.1), tile pins 297.7 to 305.3 ps (neighbours within 5.2), insertion 552.3 ps, skew 107.8 ps over both levels
+   clock clk at ff: 4166 engine registers 292.3 to 396.4 ps (mean 346.0), tile pins 191.3 to 202.9 ps (neighbours within 6.9), insertion 396.4 ps, skew 104.0 ps over both levels
+
+The spread came from the engine's own registers: each early-register round
+delays a group by one buffer of about 15 ps, and the four rounds left 3,279
+registers more than 30 ps ahead of the aim, the earliest by 91 ps. The
+rounds now run until none is left, at most eight, and the engine runs again
+from the clock-register stage.
 
 Not run yet
 -----------
