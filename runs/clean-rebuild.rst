@@ -183,10 +183,22 @@ The spread came from the engine's own registers: each early-register round
 delays a group by one buffer of about 15 ps, and the four rounds left 3,279
 registers more than 30 ps ahead of the aim, the earliest by 91 ps. The
 rounds now run until none is left, at most eight, and the engine runs again
-from the clock-register stage.
+from the clock-register stage. With eight rounds (216, 211, 195, 174, 89, 86,
+18 and 9 delay buffers) the engine's registers span 49.9 ps at SS, and the
+tree stage then gives:
+
+.. code-block:: text
+
+   clock clk at ss: 4166 engine registers 496.7 to 546.7 ps (mean 523.4), tile pins 297.9 to 307.5 ps (neighbours within 5.6), insertion 554.5 ps, skew 57.8 ps over both levels
+   clock clk at ff: 4166 engine registers 325.1 to 396.4 ps (mean 356.5), tile pins 191.3 to 202.9 ps (neighbours within 7.3), insertion 396.4 ps, skew 90.1 ps over both levels
+   worst slack max 10.08
+   worst slack min 9.90
+
+Every SRAM clock pin came within -7.5 to +12.4 ps of its target, and none
+joins a net between a tile's leaf buffer and its clock pin.
 
 Not run yet
 -----------
 
-The engine's stages from placement on, its ECO rounds, views and sign-off,
-flat timing and the own checks that need the routed engine.
+The engine's stages from global routing on, its ECO rounds, views and
+sign-off, flat timing and the own checks that need the routed engine.

@@ -155,10 +155,10 @@ routing.
      - `clean-rebuild <clean-rebuild.rst>`__
    * - clean-rebuild (engine)
      - engine at the outline limit, rebuilt from synthesis
-     - floorplan and grid; later stages running
-     -
-     -
-     -
+     - placement, clock tree (placement parasitics); later stages running
+     - +10.1
+     - 0.0
+     - +9.9
      -
      -
      -

@@ -30,8 +30,11 @@ Both levels are being rebuilt from an empty build folder at these outlines
   sign-off, SIGNOFF PASS at commit `04e6f83` on the database of run
   `engine-24pe-eco`, has a die of 194,897 um2, over the new limit. The
   rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2) and its grid
-  has no missing via; its stages from placement on were running when these
-  figures were written, and continue from the saved databases.
+  has no missing via. Placement and the clock tree are done (commit
+  `46fe262`): on placement parasitics the skew over both levels is 57.8 ps at
+  SS and 90.1 ps at FF, setup +10.1 ps and hold +9.9 ps. Global routing was
+  running when these figures were written; the later stages continue from
+  the saved databases.
 
 ## Targets and measured results
 
