@@ -197,8 +197,20 @@ tree stage then gives:
 Every SRAM clock pin came within -7.5 to +12.4 ps of its target, and none
 joins a net between a tile's leaf buffer and its clock pin.
 
+Global routing ended with no overflow on any layer (12.9% of the resources
+used). On its wires, before repair, setup was -196.4 ps at SS and hold
+-23.1 ps at FF; 197 of the 204 ring input registers had less than 25 ps of
+hold (43 in ``engine-24pe-ports``), and 100 were delayed. After repair:
+
+.. code-block:: text
+
+   global_route: 204 ring input registers, 197 with less than 25 ps of hold, 100 delayed
+   worst slack max 10.28
+   worst slack min 7.74
+   tns max 0.00
+
 Not run yet
 -----------
 
-The engine's stages from global routing on, its ECO rounds, views and
+The engine's stages from detailed routing on, its ECO rounds, views and
 sign-off, flat timing and the own checks that need the routed engine.

@@ -155,11 +155,11 @@ routing.
      - `clean-rebuild <clean-rebuild.rst>`__
    * - clean-rebuild (engine)
      - engine at the outline limit, rebuilt from synthesis
-     - placement, clock tree (placement parasitics); later stages running
-     - +10.1
+     - global route, repair; later stages running
+     - +10.3
      - 0.0
-     - +9.9
-     -
+     - +7.7
+     - 0
      -
      -
      - 648.70 x 289.71

@@ -32,9 +32,10 @@ Both levels are being rebuilt from an empty build folder at these outlines
   rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2) and its grid
   has no missing via. Placement and the clock tree are done (commit
   `46fe262`): on placement parasitics the skew over both levels is 57.8 ps at
-  SS and 90.1 ps at FF, setup +10.1 ps and hold +9.9 ps. Global routing was
-  running when these figures were written; the later stages continue from
-  the saved databases.
+  SS and 90.1 ps at FF, setup +10.1 ps and hold +9.9 ps. Global routing ended
+  with no overflow, setup +10.3 ps and hold +7.7 ps after repair. Detailed
+  routing was running when these figures were written; the later stages
+  continue from the saved databases.
 
 ## Targets and measured results
 
