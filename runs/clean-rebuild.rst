@@ -209,6 +209,25 @@ hold (43 in ``engine-24pe-ports``), and 100 were delayed. After repair:
    worst slack min 7.74
    tns max 0.00
 
+Second ECO round, tried on engine-24pe-eco
+------------------------------------------
+
+The new round (``flow/engine/eco_retime.tcl``) was tried in a scratch folder
+on the ECO database of ``engine-24pe-eco``, with its wires extracted in a
+session of their own and the tile's early models. Its routed figures equal
+that run's sign-off, and its repair ran as intended:
+
+.. code-block:: text
+
+   eco: routed: setup 17.7 ps at SS, hold 0.9 ps at FF, 0 slew and 0 capacitance violations
+   eco: repaired, before legalization: setup 17.7 ps at SS, hold 10.0 ps at FF, 0 slew and 0 capacitance violations
+   eco: 75 cells added, resized or moved, 0 taken out, 0 nets rerouted
+   eco: 290 unchanged nets near changed cells routed again on their guides
+
+Its detailed route was stopped after 23 minutes on 3 threads, 30% into the
+first pass with 620 violations, to leave the cores to the rebuild. Whether it
+ends clean is not known yet.
+
 Not run yet
 -----------
 
