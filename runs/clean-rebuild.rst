@@ -209,6 +209,26 @@ hold (43 in ``engine-24pe-ports``), and 100 were delayed. After repair:
    worst slack min 7.74
    tns max 0.00
 
+Detailed routing ended clean in five passes (9,843, 939, 523, 8, 0; 59
+minutes on 10 threads). The ECO stage's first round then read the routed
+engine on its extracted wires:
+
+.. code-block:: text
+
+   eco: routed: setup -10.2 ps at SS, hold -23.1 ps at FF, 2 slew and 0 capacitance violations
+   clock clk at ss: 4166 engine registers 451.2 to 549.5 ps (mean 486.4), tile pins 264.8 to 299.6 ps (neighbours within 14.9), insertion 549.5 ps, skew 98.3 ps over both levels
+   clock clk at ff: 4166 engine registers 305.2 to 411.0 ps (mean 333.8), tile pins 172.2 to 200.7 ps (neighbours within 18.3), insertion 411.0 ps, skew 124.0 ps over both levels
+   eco: 11 trims taken out; tile pins now 270.3 265.7 269.3 268.5 276.1 271.6 276.6 268.3 264.4 271.6 264.8 270.1 ps at SS
+   clock clk at ff: 4166 engine registers 305.2 to 391.6 ps (mean 333.0), tile pins 171.4 to 187.1 ps (neighbours within 13.2), insertion 391.6 ps, skew 105.4 ps over both levels
+
+With two clock trunks routed again on M6 and M7 and eleven trims taken out,
+the skew over both levels stands at 98.3 ps at SS and 105.4 ps at FF, over
+the limit at FF. The engine's registers come after the tiles' at FF and
+before them at SS (the tree stage had them 16.9 ps before at SS and 31.2 ps
+after at FF): the engine's SLVT register tree shrinks less from SS to FF than
+the tiles' RVT trees, and one set of delays cannot balance both corners. The
+round was still running at the end of this session.
+
 Second ECO round, tried on engine-24pe-eco
 ------------------------------------------
 

@@ -155,12 +155,12 @@ routing.
      - `clean-rebuild <clean-rebuild.rst>`__
    * - clean-rebuild (engine)
      - engine at the outline limit, rebuilt from synthesis
-     - global route, repair; later stages running
-     - +10.3
-     - 0.0
-     - +7.7
-     - 0
+     - detailed route (extracted, before the ECO); ECO running
+     - -10.2
      -
+     - -23.1
+     - 0
+     - 0
      -
      - 648.70 x 289.71
      - `clean-rebuild <clean-rebuild.rst>`__

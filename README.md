@@ -33,9 +33,12 @@ Both levels are being rebuilt from an empty build folder at these outlines
   has no missing via. Placement and the clock tree are done (commit
   `46fe262`): on placement parasitics the skew over both levels is 57.8 ps at
   SS and 90.1 ps at FF, setup +10.1 ps and hold +9.9 ps. Global routing ended
-  with no overflow, setup +10.3 ps and hold +7.7 ps after repair. Detailed
-  routing was running when these figures were written; the later stages
-  continue from the saved databases.
+  with no overflow, and detailed routing with no violation. On the routed
+  engine's extracted wires, before the ECO, setup is -10.2 ps at SS and hold
+  -23.1 ps at FF, which the ECO repairs; the skew over both levels is 98.3 ps
+  at SS and 105.4 ps at FF after the ECO's clock mends, over the limit at FF
+  (see Open). The ECO stage was running when these figures were written; the
+  later stages continue from the saved databases.
 
 ## Targets and measured results
 
@@ -171,8 +174,12 @@ routed.
 Every open item of the own checks stands in `signoff/pending` with its
 figure. In order of the work:
 
-- The engine at the outline limit (run `clean-rebuild`): placement, the
-  trees, routing, the two ECO rounds, views and sign-off. The second ECO
+- The engine at the outline limit (run `clean-rebuild`): the two ECO rounds,
+  views and sign-off. Its skew over both levels is 105.4 ps at FF on the
+  extracted wires, because the engine's SLVT register tree shrinks less from
+  SS to FF than the tiles' RVT trees, so its registers come 31 ps after the
+  tiles' at FF and 17 ps before them at SS; the tree's balance must serve
+  both corners. The second ECO
   round (`flow/engine/eco_retime.tcl`) times the first round's routes on
   their own extracted wires and repairs what misses there, so the routed hold
   margin is known inside the flow; it has not run yet.
