@@ -119,6 +119,22 @@ foreach inst $changed {
     }
   }
 }
+# True where the box x0 y0 x1 y1 overlaps one of the changed cells' boxes.
+proc near_changed {x0 y0 x1 y1} {
+  global boxes bucket
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $boxes $bx,$by]} continue
+      foreach rect [dict get $boxes $bx,$by] {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
@@ -126,20 +142,10 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
     set box [$guide getBox]
-    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
-      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
-        if {![dict exists $boxes $bx,$by]} continue
-        foreach rect [dict get $boxes $bx,$by] {
-          lassign $rect rx0 ry0 rx1 ry1
-          if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
-            set near 1
-            break
-          }
-        }
-      }
+    if {[near_changed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      set near 1
+      break
     }
-    if {$near} break
   }
   if {$near} {
     odb::dbWire_destroy [$net getWire]
@@ -161,20 +167,7 @@ foreach inst $changed {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} continue
   set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  set near 0
-  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$near} {incr bx} {
-    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$near} {incr by} {
-      if {![dict exists $boxes $bx,$by]} continue
-      foreach rect [dict get $boxes $bx,$by] {
-        lassign $rect rx0 ry0 rx1 ry1
-        if {$x0 <= $rx1 && $rx0 <= $x1 && $y0 <= $ry1 && $ry0 <= $y1} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
+  set near [near_changed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -104,3 +104,101 @@ proc report_engine_clock {{clock clk}} {
     }
   }
 }
+
+# BALANCE BETWEEN THE LEVELS
+# Delay buffers between the port and the register tree where the engine's registers come first,
+# and between the port and the tiles' tree where the tile registers do. A buffer is kept while
+# it brings the larger of the two corners' mean gaps down without widening the skew over both
+# levels by more than 1 ps. The commands in begin and end run before and after each change
+# (legalization and the parasitics of the stage).
+proc register_mean {{corner ss}} {
+  set times [lmap {pin entry} [register_arrivals $corner] {lindex $entry 0}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc tile_register_mean {{corner ss}} {
+  set times [lmap tile [tile_instances] {pin_arrival $tile/clk $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [tile_figure mean $corner]}]
+}
+proc corner_gaps {} {
+  return [lmap corner {ss ff} {expr {[register_mean $corner] - [tile_register_mean $corner]}}]
+}
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+proc worst_skew {} {
+  set worst 0.0
+  dict for {corner figures} [engine_clock_figures] {
+    set worst [expr {max($worst, [dict get $figures skew])}]
+  }
+  return $worst
+}
+# The cell on the port net through which the clock reaches the tiles' tree.
+proc tile_tree_head {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set inst [$block findInst tile_clock_root]
+  while {[set net [[$inst findITerm A] getNet]] ne $port_net} {
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return $inst
+}
+# Takes a buffer out, its loads back on its input net.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+proc balance_levels {buffer begin end {prefix clock_balance} {limit 16}} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set root [$block findInst tile_clock_root]
+  set gaps [corner_gaps]
+  set skew [worst_skew]
+  set delays {engine 0 tiles 0}
+  for {set index 0} {$index < $limit} {incr index} {
+    set name ${prefix}_$index
+    uplevel #0 $begin
+    if {[lindex $gaps 0] < 0} {
+      set side engine
+      set head [tile_tree_head]
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $head} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $buffer \
+        -buffer_name $name -net_name ${name}_net
+    } else {
+      set side tiles
+      insert_buffer -net [[[$root findITerm A] getNet] getName] -load_pins [list [$root getName]/A] \
+        -buffer_cell $buffer -buffer_name $name -net_name ${name}_net
+    }
+    set inserted [lindex [lmap inst [$block getInsts] {expr {[string match ${name}* [$inst getName]] ? $inst : [continue]}}] 0]
+    [[$inserted findITerm Y] getNet] setSigType CLOCK
+    uplevel #0 $end
+    set next [corner_gaps]
+    set next_skew [worst_skew]
+    if {[worst_gap $next] >= [worst_gap $gaps] || $next_skew > $skew + 1.0} {
+      puts [format "balance: buffer %d ahead of the %s would leave gaps of %.1f and %.1f ps and skew %.1f ps, taken out" \
+        $index $side {*}$next $next_skew]
+      uplevel #0 $begin
+      remove_buffer $inserted
+      uplevel #0 $end
+      break
+    }
+    dict incr delays $side
+    set gaps $next
+    set skew $next_skew
+    puts [format "balance: buffer %d ahead of the %s, gaps %.1f and %.1f ps, skew %.1f ps" $index $side {*}$gaps $skew]
+  }
+  puts [format "balance: %d delay buffers ahead of the register tree and %d ahead of the tiles' tree, engine registers after the tile registers by %.1f ps at SS and %.1f ps at FF" \
+    [dict get $delays engine] [dict get $delays tiles] {*}$gaps]
+}

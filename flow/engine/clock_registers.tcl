@@ -32,6 +32,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $tiles] tile and [llength $srams] SRAM clock pins taken off the clock"
 
+# CLOCK GATES
+# The RTL instantiates the kit's RVT clock gate. The tree below each gate is SLVT, as are the
+# tiles' trees, so that every register's arrival shrinks alike from SS to FF; the gates take the
+# SLVT cell of the same footprint.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to SLVT"
+
 # REGISTER TREE
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \

@@ -300,67 +300,11 @@ for {set round 0} {$round < 6} {incr round} {
 report_engine_clock
 
 # BALANCE
-# The engine's registers are brought towards the tile registers by delay buffers between the
-# port and the register tree. The engine's SLVT tree shrinks less from SS to FF than the tiles'
-# RVT trees (0.67 against 0.53), so a balance at SS alone left the engine's registers 40 ps
-# after the tiles' at FF. Buffers are added while they bring the larger of the two corners'
-# gaps down.
-proc register_mean {{corner ss}} {
-  set times [lmap {pin entry} [register_arrivals $corner] {lindex $entry 0}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-proc tile_register_mean {{corner ss}} {
-  global tiles
-  set times [lmap tile $tiles {pin_arrival [$tile getName]/clk $corner}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [tile_figure mean $corner]}]
-}
-proc corner_gaps {} {
-  return [lmap corner {ss ff} {expr {[register_mean $corner] - [tile_register_mean $corner]}}]
-}
-proc worst_gap {gaps} {
-  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-}
-set gaps [corner_gaps]
-set index 0
-while {[lindex $gaps 0] < 0 && $index < 12} {
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $clock_delay_buffer \
-    -buffer_name clock_balance_$index -net_name clock_balance_$index
-  detailed_placement
-  estimate_parasitics -placement
-  set next [corner_gaps]
-  incr index
-  if {[worst_gap $next] >= [worst_gap $gaps]} {
-    puts "cts: balance buffer $index would widen the gaps to [format {%.1f %.1f} {*}$next] ps, taken out"
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm getInst] ne $root} {
-        set balance [$iterm getInst]
-      }
-    }
-    set output [[$balance findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
-    }
-    odb::dbInst_destroy $balance
-    odb::dbNet_destroy $output
-    detailed_placement
-    estimate_parasitics -placement
-    incr index -1
-    break
-  }
-  set gaps $next
-}
-set gaps [corner_gaps]
-puts [format "cts: %d delay buffers ahead of the register tree, engine registers after the tile registers by %.1f ps at SS and %.1f ps at FF" \
-  $index {*}$gaps]
+# The engine's registers and the tile registers are brought together by delay buffers ahead of
+# one tree or the other (balance_levels). Both trees are SLVT, so a balance at SS holds at FF:
+# with RVT tile trees the engine's registers came 16.9 ps before the tiles' at SS and 31.2 ps
+# after them at FF (run clean-rebuild).
+balance_levels $clock_delay_buffer {} {detailed_placement; estimate_parasitics -placement}
 report_engine_clock
 
 # SRAM CLOCKS

@@ -50,7 +50,7 @@ $(ENGINE_BUILD)/resize.odb: $(ENGINE_BUILD)/stitch.odb
 $(ENGINE_BUILD)/detail_place.odb: $(ENGINE_BUILD)/resize.odb
 $(ENGINE_BUILD)/clock_registers.odb: $(ENGINE_BUILD)/detail_place.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/clock_registers.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
-$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb
+$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
 # The ECO judges the routed engine on its extracted wires, which extract.tcl writes in a
 # session of its own (see flow/engine/eco.tcl).

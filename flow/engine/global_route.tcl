@@ -4,6 +4,7 @@ source flow/common/libraries.tcl
 source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/query.tcl
+source flow/engine/clock_arrivals.tcl
 source flow/common/stages.tcl
 read_db $build_dir/cts.odb
 file mkdir $build_dir/reports
@@ -50,6 +51,55 @@ if {$overflow > 0} {
   write_db $build_dir/global_route.odb
   exit
 }
+
+# CLOCK ON GLOBAL-ROUTE WIRES
+# The tree stage balanced the registers on placement estimates. Routed and extracted, most of
+# the engine's register clock pins came 37 ps earlier than estimated and the latest 3 ps later,
+# which spread the engine's registers from 49.9 to 98.3 ps at SS (run clean-rebuild). They are
+# judged again here on global-route wires: the registers more than clock_early_window ahead of
+# the clock_early_percentile arrival get a delay buffer in front of them, in up to
+# gr_early_rounds rounds, and the two levels are balanced again. Each change is legalized and
+# its nets routed again incrementally.
+set gr_early_rounds 4
+proc gr_begin {} {
+  global_route -start_incremental
+}
+proc gr_end {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_engine_clock
+for {set round 0} {$round < $gr_early_rounds} {incr round} {
+  set arrivals [register_arrivals]
+  set times [lsort -real [lmap {pin entry} $arrivals {lindex $entry 0}]]
+  set aim [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
+  set early {}
+  dict for {pin entry} $arrivals {
+    lassign $entry time net
+    if {$aim - $time > $clock_early_window} {
+      dict lappend early $net $pin
+    }
+  }
+  if {![dict size $early]} break
+  gr_begin
+  set index 0
+  dict for {net pins} $early {
+    insert_buffer -net $net -load_pins $pins -buffer_cell $clock_delay_buffer \
+      -buffer_name clock_gr_${round}_${index}_ -net_name clock_gr_${round}_${index}_net
+    incr index
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clock_gr_${round}_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  gr_end
+  puts [format "global_route: clock round %d, %d registers more than %d ps ahead of the %d%% arrival %.1f ps (latest %.1f ps), %d delay buffers" \
+    $round [llength [concat {*}[dict values $early]]] $clock_early_window $clock_early_percentile $aim [lindex $times end] $index]
+}
+balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
+report_engine_clock
 
 # REPAIR
 # Slew is repaired to 80% of the limit: on the detail-routed engine 35 pins exceeded the 320 ps

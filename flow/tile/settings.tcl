@@ -24,17 +24,22 @@ set place_density 0.66
 set scan_chains 4
 
 # CLOCK TREE
+# The tree is built of SLVT cells, as the engine's is. The engine's registers and the tile
+# registers behind its clock pins are held within one skew limit at SS and at FF, and an RVT
+# tree here shrank from SS to FF to about half of its delay, against 0.7 for the engine's SLVT
+# tree: balanced at SS, the engine's registers then came about 30 ps after the tiles' at FF
+# (run clean-rebuild, tree stage). Cells of one threshold voltage on both levels scale alike.
 set clock_gate array_gate/gate
-set clock_gate_cell ICGx2_ASAP7_75t_R
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 15 ;# um
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_early_window 30 ;# ps, registers clocked earlier than this before the latest are delayed
 set traceback_window 8 ;# ps, aim for the tb_data registers, against 20 ps allowed
 set clock_late_window 4 ;# ps, leaves this close to the latest are tried in every size
-set clock_leaf_buffers {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_leaf_buffers {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set setup_margin 10 ;# ps
 set hold_margin 10 ;# ps
 
