@@ -202,3 +202,39 @@ proc balance_levels {buffer begin end {prefix clock_balance} {limit 16}} {
   puts [format "balance: %d delay buffers ahead of the register tree and %d ahead of the tiles' tree, engine registers after the tile registers by %.1f ps at SS and %.1f ps at FF" \
     [dict get $delays engine] [dict get $delays tiles] {*}$gaps]
 }
+
+# SRAM CLOCK ADVANCE
+# How far each SRAM's clock pin comes ahead of its writers at one corner: a traceback bank ahead
+# of the middle of its tile's tb_data registers, a base buffer ahead of the engine registers'
+# mean, as the tree stage aims them (sram_clock_advance).
+proc sram_advances {{corner ss}} {
+  set block [ord::get_db_block]
+  set writers {}
+  foreach tile [tile_instances] {
+    set inst [$block findInst $tile]
+    set middle [expr {[pin_arrival $tile/clk $corner] + ([tile_figure traceback_earliest $corner] + [tile_figure traceback_latest $corner]) / 2.0}]
+    foreach load [block_loads [[$inst findITerm {tb_data[0]}] getNet] 3] {
+      if {[[[$load getInst] getMaster] getName] eq "fakeram_256x128"} {
+        dict set writers [[$load getInst] getName] $middle
+      }
+    }
+  }
+  set mean [register_mean $corner]
+  set result {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set writer [expr {[dict exists $writers $name] ? [dict get $writers $name] : $mean}]
+    dict set result $name [expr {$writer - [pin_arrival $name/clk $corner]}]
+  }
+  return $result
+}
+proc report_sram_advances {{corner ss}} {
+  set advances [sram_advances $corner]
+  set values [dict values $advances]
+  puts [format "clock clk at %s: %d SRAM clock pins %.1f to %.1f ps ahead of their writers" \
+    $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  dict for {name advance} $advances {
+    puts [format "  %-40s %6.1f ps" $name $advance]
+  }
+}

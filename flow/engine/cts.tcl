@@ -330,6 +330,8 @@ dict for {sram target} $targets {
 detailed_placement
 estimate_parasitics -placement
 report_engine_clock
+report_sram_advances ss
+report_sram_advances ff
 
 # PORT BUDGETS
 # Sourced again now that the tree is built, so that port delays count from the registers'

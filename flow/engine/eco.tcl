@@ -254,6 +254,8 @@ foreach net [$block getNets] {
   }
 }
 report_engine_clock
+report_sram_advances ss
+report_sram_advances ff
 eco_figures "clock mended"
 
 source flow/common/eco_repair.tcl

@@ -23,3 +23,5 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/common/eco.tcl
 eco_figures "routed"
 report_engine_clock
+report_sram_advances ss
+report_sram_advances ff

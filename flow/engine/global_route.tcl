@@ -70,6 +70,7 @@ proc gr_end {} {
   estimate_parasitics -global_routing
 }
 report_engine_clock
+report_sram_advances ss
 for {set round 0} {$round < $gr_early_rounds} {incr round} {
   set arrivals [register_arrivals]
   set times [lsort -real [lmap {pin entry} $arrivals {lindex $entry 0}]]
@@ -100,6 +101,8 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
 }
 balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
 report_engine_clock
+report_sram_advances ss
+report_sram_advances ff
 
 # REPAIR
 # Slew is repaired to 80% of the limit: on the detail-routed engine 35 pins exceeded the 320 ps
