@@ -14,15 +14,15 @@ engine,synth_cells,29320
 engine,timed_endpoints,25784
 engine,wire_length_um,745770
 tile,bench_chunk_cycles,1345
-tile,cell_area_um2,4403.5
+tile,cell_area_um2,4388.94
 tile,core_area_um2,7558.56
 tile,die_area_um2,7938.81
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.009114
+tile,hold_slack_ns,0.009479
 tile,period_ns,1.111
-tile,power_mw,3.89197
-tile,setup_slack_ns,0.008461
+tile,power_mw,4.08083
+tile,setup_slack_ns,0.007322
 tile,synth_cells,33559
 tile,timed_endpoints,7910
-tile,wire_length_um,167235
+tile,wire_length_um,166942
