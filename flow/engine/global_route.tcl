@@ -56,11 +56,16 @@ if {$overflow > 0} {
 # The tree stage balanced the registers on placement estimates. Routed and extracted, most of
 # the engine's register clock pins came 37 ps earlier than estimated and the latest 3 ps later,
 # which spread the engine's registers from 49.9 to 98.3 ps at SS (run clean-rebuild). They are
-# judged again here on global-route wires: the registers more than clock_early_window ahead of
-# the clock_early_percentile arrival get a delay buffer in front of them, in up to
-# gr_early_rounds rounds, and the two levels are balanced again. Each change is legalized and
-# its nets routed again incrementally.
+# judged again here on global-route wires, at both corners: the tree stage's rounds look at SS
+# alone, and left the engine's registers spread over 56.7 ps at SS but 68.5 ps at FF (run
+# slvt-rebuild). A register more than the early window ahead of the early percentile's arrival
+# at either corner gets a delay buffer in front of it, where at both corners it stays at least
+# one buffer's delay (gr_buffer_delay) ahead of the latest register; up to gr_early_rounds
+# rounds. The two levels are then balanced again. Each change is legalized and its nets routed
+# again incrementally.
 set gr_early_rounds 4
+set gr_early_window {ss 30 ff 20} ;# ps
+set gr_buffer_delay {ss 20 ff 13} ;# ps, a delay buffer at a leaf, with its wire
 proc gr_begin {} {
   global_route -start_incremental
 }
@@ -72,13 +77,30 @@ proc gr_end {} {
 report_engine_clock
 report_sram_advances ss
 for {set round 0} {$round < $gr_early_rounds} {incr round} {
-  set arrivals [register_arrivals]
-  set times [lsort -real [lmap {pin entry} $arrivals {lindex $entry 0}]]
-  set aim [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
+  set at {}
+  set aim {}
+  set latest {}
+  foreach corner {ss ff} {
+    dict set at $corner [register_arrivals $corner]
+    set times [lsort -real [lmap {pin entry} [dict get $at $corner] {lindex $entry 0}]]
+    dict set aim $corner [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
+    dict set latest $corner [lindex $times end]
+  }
   set early {}
-  dict for {pin entry} $arrivals {
-    lassign $entry time net
-    if {$aim - $time > $clock_early_window} {
+  dict for {pin entry} [dict get $at ss] {
+    set net [lindex $entry 1]
+    set is_early 0
+    set has_room 1
+    foreach corner {ss ff} {
+      set time [lindex [dict get $at $corner $pin] 0]
+      if {[dict get $aim $corner] - $time > [dict get $gr_early_window $corner]} {
+        set is_early 1
+      }
+      if {$time + [dict get $gr_buffer_delay $corner] > [dict get $latest $corner]} {
+        set has_room 0
+      }
+    }
+    if {$is_early && $has_room} {
       dict lappend early $net $pin
     }
   }
@@ -96,8 +118,10 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
     }
   }
   gr_end
-  puts [format "global_route: clock round %d, %d registers more than %d ps ahead of the %d%% arrival %.1f ps (latest %.1f ps), %d delay buffers" \
-    $round [llength [concat {*}[dict values $early]]] $clock_early_window $clock_early_percentile $aim [lindex $times end] $index]
+  puts [format "global_route: clock round %d, %d early registers with room at both corners (aims %.1f and %.1f ps, latest %.1f and %.1f ps), %d delay buffers" \
+    $round [llength [concat {*}[dict values $early]]] [dict get $aim ss] [dict get $aim ff] \
+    [dict get $latest ss] [dict get $latest ff] $index]
+  report_engine_clock
 }
 balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
 report_engine_clock
