@@ -546,7 +546,7 @@ The last row comes from the second review (D5). The traceback SRAMs are
 clocked up to 80 ps ahead of their tile's traceback registers, and the row
 keeps every register of the tile within 100 ps of them.
 
-Each tile carries its own tree, about 240 ps from its clock pin to its
+Each tile carries its own tree, about 180 ps from its clock pin to its
 registers at SS, so the engine clocks the tiles' pins that much ahead of its
 own registers. The engine's clock is built in three parts:
 
@@ -562,10 +562,13 @@ own registers. The engine's clock is built in three parts:
   long wire; the net is the one that clocks the pin 60 to 80 ps ahead of the
   registers that write it, and delay buffers at the pin make up the rest.
 
-The register tree is delayed at the port until the engine's registers meet
-the tiles' registers on average. The two trees use different thresholds and
-scale differently from SS to FF (about 0.67 against 0.53), which the balance
-must allow for at both corners.
+Delay buffers ahead of the register tree or ahead of the tiles' tree,
+whichever comes first, bring the engine's registers and the tiles' registers
+together on average. Both levels build their trees of SLVT cells, clock gates
+included, so that every arrival shrinks alike from SS to FF (0.65 to 0.7 of
+its SS delay) and one balance holds at both corners: with RVT tile trees,
+which shrank to about half, the engine's registers came 17 ps before the
+tiles' at SS and 31 ps after them at FF.
 
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
@@ -587,10 +590,11 @@ of the registers that write it moves three checks:
 
 The advance is therefore bounded below by write hold with the budget of about
 one hold buffer an input (review R8), and above by write setup and read
-hold. The tree's delays shrink by different factors from SS to FF (the
-register tree's SLVT buffers by about 0.67, the tiles' RVT trees by about
-0.53), so the advance at FF is not a fixed share of the advance at SS, and no
-single window in ps at SS holds for every SRAM. The window is judged instead
+hold. The paths from the port to an SRAM and to its writers shrink by
+different factors from SS to FF (the tiles' trees and the register tree's,
+with their wires, 0.65 to 0.7; an SRAM joined on a long wire of the tiles'
+tree less), so the advance at FF is not a fixed share of the advance at SS,
+and no single window in ps at SS holds for every SRAM. The window is judged instead
 by what bounds it, on the flat extracted netlists: every SRAM's input hold at
 FF and read hold at FF and input setup at SS must have non-negative slack,
 and the SRAM inputs must take at most one hold buffer or delay cell an input
