@@ -66,8 +66,15 @@ if {$overflow > 0} {
 set gr_early_rounds 4
 set gr_early_window {ss 30 ff 20} ;# ps
 set gr_buffer_delay {ss 20 ff 13} ;# ps, a delay buffer at a leaf, with its wire
+# insert_buffer legalizes the new buffer with the detailed placer, which must have run in the
+# session: without it the first insert_buffer stopped on a division by zero (pointOffMacro, run
+# slvt-rebuild). The placement is legal already, so the first legalization moves nothing.
 proc gr_begin {} {
   global_route -start_incremental
+  if {![info exists ::gr_placer_ready]} {
+    detailed_placement
+    set ::gr_placer_ready 1
+  }
 }
 proc gr_end {} {
   detailed_placement
