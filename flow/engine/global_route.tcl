@@ -132,6 +132,54 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
 }
 balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
 report_engine_clock
+
+# SRAM CLOCKS ON GLOBAL-ROUTE WIRES
+# On global-route wires three traceback banks joined on the tiles' trunk nets stood 152.0, 126.8
+# and 17.7 ps ahead of their writers at SS, against the tree stage's 60 to 80 (run
+# slvt-rebuild). Each SRAM more than sram_clock_window_high ahead gets delay buffers at its
+# clock pin, one for each gr_buffer_delay that it is ahead of sram_clock_advance; one less than
+# sram_clock_window_low ahead loses the delay buffer next to its pin, where it has one. Up to
+# three rounds.
+set sram_clock_window_low 60 ;# ps at SS
+set sram_clock_window_high 80 ;# ps at SS
+proc sram_pin_delay {sram} {
+  set driver [[[[ord::get_db_block] findInst $sram] findITerm clk] getNet]
+  set inst [[$driver getFirstOutput] getInst]
+  if {[string match *_join [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+for {set round 0} {$round < 3} {incr round} {
+  set early {}
+  set late {}
+  dict for {sram advance} [sram_advances ss] {
+    if {$advance > $sram_clock_window_high} {
+      dict set early $sram [expr {max(1, int(round(($advance - $sram_clock_advance) / [dict get $gr_buffer_delay ss])))}]
+    } elseif {$advance < $sram_clock_window_low && [sram_pin_delay $sram] ne ""} {
+      dict set late $sram 1
+    }
+  }
+  if {![dict size $early] && ![dict size $late]} break
+  gr_begin
+  set added 0
+  dict for {sram count} $early {
+    set base [string map {/ _ . _ \\ {} [ _ ] _} $sram]_clock_gr
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[[[ord::get_db_block] findInst $sram] findITerm clk] getNet]
+      insert_buffer -net [$net getName] -load_pins [list [sta::get_full_name [sta::find_pin $sram/clk]]] \
+        -buffer_cell $clock_delay_buffer -buffer_name ${base}_${round}_${index}_ -net_name ${base}_${round}_${index}_net
+      [[[[ord::get_db_block] findInst $sram] findITerm clk] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  foreach sram [dict keys $late] {
+    remove_buffer [sram_pin_delay $sram]
+  }
+  gr_end
+  puts [format "global_route: SRAM clock round %d, %d delay buffers added ahead of %d early SRAMs, %d taken from late ones" \
+    $round $added [dict size $early] [dict size $late]]
+}
 report_sram_advances ss
 report_sram_advances ff
 
