@@ -65,7 +65,7 @@ if {$overflow > 0} {
 # again incrementally.
 set gr_early_rounds 4
 set gr_early_window {ss 30 ff 20} ;# ps
-set gr_buffer_delay {ss 20 ff 13} ;# ps, a delay buffer at a leaf, with its wire
+set gr_buffer_delay {ss 25 ff 15} ;# ps, a delay buffer at a leaf, with its wire
 # insert_buffer legalizes the new buffer with the detailed placer, which must have run in the
 # session: without it the first insert_buffer stopped on a division by zero (pointOffMacro, run
 # slvt-rebuild). The placement is legal already, so the first legalization moves nothing.
@@ -125,9 +125,31 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
     }
   }
   gr_end
-  puts [format "global_route: clock round %d, %d early registers with room at both corners (aims %.1f and %.1f ps, latest %.1f and %.1f ps), %d delay buffers" \
+  # A buffer drives its group with more or less delay than gr_buffer_delay: with no check, four
+  # rounds took the latest register at SS from 538.9 to 574.2 ps (run slvt-rebuild). A buffer
+  # whose registers now come after the round's latest register at either corner is taken out.
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_gr_${round}_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[pin_arrival $name ss] > [dict get $latest ss] || [pin_arrival $name ff] > [dict get $latest ff]} {
+        lappend over $inst
+        break
+      }
+    }
+  }
+  if {[llength $over]} {
+    gr_begin
+    foreach inst $over {
+      remove_buffer $inst
+    }
+    gr_end
+  }
+  puts [format "global_route: clock round %d, %d early registers with room at both corners (aims %.1f and %.1f ps, latest %.1f and %.1f ps), %d delay buffers, %d taken out again" \
     $round [llength [concat {*}[dict values $early]]] [dict get $aim ss] [dict get $aim ff] \
-    [dict get $latest ss] [dict get $latest ff] $index]
+    [dict get $latest ss] [dict get $latest ff] $index [llength $over]]
   report_engine_clock
 }
 balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
