@@ -69,12 +69,16 @@ set gr_buffer_delay {ss 25 ff 15} ;# ps, a delay buffer at a leaf, with its wire
 # insert_buffer legalizes the new buffer with the detailed placer, which must have run in the
 # session: without it the first insert_buffer stopped on a division by zero (pointOffMacro, run
 # slvt-rebuild). The placement is legal already, so the first legalization moves nothing.
+# A buffer taken out through the database leaves the estimator with nets to update, and the
+# next insert_buffer then stopped with EST-0104 (inconsistent parasitics state, run
+# slvt-rebuild): the parasitics are estimated again before each change.
 proc gr_begin {} {
   global_route -start_incremental
   if {![info exists ::gr_placer_ready]} {
     detailed_placement
     set ::gr_placer_ready 1
   }
+  estimate_parasitics -global_routing
 }
 proc gr_end {} {
   detailed_placement
