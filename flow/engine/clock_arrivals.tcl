@@ -155,7 +155,7 @@ proc remove_buffer {inst} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-proc balance_levels {buffer begin end {prefix clock_balance} {limit 16}} {
+proc balance_levels {buffer begin end {prefix clock_balance} {limit 16} {remove remove_buffer}} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
   set root [$block findInst tile_clock_root]
@@ -190,7 +190,7 @@ proc balance_levels {buffer begin end {prefix clock_balance} {limit 16}} {
       puts [format "balance: buffer %d ahead of the %s would leave gaps of %.1f and %.1f ps and skew %.1f ps, taken out" \
         $index $side {*}$next $next_skew]
       uplevel #0 $begin
-      remove_buffer $inserted
+      {*}$remove $inserted
       uplevel #0 $end
       break
     }

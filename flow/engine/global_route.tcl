@@ -69,16 +69,26 @@ set gr_buffer_delay {ss 25 ff 15} ;# ps, a delay buffer at a leaf, with its wire
 # insert_buffer legalizes the new buffer with the detailed placer, which must have run in the
 # session: without it the first insert_buffer stopped on a division by zero (pointOffMacro, run
 # slvt-rebuild). The placement is legal already, so the first legalization moves nothing.
-# A buffer taken out through the database leaves the estimator with nets to update, and the
-# next insert_buffer then stopped with EST-0104 (inconsistent parasitics state, run
-# slvt-rebuild): the parasitics are estimated again before each change.
 proc gr_begin {} {
   global_route -start_incremental
   if {![info exists ::gr_placer_ready]} {
     detailed_placement
     set ::gr_placer_ready 1
   }
-  estimate_parasitics -global_routing
+}
+# A buffer taken out through the database left the estimator with nets to update, and the next
+# insert_buffer stopped with EST-0104 (inconsistent parasitics state, run slvt-rebuild), even
+# after the parasitics were estimated again. Buffers are taken out through the resizer here, one
+# name at a time: remove_buffers with no name takes out every buffer.
+proc gr_remove {inst} {
+  set name [$inst getName]
+  if {$name eq ""} {
+    error "gr_remove: no buffer named"
+  }
+  remove_buffers $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::warn FLW 131 "global_route: $name could not be taken out"
+  }
 }
 proc gr_end {} {
   detailed_placement
@@ -147,7 +157,7 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
   if {[llength $over]} {
     gr_begin
     foreach inst $over {
-      remove_buffer $inst
+      gr_remove $inst
     }
     gr_end
   }
@@ -156,7 +166,7 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
     [dict get $latest ss] [dict get $latest ff] $index [llength $over]]
   report_engine_clock
 }
-balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr
+balance_levels $clock_delay_buffer gr_begin gr_end clock_balance_gr 16 gr_remove
 report_engine_clock
 
 # SRAM CLOCKS ON GLOBAL-ROUTE WIRES
@@ -200,7 +210,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   foreach sram [dict keys $late] {
-    remove_buffer [sram_pin_delay $sram]
+    gr_remove [sram_pin_delay $sram]
   }
   gr_end
   puts [format "global_route: SRAM clock round %d, %d delay buffers added ahead of %d early SRAMs, %d taken from late ones" \
