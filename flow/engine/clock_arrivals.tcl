@@ -108,8 +108,8 @@ proc report_engine_clock {{clock clk}} {
 # BALANCE BETWEEN THE LEVELS
 # Delay buffers between the port and the register tree where the engine's registers come first,
 # and between the port and the tiles' tree where the tile registers do. A buffer is kept while
-# it brings the larger of the two corners' mean gaps down without widening the skew over both
-# levels by more than 1 ps. The commands in begin and end run before and after each change
+# it narrows the skew over both levels by more than 1 ps, or leaves it within 1 ps and brings
+# the larger of the two corners' mean gaps down. The commands in begin and end run before and after each change
 # (legalization and the parasitics of the stage).
 proc register_mean {{corner ss}} {
   set times [lmap {pin entry} [register_arrivals $corner] {lindex $entry 0}]
@@ -186,7 +186,10 @@ proc balance_levels {buffer begin end {prefix clock_balance} {limit 16} {remove 
     uplevel #0 $end
     set next [corner_gaps]
     set next_skew [worst_skew]
-    if {[worst_gap $next] >= [worst_gap $gaps] || $next_skew > $skew + 1.0} {
+    # The skew over both levels is the target; the mean gaps decide between steps that leave it
+    # within 1 ps. Judged on the gaps first, a buffer that took the skew from 78.1 to 68.7 ps
+    # was refused (run slvt-rebuild, tree stage).
+    if {!($next_skew < $skew - 1.0 || ($next_skew <= $skew + 1.0 && [worst_gap $next] < [worst_gap $gaps]))} {
       puts [format "balance: buffer %d ahead of the %s would leave gaps of %.1f and %.1f ps and skew %.1f ps, taken out" \
         $index $side {*}$next $next_skew]
       uplevel #0 $begin
