@@ -165,7 +165,11 @@ proc balance_levels {buffer begin end {prefix clock_balance} {limit 16} {remove 
   for {set index 0} {$index < $limit} {incr index} {
     set name ${prefix}_$index
     uplevel #0 $begin
-    if {[lindex $gaps 0] < 0} {
+    # The side is set by the corner with the larger gap: set by SS alone, the global-route stage
+    # delayed the register tree at a gap of -1.2 ps at SS while the engine's registers came
+    # 13.6 ps after the tiles' at FF (run slvt-rebuild).
+    lassign $gaps gap_ss gap_ff
+    if {(abs($gap_ss) >= abs($gap_ff) ? $gap_ss : $gap_ff) < 0} {
       set side engine
       set head [tile_tree_head]
       set loads {}

@@ -173,30 +173,24 @@ report_engine_clock
 # On global-route wires three traceback banks joined on the tiles' trunk nets stood 152.0, 126.8
 # and 17.7 ps ahead of their writers at SS, against the tree stage's 60 to 80 (run
 # slvt-rebuild). Each SRAM more than sram_clock_window_high ahead gets delay buffers at its
-# clock pin, one for each gr_buffer_delay that it is ahead of sram_clock_advance; one less than
-# sram_clock_window_low ahead loses the delay buffer next to its pin, where it has one. Up to
-# three rounds.
+# clock pin, one for each gr_buffer_delay that it is ahead of sram_clock_advance, in up to three
+# rounds. One less than sram_clock_window_low ahead is left as it is and reported: taking out
+# the delay buffer next to its pin during incremental routing stopped the stage in the global
+# router (a segmentation fault in removeNet, run slvt-rebuild), and hold repair covers its
+# inputs.
 set sram_clock_window_low 60 ;# ps at SS
 set sram_clock_window_high 80 ;# ps at SS
-proc sram_pin_delay {sram} {
-  set driver [[[[ord::get_db_block] findInst $sram] findITerm clk] getNet]
-  set inst [[$driver getFirstOutput] getInst]
-  if {[string match *_join [$inst getName]]} {
-    return ""
-  }
-  return $inst
-}
 for {set round 0} {$round < 3} {incr round} {
   set early {}
   set late {}
   dict for {sram advance} [sram_advances ss] {
     if {$advance > $sram_clock_window_high} {
       dict set early $sram [expr {max(1, int(round(($advance - $sram_clock_advance) / [dict get $gr_buffer_delay ss])))}]
-    } elseif {$advance < $sram_clock_window_low && [sram_pin_delay $sram] ne ""} {
+    } elseif {$advance < $sram_clock_window_low} {
       dict set late $sram 1
     }
   }
-  if {![dict size $early] && ![dict size $late]} break
+  if {![dict size $early]} break
   gr_begin
   set added 0
   dict for {sram count} $early {
@@ -209,12 +203,9 @@ for {set round 0} {$round < 3} {incr round} {
       incr added
     }
   }
-  foreach sram [dict keys $late] {
-    gr_remove [sram_pin_delay $sram]
-  }
   gr_end
-  puts [format "global_route: SRAM clock round %d, %d delay buffers added ahead of %d early SRAMs, %d taken from late ones" \
-    $round $added [dict size $early] [dict size $late]]
+  puts [format "global_route: SRAM clock round %d, %d delay buffers added ahead of %d early SRAMs; %d less than %d ps ahead: %s" \
+    $round $added [dict size $early] [dict size $late] $sram_clock_window_low [dict keys $late]]
 }
 report_sram_advances ss
 report_sram_advances ff
