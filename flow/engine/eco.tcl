@@ -49,12 +49,43 @@ proc route_rc {net} {
   }
   return [list $r $c]
 }
+# The same holds for any register that comes more than skew_aim after the earliest register of
+# either level at FF: on global-route wires of run slvt-rebuild the engine's registers spread
+# over 338.7 to 395.3 ps at FF, the tile registers from 320 ps, and the latest were the ones
+# that held the skew over both levels at 74.2 ps at FF against 41.3 ps at SS.
+set skew_aim 85 ;# ps at FF, over the registers of both levels
 set at_ff [register_arrivals ff]
 set mean_ff [expr {[tcl::mathop::+ {*}[lmap {pin entry} $at_ff {lindex $entry 0}]] / [dict size $at_ff]}]
-set trunks {}
+set figures_ff [dict get [engine_clock_figures] ff]
+set earliest_ff [expr {[dict get $figures_ff insertion] - [dict get $figures_ff skew]}]
+set late_clock_pins {}
 foreach inst [port_registers] {
   set pin [sta::get_full_name [sta_pin [$inst getName]/CLK]]
-  if {![dict exists $at_ff $pin] || [lindex [dict get $at_ff $pin] 0] - $mean_ff <= $port_late_window} continue
+  if {[dict exists $at_ff $pin] && [lindex [dict get $at_ff $pin] 0] - $mean_ff > $port_late_window} {
+    dict set late_clock_pins $pin 1
+  }
+}
+dict for {pin entry} $at_ff {
+  if {[lindex $entry 0] - $earliest_ff > $skew_aim} {
+    dict set late_clock_pins $pin 1
+  }
+}
+puts [format "eco: %d register clock pins more than %.0f ps after the mean (port registers) or %.0f ps after the earliest register at FF" \
+  [dict size $late_clock_pins] $port_late_window $skew_aim]
+set late_insts {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  if {[catch {sta::get_full_name [sta_pin [$inst getName]/CLK]} pin]} continue
+  if {[dict exists $late_clock_pins $pin]} {
+    lappend late_insts $inst
+  }
+}
+if {[llength $late_insts] != [dict size $late_clock_pins]} {
+  error "eco: [dict size $late_clock_pins] late clock pins, [llength $late_insts] found in the database"
+}
+set trunks {}
+foreach inst $late_insts {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && ![dict exists $trunks [$net getName]]} {
     set driver [$net getFirstOutput]
@@ -63,7 +94,10 @@ foreach inst [port_registers] {
     if {[half_perimeter $net] >= $trunk_length} {
       dict set trunks [$net getName] 1
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    # Up through buffers only: a clock gate's output ends the walk.
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
 }
 set trunk_delays {}
