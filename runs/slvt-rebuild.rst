@@ -108,6 +108,80 @@ SRAMs are hung on it, after eight early-register rounds:
    clock clk at ss: 4166 engine registers 456.9 to 513.6 ps (mean 491.3), insertion 513.6 ps, skew 56.7 ps
    clock clk at ff: 4166 engine registers 306.4 to 375.0 ps (mean 335.9), insertion 375.0 ps, skew 68.5 ps
 
+The tree stage then hung the tiles on their own tree, trimmed them, and
+balanced the levels: one delay buffer ahead of the tiles' tree. The
+balance judged the mean gaps first and refused a second buffer that would
+have taken the skew from 78.1 to 68.7 ps; the skew now decides (commit
+after this stage, used from global routing on).
+
+.. code-block:: text
+
+   balance: buffer 0 ahead of the tiles, gaps 0.7 and 17.5 ps, skew 78.1 ps
+   clock clk at ss: 4166 engine registers 458.2 to 513.7 ps (mean 491.4), tile pins 328.7 to 340.9 ps (neighbours within 9.6), insertion 513.7 ps, skew 55.5 ps over both levels
+   clock clk at ff: 4166 engine registers 307.6 to 375.2 ps (mean 336.0), tile pins 207.6 to 226.2 ps (neighbours within 10.7), insertion 375.2 ps, skew 77.8 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 59.9 to 78.6 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 2.2 to 56.5 ps ahead of their writers
+   worst slack max 10.09
+   worst slack min 9.97
+
+Global routing
+~~~~~~~~~~~~~~
+
+On global-route wires, before any change, the engine's registers spread
+further, and three traceback banks joined on the tiles' trunk nets left the
+window (152.0, 126.8 and 17.7 ps ahead of their writers):
+
+.. code-block:: text
+
+   clock clk at ss: 4166 engine registers 469.8 to 538.9 ps (mean 500.8), tile pins 336.1 to 356.2 ps, insertion 538.9 ps, skew 69.1 ps over both levels
+   clock clk at ff: 4166 engine registers 315.8 to 395.0 ps (mean 340.8), tile pins 217.1 to 233.1 ps, insertion 395.0 ps, skew 88.2 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 17.7 to 152.0 ps ahead of their writers
+
+The stage's new clock steps stopped four times before they ran through, each
+fixed in the commit named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - cause
+     - fix
+   * - SIGFPE in ``insert_buffer`` (``dpl::Opendp::pointOffMacro``)
+     - the detailed placer had not run in the session
+     - ``detailed_placement`` once before the first buffer
+   * - stopped by hand: the latest register at SS rose 538.9, 551.3,
+       562.1, 574.2 ps over three rounds
+     - a delay buffer with its group delays more than the nominal 20 ps
+     - a buffer whose registers pass the round's latest arrival at either
+       corner is taken out again
+   * - ``EST-0104 inconsistent parasitics state`` at the next
+       ``insert_buffer``
+     - buffers taken out through the database leave the estimator with
+       nets to update, even after estimating again
+     - taken out through the resizer (``remove_buffers``, one name at a
+       time), tried first on the tree stage's database
+   * - segmentation fault in ``grt::GlobalRouter::removeNet``
+     - taking an SRAM pin's delay buffer out during incremental routing
+     - late SRAMs are reported and left to hold repair
+
+With the early-register rounds judged at both corners and the check above,
+four rounds and the balance gave:
+
+.. code-block:: text
+
+   global_route: clock round 0, 3559 early registers with room at both corners (aims 536.4 and 392.5 ps, latest 538.9 and 395.0 ps), 198 delay buffers, 7 taken out again
+   global_route: clock round 1, 1132 early registers with room at both corners (aims 536.3 and 392.5 ps, latest 538.9 and 395.0 ps), 74 delay buffers, 18 taken out again
+   global_route: clock round 2, 43 early registers with room at both corners (aims 537.2 and 392.5 ps, latest 538.9 and 395.0 ps), 10 delay buffers, 5 taken out again
+   global_route: clock round 3, 30 early registers with room at both corners (aims 536.5 and 392.5 ps, latest 538.9 and 395.0 ps), 6 delay buffers, 5 taken out again
+   balance: buffer 0 ahead of the tiles, gaps -1.2 and 13.6 ps, skew 74.1 ps
+   clock clk at ss: 4166 engine registers 511.3 to 539.2 ps (mean 524.4), tile pins 358.2 to 375.1 ps (neighbours within 10.8), insertion 539.2 ps, skew 41.3 ps over both levels
+   clock clk at ff: 4166 engine registers 338.7 to 395.3 ps (mean 355.8), tile pins 231.3 to 247.3 ps (neighbours within 12.2), insertion 395.3 ps, skew 74.2 ps over both levels
+
+At FF the latest engine registers (395 ps, 40 ps after the mean) hold the
+skew; the ECO stage now routes the long clock nets above every register more
+than 85 ps after the earliest register of either level at FF on M6 and M7,
+as it did for the east port registers in ``engine-24pe-eco``.
+
 Not run yet
 -----------
 
