@@ -174,13 +174,38 @@ four rounds and the balance gave:
    global_route: clock round 2, 43 early registers with room at both corners (aims 537.2 and 392.5 ps, latest 538.9 and 395.0 ps), 10 delay buffers, 5 taken out again
    global_route: clock round 3, 30 early registers with room at both corners (aims 536.5 and 392.5 ps, latest 538.9 and 395.0 ps), 6 delay buffers, 5 taken out again
    balance: buffer 0 ahead of the tiles, gaps -1.2 and 13.6 ps, skew 74.1 ps
-   clock clk at ss: 4166 engine registers 511.3 to 539.2 ps (mean 524.4), tile pins 358.2 to 375.1 ps (neighbours within 10.8), insertion 539.2 ps, skew 41.3 ps over both levels
-   clock clk at ff: 4166 engine registers 338.7 to 395.3 ps (mean 355.8), tile pins 231.3 to 247.3 ps (neighbours within 12.2), insertion 395.3 ps, skew 74.2 ps over both levels
+   balance: buffer 1 ahead of the tiles, gaps -22.4 and 0.1 ps, skew 60.6 ps
+   balance: buffer 2 ahead of the engine would leave gaps of 6.8 and 17.8 ps and skew 78.1 ps, taken out
+   clock clk at ss: 4166 engine registers 511.3 to 539.2 ps (mean 524.4), tile pins 379.4 to 396.2 ps (neighbours within 10.8), insertion 560.2 ps, skew 49.0 ps over both levels
+   clock clk at ff: 4166 engine registers 338.7 to 395.3 ps (mean 355.8), tile pins 244.8 to 260.8 ps (neighbours within 12.2), insertion 395.3 ps, skew 60.7 ps over both levels
 
-At FF the latest engine registers (395 ps, 40 ps after the mean) hold the
-skew; the ECO stage now routes the long clock nets above every register more
-than 85 ps after the earliest register of either level at FF on M6 and M7,
-as it did for the east port registers in ``engine-24pe-eco``.
+(A first run of the balance, which took its side from the SS gap alone, put
+its second buffer ahead of the register tree and stopped at 74.2 ps at FF;
+the side now follows the corner with the larger gap.) At FF the latest engine
+registers (395 ps, 40 ps after the mean) hold the skew; the ECO stage now
+routes the long clock nets above every register more than 85 ps after the
+earliest register of either level at FF on M6 and M7, as it did for the east
+port registers in ``engine-24pe-eco``.
+
+The SRAMs were then aimed again: 43 delay buffers ahead of 17 banks that
+stood more than 80 ps ahead of their writers. Five stay less than 60 ps
+ahead at SS: the three base buffers on the west branch, which hangs from the
+tiles' tree and so came 43 ps later with its two balance buffers, and
+traceback banks 6 (odd) and 11 (even). Bank 6 (odd), joined on a trunk net of
+the tiles' tree 60 um from its pin, comes 52.3 ps after its writers at FF;
+hold repair covers its inputs, and flat timing judges it.
+
+.. code-block:: text
+
+   clock clk at ss: 28 SRAM clock pins 17.7 to 78.0 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins -52.3 to 55.0 ps ahead of their writers
+   global_route: 204 ring input registers, 183 with less than 25 ps of hold, 139 delayed
+   worst slack max 9.93
+   worst slack min 9.38
+   tns max 0.00
+
+No overflow on any layer (12.8% of the resources used, 812,685 um of
+wire); repair added 55 buffers for slew and 655 hold buffers.
 
 Not run yet
 -----------
