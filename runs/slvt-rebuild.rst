@@ -192,7 +192,7 @@ stood more than 80 ps ahead of their writers. Five stay less than 60 ps
 ahead at SS: the three base buffers on the west branch, which hangs from the
 tiles' tree and so came 43 ps later with its two balance buffers, and
 traceback banks 6 (odd) and 11 (even). Bank 6 (odd), joined on a trunk net of
-the tiles' tree 60 um from its pin, comes 52.3 ps after its writers at FF;
+the tiles' tree, comes 52.3 ps after its writers at FF;
 hold repair covers its inputs, and flat timing judges it.
 
 .. code-block:: text

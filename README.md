@@ -13,38 +13,36 @@ port on an asynchronous 100 MHz clock configures the engine.
 The routed engine of run `engine-24pe-eco`, at the previous outline (660.42
 x 295.11 um): twelve tiles in two rows, the 24 traceback SRAMs in the
 central band, the base buffers and control in the west region. The routed
-tile of run `clean-rebuild` is in `doc/images/tile_routed.png`, the placed
+tile of run `slvt-rebuild` is in `doc/images/tile_routed.png`, the placed
 engine in `doc/images/engine_placed.png`.
 
-The locked limits now hold an outline goal at each level: a tile die of at
-most 7,970 um2 (58% utilization) and an engine die of at most 190,600 um2.
-Both levels are being rebuilt from an empty build folder at these outlines
-(run `clean-rebuild`, commits `7a33953` to `885dfdc`):
+The locked limits hold an outline goal at each level: a tile die of at most
+7,970 um2 (58% utilization) and an engine die of at most 190,600 um2. Both
+levels are being rebuilt from an empty build folder at these outlines, with
+the clock trees of both levels in SLVT cells (run `slvt-rebuild`, from commit
+`9d75711`):
 
 - The tile is **signed off** at the new outline: rebuilt to GDS and views at
-  89.10 um square (7,939 um2, 58.7% utilization), with a new ECO stage that
-  mends its latest register after the tb_data registers on the extracted
-  wires. `signoff run signoff/tile.toml --record` gives SIGNOFF PASS (27
-  checks, commit `885dfdc`), recorded in `runs/signoff.csv`.
+  89.10 um square (7,939 um2, 58.5% utilization), clock insertion 182.7 ps at
+  SS. `signoff run signoff/tile.toml --record` gives SIGNOFF PASS (27 checks,
+  commit `68147b0`), recorded in `runs/signoff.csv`; its own checks (tile
+  clock, scan shift, tile views within 10 ps) pass.
 - The engine is **not signed off at the current limits**. Its last
   sign-off, SIGNOFF PASS at commit `04e6f83` on the database of run
   `engine-24pe-eco`, has a die of 194,897 um2, over the new limit. The
-  rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2) and its grid
-  has no missing via. Placement and the clock tree are done (commit
-  `46fe262`): on placement parasitics the skew over both levels is 57.8 ps at
-  SS and 90.1 ps at FF, setup +10.1 ps and hold +9.9 ps. Global routing ended
-  with no overflow, and detailed routing with no violation. On the routed
-  engine's extracted wires, before the ECO, setup is -10.2 ps at SS and hold
-  -23.1 ps at FF, which the ECO repairs; the skew over both levels is 98.3 ps
-  at SS and 105.4 ps at FF after the ECO's clock mends, over the limit at FF
-  (see Open). The ECO stage was running when these figures were written; the
-  later stages continue from the saved databases.
+  rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2), and its
+  grid stage prints no PDN warning. In `clean-rebuild` its skew over both
+  levels came to 105.4 ps at FF once routed, since the tiles' RVT trees
+  shrank from SS to FF far more than the engine's SLVT tree; with SLVT trees
+  at both levels the tree stage of `slvt-rebuild` gives 55.5 ps at SS and
+  77.8 ps at FF on placement estimates. The engine's stages from global
+  routing on were running when this was written (see Open).
 
 ## Targets and measured results
 
 The RTL is frozen at commit `20fd2b6`, with one change since (see RTL
 freeze). Each figure names the run record in `runs/` or the check that made
-it. Tile figures come from run `clean-rebuild` and its sign-off run. Engine
+it. Tile figures come from run `slvt-rebuild` and its sign-off run. Engine
 figures come from run `engine-24pe-eco` at the previous outline (the ECO
 stage of commit `90fe89e` on the routed engine of run `engine-24pe-ports`),
 its sign-off run at commit `04e6f83` and the own checks on its database;
@@ -54,8 +52,8 @@ routed.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +8.5 ps in its sign-off run; engine +17.7 ps at SS in its sign-off run (tiles by their views; +142.4 ps at TT, +193.9 ps at FF), flat on both extracted netlists +7.3 ps | `clean-rebuild`; `engine-24pe-eco`, engine sign-off `slack`, `make flat-timing` |
-| hold at FF | slack >= 0 | tile +9.1 ps in its sign-off run; engine +0.9 ps at FF in its sign-off run (+12.1 ps at TT, +20.3 ps at SS), with the tile's early model +2.0 ps through the tile outputs (+10.0 ps from the late model); flat -0.6 ps (TNS -1.5 ps) into `traceback[7].odd_bank` (missed; see Open) | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +7.3 ps in its sign-off run; engine +17.7 ps at SS in its sign-off run (tiles by their views; +142.4 ps at TT, +193.9 ps at FF), flat on both extracted netlists +7.3 ps | `slvt-rebuild`; `engine-24pe-eco`, engine sign-off `slack`, `make flat-timing` |
+| hold at FF | slack >= 0 | tile +9.5 ps in its sign-off run; engine +0.9 ps at FF in its sign-off run (+12.1 ps at TT, +20.3 ps at SS), with the tile's early model +2.0 ps through the tile outputs (+10.0 ps from the late model); flat -0.6 ps (TNS -1.5 ps) into `traceback[7].odd_bank` (missed; see Open) | same |
 | uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
 | ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +525.0 ps at SS, hold +136.4 ps at FF | `make abutment` |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 24.7 / 35.9 / 43.5 ps at SS / TT / FF (69.9 ps at FF before the ECO) | engine sign-off `clocks` |
@@ -63,23 +61,23 @@ routed.
 | register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
 | cells per cycle | 12 x PEs per tile | 288 (24 PEs a tile, an accepted size) | specification, Sizing |
 | chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | engine sign-off run |
-| tile outline | square, 58%, die at most 7,970 um2 | 89.10 um square die (7,939 um2), 58.7% | `clean-rebuild`, `make utilization` |
-| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations after the ECO's reroute | `clean-rebuild` |
-| engine outline | about 2:1, die at most 190,600 um2 | rebuilt floorplan 650.86 x 291.87 um (189,967 um2, 2.23:1); `engine-24pe-eco` 660.42 x 295.11 um (194,897 um2, over the limit) | `clean-rebuild`, `engine-24pe-eco` |
+| tile outline | square, 58%, die at most 7,970 um2 | 89.10 um square die (7,939 um2), 58.5% | `slvt-rebuild`, final stage report |
+| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations after the ECO's reroute | `slvt-rebuild` |
+| engine outline | about 2:1, die at most 190,600 um2 | rebuilt floorplan 650.86 x 291.87 um (189,967 um2, 2.23:1); `engine-24pe-eco` 660.42 x 295.11 um (194,897 um2, over the limit) | `slvt-rebuild`, `engine-24pe-eco` |
 | engine routing | M1 to M7, clean | global route 0 overflow, detailed route 0 violations (`engine-24pe-ports`); the ECO's reroute 0 violations after 11 iterations; sign-off routing, drc and lvs pass | `engine-24pe-eco` |
 | channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
 | ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
-| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 265.1 ps at SS; engine 519.3 ps at SS, flat over the registers of both levels | `clean-rebuild`; `engine-24pe-eco`, `make flat-timing` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 29.4 ps; engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF | same |
+| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 182.7 ps at SS (SLVT tree; 265.1 ps with RVT in `clean-rebuild`); engine 519.3 ps at SS, flat over the registers of both levels | `slvt-rebuild`; `engine-24pe-eco`, `make flat-timing` |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 24.2 ps at SS, 19.5 ps at FF (`slvt-rebuild`); engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF | same |
 | chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 8.5 ps at SS and 13.8 ps at FF on the extracted engine (23.6 ps before the ECO) | `engine-24pe-eco` |
-| tile flops after traceback registers (review D5) | at most 20 ps | 17.3 ps at SS, 13.2 at TT, 11.9 at FF (21.4 ps at SS before the tile's ECO) | `make tile-clock-check`, `clean-rebuild` |
+| tile flops after traceback registers (review D5) | at most 20 ps | 16.6 ps at SS, 15.4 at TT, 14.6 at FF | `make tile-clock-check`, `slvt-rebuild` |
 | SRAM clock window (review R8, specification SRAM clock window) | input hold and read hold at FF, input setup at SS, all >= 0 | input hold -0.6 ps (missed), read hold +152.6 ps, input setup +84.4 ps; advance over the data writers 8.4 to 162.3 ps at SS against the tree's aim of 60 to 80 ps | `engine-24pe-eco`, `make flat-timing` |
 | hold buffers at the SRAM inputs (review R8) | about one an input | 2,112 buffers and delay cells on 3,608 inputs (0.59 an input) | `make sram-hold-buffers` |
-| SLVT share | at most 25% of cells | tile 4.1%, engine 4.3% | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.19% (`clean-rebuild`); engine 1.14% on VDD, 0.82% on VSS (`engine-24pe-eco`) | sign-off `ir` |
+| SLVT share | at most 25% of cells | tile 4.1% (`slvt-rebuild`, final stage report), engine 4.3% (`engine-24pe-eco`) | `make slvt-share` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.23% (`slvt-rebuild`); engine 1.14% on VDD, 0.82% on VSS (`engine-24pe-eco`) | sign-off `ir` |
 | Liberty views agree with the routed engine | within 10 ps | 8.0 ps at SS, 6.4 at TT, 5.0 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
-| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,360 synthesized; tile 35,584 routed, top 38,411 after the ECO of `engine-24pe-eco` | sign-off `size`, stage reports |
+| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,360 synthesized; tile 35,369 routed (`slvt-rebuild`), top 38,411 after the ECO of `engine-24pe-eco` | sign-off `size`, stage reports |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 29 of 30 / 19 of 20, engine 28 of 30 / 17 of 20 with the traceback-word check | sign-off runs |
 
 ## Closed
@@ -101,11 +99,12 @@ routed.
   gate-sim-ones`, `make gate-sim-unknown`, run on the databases of
   `engine-24pe-eco`).
 - Constraints for both levels and both modes.
-- The tile at the 58% outline from synthesis to GDS (run `clean-rebuild`):
-  a clock tree designed for the traceback rule, an ECO stage that resizes
-  leaf drivers on the extracted wires until the latest register is within
-  17 ps of the tb_data registers (17.3 ps at SS after routing, 21.4 ps
-  before the ECO), its abstract and its SS, TT and FF views with an early
+- The tile at the 58% outline from synthesis to GDS (runs `clean-rebuild`
+  and `slvt-rebuild`): an SLVT clock tree designed for the traceback rule
+  (latest register 16.6 ps after the tb_data registers at SS, 20 allowed),
+  an ECO stage that resizes leaf drivers on the extracted wires where that
+  gap exceeds 17 ps (none needed it in `slvt-rebuild`; 21.4 to 17.3 ps in
+  `clean-rebuild`), its abstract and its SS, TT and FF views with an early
   model each, every corner written in a session of its own.
 - The steps that both levels repeat are shared procedures in `flow/common`
   (early-register rounds, repair after the tree and after global routing,
@@ -146,8 +145,8 @@ routed.
   with no violation. The engine's sign-off run on its database gave SIGNOFF
   PASS (29 checks) under the limits of that time: setup +17.7 ps at SS, hold
   +0.9 ps at FF, no slew or capacitance miss, clock slew 52.7 ps at TT.
-- Static IR drop at both levels within the specification: tile 0.21%, engine
-  1.14% on VDD and 0.82% on VSS (run `engine-24pe-eco`), sum 1.34% against 3%.
+- Static IR drop at both levels within the specification: tile 0.23% (`slvt-rebuild`), engine
+  1.14% on VDD and 0.82% on VSS (run `engine-24pe-eco`), sum 1.37% against 3%.
 - Two abutted engines close both rings at every corner from the engine's
   views (`make abutment`), and the views agree with the routed engine within
   10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
