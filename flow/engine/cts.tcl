@@ -234,9 +234,14 @@ foreach row {lower upper} {
 # WEST SRAM BRANCHES
 # The base buffers stand at the west corners, where the register tree has no net early enough:
 # joined to the nearest early nets, 130 um away, the query buffers were clocked 78 and 126 ps
-# after their targets (run engine-24pe-col). A branch of the tiles' tree runs along the band's
-# lower rows to the west region, and from there one repeated branch goes to each pair of base
-# buffers, ending in a buffer beside their clock pins whose net the join buffers can take.
+# after their targets (run engine-24pe-col). A repeated branch runs along the band's lower rows
+# to the west region, and from there one repeated branch goes to each pair of base buffers,
+# ending in a buffer beside their clock pins whose net the join buffers can take. The branch
+# takes the clock at the port through a root of its own, beside the tiles' root: hung from the
+# tiles' tree, it followed the delay buffers that balance the tiles against the engine's
+# registers, and the base buffers, whose writers are the engine's registers, came 43 ps later
+# than aimed (run slvt-rebuild, global route). From the port, the level balance moves it with the
+# register tree.
 set base_pins {}
 foreach sram $srams {
   if {[[$sram getMaster] getName] ne "fakeram_256x64"} continue
@@ -244,8 +249,11 @@ foreach sram $srams {
   dict lappend base_pins [expr {$y < $middle ? "south" : "north"}] [list $x $y]
 }
 set west_x [expr {[tcl::mathfunc::max {*}[lmap xy [concat {*}[dict values $base_pins]] {lindex $xy 0}]] + 5 * $dbu}]
+set west_root [place_buffer sram_clock_west_root $tile_clock_buffer $centre $lower_y]
+[$west_root findITerm A] connect $port_net
+set west_root_net [drive $west_root {} sram_clock_west_root]
 set west [place_buffer sram_clock_west $tile_clock_buffer $west_x $lower_y]
-[$west findITerm A] connect [repeat $root_net $centre $lower_y $west_x $lower_y sram_clock_west_trunk]
+[$west findITerm A] connect [repeat $west_root_net $centre $lower_y $west_x $lower_y sram_clock_west_trunk]
 set west_net [drive $west {} sram_clock_west]
 dict for {side xys} $base_pins {
   set end_y [expr {[tcl::mathop::+ {*}[lmap xy $xys {lindex $xy 1}]] / [llength $xys]}]
