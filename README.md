@@ -173,15 +173,26 @@ routed.
 Every open item of the own checks stands in `signoff/pending` with its
 figure. In order of the work:
 
-- The engine at the outline limit (run `clean-rebuild`): the two ECO rounds,
-  views and sign-off. Its skew over both levels is 105.4 ps at FF on the
-  extracted wires, because the engine's SLVT register tree shrinks less from
-  SS to FF than the tiles' RVT trees, so its registers come 31 ps after the
-  tiles' at FF and 17 ps before them at SS; the tree's balance must serve
-  both corners. The second ECO
-  round (`flow/engine/eco_retime.tcl`) times the first round's routes on
-  their own extracted wires and repairs what misses there, so the routed hold
-  margin is known inside the flow; it has not run yet.
+- The engine at the outline limit (run `slvt-rebuild`): detailed routing,
+  the two ECO rounds, views and sign-off. With SLVT trees at both levels and
+  the clock judged again on global-route wires, the skew over both levels
+  stands at 49.0 ps at SS and 60.7 ps at FF on global-route wires (105.4 ps
+  at FF on the extracted wires of `clean-rebuild`); setup +9.9 ps and hold
+  +9.4 ps after repair, no overflow. The second ECO round
+  (`flow/engine/eco_retime.tcl`) times the first round's routes on their own
+  extracted wires and repairs what misses there, so the routed hold margin
+  is known inside the flow; it has not run yet.
+- The tree stage of `slvt-rebuild` ran with the first form of the level
+  balance and the global-route stage with the later one (commits in the run
+  record), so its databases are not yet the output of one commit; the
+  closing `make signoff` from an empty build folder is still to run.
+- SRAM clocks on global-route wires: five SRAMs stand less than 60 ps ahead
+  of their writers at SS. The base buffers hang on a branch of the tiles'
+  tree, which the level balance delays; traceback bank 6 (odd) comes 52.3 ps
+  after its writers at FF. Hold repair covers their inputs. The tree stage
+  now gives the base buffers' branch a root of its own at the port, so that
+  the balance moves it with the engine's registers; `slvt-rebuild`'s tree
+  stage ran before that change.
 - Flat timing (`make flat-timing`) on the databases of `engine-24pe-eco`:
   hold misses by 0.6 ps at FF into `traceback[7].odd_bank` (its clock joins
   tile 8's leaf net and comes 27.9 ps after the writer at FF). The tree stage
