@@ -207,6 +207,41 @@ hold repair covers its inputs, and flat timing judges it.
 No overflow on any layer (12.8% of the resources used, 812,685 um of
 wire); repair added 55 buffers for slew and 655 hold buffers.
 
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Clean in seven passes (10,049, 815, 455, 19, 1, 1, 0; 27.6 minutes on 14
+threads).
+
+ECO, first round
+~~~~~~~~~~~~~~~~
+
+On the routed engine's extracted wires (read in a session of its own), the
+skew over both levels came to 77.4 ps at SS and 71.8 ps at FF. Two trunk
+nets above 90 late register clock pins were routed again on M6 and M7, ten
+trims were taken out, and one leaf group over the clock slew aim got its own
+buffer:
+
+.. code-block:: text
+
+   eco: routed: setup 16.4 ps at SS, hold -4.4 ps at FF, 4 slew and 0 capacitance violations
+   clock clk at ss: 4166 engine registers 459.6 to 508.1 ps (mean 482.4), tile pins 336.9 to 372.9 ps (neighbours within 21.6), insertion 536.9 ps, skew 77.4 ps over both levels
+   clock clk at ff: 4166 engine registers 308.4 to 380.1 ps (mean 331.3), tile pins 218.6 to 246.1 ps (neighbours within 18.1), insertion 380.1 ps, skew 71.8 ps over both levels
+   eco: 90 register clock pins more than 40 ps after the mean (port registers) or 85 ps after the earliest register at FF
+   eco: clock trunk net15719, 143 um, routed again on M6-M7: 2943 to 1758 ohm, 27.1 to 25.0 fF, wire delays scaled by 0.60
+   eco: clock trunk net15721, 151 um, routed again on M6-M7: 3082 to 1852 ohm, 30.6 to 26.2 fF, wire delays scaled by 0.60
+   eco: 10 trims taken out; tile pins now 341.9 348.2 342.3 343.1 346.7 338.4 346.5 336.9 341.5 346.5 341.0 346.9 ps at SS
+   clock clk at ss: 4166 engine registers 459.6 to 502.9 ps (mean 481.7), tile pins 336.9 to 348.2 ps (neighbours within 9.6), insertion 512.2 ps, skew 52.7 ps over both levels
+   clock clk at ff: 4166 engine registers 308.4 to 357.1 ps (mean 330.5), tile pins 218.6 to 231.6 ps (neighbours within 11.2), insertion 357.1 ps, skew 48.8 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 26.6 to 84.8 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 7.9 to 60.0 ps ahead of their writers
+   eco: repaired, before legalization: setup 16.4 ps at SS, hold 10.0 ps at FF, 2 slew and 0 capacitance violations
+   eco: 149 cells added, resized or moved, 10 taken out, 147 nets rerouted
+
+These clock figures are the ECO's own, on the extracted wires with the
+rerouted trunks' delays scaled until they are routed; flat timing and the
+sign-off run judge the final database.
+
 Not run yet
 -----------
 
