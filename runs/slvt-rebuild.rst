@@ -242,6 +242,31 @@ These clock figures are the ECO's own, on the extracted wires with the
 rerouted trunks' delays scaled until they are routed; flat timing and the
 sign-off run judge the final database.
 
+The first round's detailed route ended clean in four passes (10,174, 382,
+151, 0; 23.1 minutes on 14 threads).
+
+ECO, second round
+~~~~~~~~~~~~~~~~~
+
+On the first round's own extracted wires (``eco_retime.tcl``):
+
+.. code-block:: text
+
+   eco: routed: setup 17.2 ps at SS, hold -13.1 ps at FF, 2 slew and 0 capacitance violations
+   clock clk at ss: 4166 engine registers 460.4 to 518.8 ps (mean 482.6), tile pins 337.0 to 349.7 ps (neighbours within 9.6), insertion 518.8 ps, skew 58.4 ps over both levels
+   clock clk at ff: 4166 engine registers 309.0 to 388.1 ps (mean 331.5), tile pins 218.6 to 231.4 ps (neighbours within 11.2), insertion 388.1 ps, skew 79.7 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 27.5 to 83.7 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 7.9 to 59.0 ps ahead of their writers
+   eco: repaired, before legalization: setup 17.2 ps at SS, hold 10.0 ps at FF, 0 slew and 0 capacitance violations
+   eco: 41 cells added, resized or moved, 0 taken out, 37 nets rerouted
+
+Routed, the two trunks brought the latest register at FF from 380.1 to
+388.1 ps, not to the 357.1 ps that the first round's scaled wire delays
+predicted: the skew over both levels is 58.4 ps at SS and 79.7 ps at FF on
+extracted wires, within 100 ps. The first round's hold repair, made on nets
+without parasitics, left -13.1 ps at FF once routed; this round repairs it
+on extracted wires, as the stage intends.
+
 Not run yet
 -----------
 
