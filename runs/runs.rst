@@ -164,3 +164,25 @@ routing.
      -
      - 648.70 x 289.71
      - `clean-rebuild <clean-rebuild.rst>`__
+   * - slvt-rebuild (tile)
+     - tile at the 58% outline with an SLVT clock tree, rebuilt from synthesis
+     - detailed route, ECO (full reroute), final, GDS, views; sign-off run
+     - +8.4
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `slvt-rebuild <slvt-rebuild.rst>`__
+   * - slvt-rebuild (engine)
+     - engine at the outline limit, SLVT trees at both levels, clock judged again on global-route wires
+     - detailed route, two ECO rounds, final, GDS; sign-off run and views started
+     - +17.2
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - 38,512
+     - 648.70 x 289.71
+     - `slvt-rebuild <slvt-rebuild.rst>`__

@@ -267,8 +267,68 @@ extracted wires, within 100 ps. The first round's hold repair, made on nets
 without parasitics, left -13.1 ps at FF once routed; this round repairs it
 on extracted wires, as the stage intends.
 
+The second round's detailed route ended clean in four passes (2,465, 56,
+10, 0; 18.8 minutes on 14 threads).
+
+Final engine
+~~~~~~~~~~~~
+
+Final stage report (``reports/final/timing.rpt``), on the final database's
+extracted wires:
+
+.. code-block:: text
+
+   setup WNS at SS       17.2 ps
+   setup TNS at SS        0.0 ps
+   hold WNS at FF         8.6 ps
+   hold TNS at FF         0.0 ps
+   cells                38512 (taps and fill aside)
+   cell area           5811.9 um2 (taps included), macros 131782.2 um2
+   RVT LVT SLVT      24809 11570 2133, SLVT 5.5%
+   die               650.86 x 291.87 um
+   clock at ss        insertion 518.4 ps, skew 58.1 ps over both levels, tile pins 337.0 to 349.7 ps, neighbours within 9.6 ps
+   clock at ff        insertion 387.8 ps, skew 79.4 ps over both levels, tile pins 218.6 to 231.1 ps, neighbours within 11.2 ps
+
+Against the runs before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine figure
+     - engine-24pe-eco (previous outline)
+     - clean-rebuild (after the ECO's clock mends)
+     - slvt-rebuild, final
+   * - die
+     - 660.42 x 295.11 um, 194,897 um2
+     - 650.86 x 291.87 um, 189,967 um2
+     - 650.86 x 291.87 um, 189,967 um2
+   * - skew over both levels, SS / FF
+     - 87.1 / 85.3 ps (flat)
+     - 98.3 / 105.4 ps
+     - 58.1 / 79.4 ps (stage report)
+   * - insertion from the pin, SS
+     - 519.3 ps (flat)
+     - 549.5 ps
+     - 518.4 ps
+   * - chain-neighbour tile pins, SS / FF
+     - 8.5 / 13.8 ps
+     - 
+     - 9.6 / 11.2 ps
+   * - setup WNS at SS, hold WNS at FF
+     - +17.7 / +0.9 ps (sign-off)
+     - -10.2 / -23.1 ps before the ECO
+     - +17.2 / +8.6 ps
+   * - cells (taps and fill aside)
+     - 38,411
+     - 
+     - 38,512
+   * - SLVT share
+     - 4.3%
+     - 
+     - 5.5%
+
 Not run yet
 -----------
 
-The engine from the tree stage on, its sign-off, flat timing and the own
-checks that need the routed engine.
+The engine's sign-off run, its views, flat timing and the own checks that need
+the routed engine were started on the final database when this was written.

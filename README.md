@@ -10,11 +10,11 @@ port on an asynchronous 100 MHz clock configures the engine.
 
 ![The routed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_routed.png)
 
-The routed engine of run `engine-24pe-eco`, at the previous outline (660.42
-x 295.11 um): twelve tiles in two rows, the 24 traceback SRAMs in the
-central band, the base buffers and control in the west region. The routed
-tile of run `slvt-rebuild` is in `doc/images/tile_routed.png`, the placed
-engine in `doc/images/engine_placed.png`.
+The routed engine of run `slvt-rebuild` at the outline limit (650.86 x
+291.87 um): twelve tiles in two rows, the 24 traceback SRAMs in the central
+band, the base buffers and control in the west region. The routed tile of
+the same run is in `doc/images/tile_routed.png`, the placed engine in
+`doc/images/engine_placed.png`.
 
 The locked limits hold an outline goal at each level: a tile die of at most
 7,970 um2 (58% utilization) and an engine die of at most 190,600 um2. Both
