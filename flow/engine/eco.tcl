@@ -293,3 +293,4 @@ report_sram_advances ff
 eco_figures "clock mended"
 
 source flow/common/eco_repair.tcl
+source flow/engine/eco_opens.tcl

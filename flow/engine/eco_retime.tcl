@@ -10,3 +10,4 @@ source flow/engine/eco_session.tcl
 set removed 0
 global_route -start_incremental
 source flow/common/eco_repair.tcl
+source flow/engine/eco_opens.tcl

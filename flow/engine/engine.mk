@@ -56,7 +56,7 @@ $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
 # session of its own (see flow/engine/eco.tcl).
 $(ENGINE_BUILD)/detail_route.spef: $(ENGINE_BUILD)/detail_route.odb flow/engine/extract.tcl
 	EXTRACT_STAGE=detail_route $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_detail_route.log
-ENGINE_ECO = flow/engine/eco_session.tcl flow/common/eco.tcl flow/common/eco_repair.tcl flow/engine/clock_arrivals.tcl \
+ENGINE_ECO = flow/engine/eco_opens.tcl flow/engine/eco_session.tcl flow/common/eco.tcl flow/common/eco_repair.tcl flow/engine/clock_arrivals.tcl \
 	$(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef $(ENGINE_ECO)
 # A second round times the first one's routes on their own extracted wires and repairs what
