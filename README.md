@@ -173,15 +173,18 @@ routed.
 Every open item of the own checks stands in `signoff/pending` with its
 figure. In order of the work:
 
-- The engine at the outline limit (run `slvt-rebuild`): detailed routing,
-  the two ECO rounds, views and sign-off. With SLVT trees at both levels and
-  the clock judged again on global-route wires, the skew over both levels
-  stands at 49.0 ps at SS and 60.7 ps at FF on global-route wires (105.4 ps
-  at FF on the extracted wires of `clean-rebuild`); setup +9.9 ps and hold
-  +9.4 ps after repair, no overflow. The second ECO round
-  (`flow/engine/eco_retime.tcl`) times the first round's routes on their own
-  extracted wires and repairs what misses there, so the routed hold margin
-  is known inside the flow; it has not run yet.
+- The engine at the outline limit (run `slvt-rebuild`) is routed and
+  through both ECO rounds, but not signed off. With SLVT trees at both levels
+  and the clock judged again on global-route wires, its final stage report
+  gives the skew over both levels as 58.1 ps at SS and 79.4 ps at FF (105.4
+  ps at FF in `clean-rebuild`), setup +17.2 ps and hold +8.6 ps. Flat timing
+  then stopped on a driver without parasitics: the second ECO round had left
+  one net (`result_station/fifo/_00275_`, given a hold buffer) without wires
+  or guides, an open net in the final database. The ECO rounds now route such
+  nets again, with guides by hand where the incremental global route gives
+  none, or stop (`flow/engine/eco_opens.tcl`); the second round, the final
+  stage, the views, sign-off and the own checks on the engine run again from
+  there.
 - The tree stage of `slvt-rebuild` ran with the first form of the level
   balance and the global-route stage with the later one (commits in the run
   record), so its databases are not yet the output of one commit; the
