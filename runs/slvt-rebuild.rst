@@ -327,8 +327,51 @@ Against the runs before:
      - 
      - 5.5%
 
+Open net in the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the final database stopped at SS on its parasitics
+check:
+
+.. code-block:: text
+
+   top: 1 drivers without parasitics and 0 partly covered, such as result_station\/fifo\/storage\[12\]\[48\]$_DFFE_PP_/QN
+   Error: flat_timing.tcl, 169 flat_timing: parasitics incomplete
+
+The flop's output net ``result_station/fifo/_00275_`` (four pins, one of them
+the hold buffer ``hold20739`` that the second ECO round added) has neither
+wires nor guides in ``eco_retime_placed.odb`` and ``eco_retime.odb``, and is
+the only net of two or more pins without routing in ``final.def`` (43,546
+routed). The incremental global route of the second round gave it no route,
+so the detailed router had nothing to do for it. The engine's sign-off run,
+started on that database, was stopped after its first eight checks (lock,
+size, design, structure, equiv, bench, coverage and gatesim passed), since its
+routing and layout checks would meet the open net.
+
+The ECO rounds now end with ``flow/engine/eco_opens.tcl``: every signal net
+of two or more pins without wires is made dirty for the incremental global
+route (one pin taken off and put back) and routed alone; the stage stops on
+any net still open. A trial on ``eco_retime.odb`` showed that the incremental
+route still gave this net no guides, so a net without guides now gets guides
+by hand over its pins (grown by 2 um, M1 to M4):
+
+.. code-block:: text
+
+   eco: 1 nets without wires after detailed routing: result_station/fifo/_00275_
+   eco: result_station/fifo/_00275_ given guides by hand over 32.90 170.83 37.66 175.82 um
+
+The detailed router accepted the guides; that trial's route of the one net
+walks the whole die (about 2.5 minutes for each tenth on 6 threads) and had
+not ended when this was written. The second round, with the mend, was
+started again from ``eco.odb`` (``make engine`` with the earlier databases
+held by ``-o``).
+
 Not run yet
 -----------
 
-The engine's sign-off run, its views, flat timing and the own checks that need
-the routed engine were started on the final database when this was written.
+The second ECO round again with the open-net mend, the final stage, the
+engine's views, its sign-off run, flat timing and the own checks that need
+the routed engine. The tree stage ran with the first form of the level
+balance (commit ``68147b0``) and without the base buffers' own root; the
+stages from global routing on ran with the later commits named above. A
+closing ``make signoff`` from an empty build folder has not run.
