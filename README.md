@@ -310,5 +310,7 @@ the tb_data registers on the routed tile's extracted wires in its ECO stage
 order; after detailed routing, the wires are extracted in a session of their
 own and the ECO stage (`flow/engine/eco.tcl`, then `eco_retime.tcl` on the
 first round's own extracted wires) mends the clock, slew and
-timing misses that the extracted wires show, before the final stage. `build/`
+timing misses that the extracted wires show, and each round ends by routing
+any net that it left without wires (`eco_opens.tcl`), before the final
+stage. `build/`
 is made on first use; keep it out of the repository.
