@@ -68,7 +68,7 @@ routed.
 | channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
 | ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
 | clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 182.7 ps at SS (SLVT tree; 265.1 ps with RVT in `clean-rebuild`); engine 519.3 ps at SS, flat over the registers of both levels | `slvt-rebuild`; `engine-24pe-eco`, `make flat-timing` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 24.2 ps at SS, 19.5 ps at FF (`slvt-rebuild`); engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF | same |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 24.2 ps at SS, 19.5 ps at FF (`slvt-rebuild`); engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF (`engine-24pe-eco`); at the outline limit 58.1 / 79.4 ps in the final stage report of `slvt-rebuild`, before its open-net mend and not yet flat | same; `slvt-rebuild` |
 | chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 8.5 ps at SS and 13.8 ps at FF on the extracted engine (23.6 ps before the ECO) | `engine-24pe-eco` |
 | tile flops after traceback registers (review D5) | at most 20 ps | 16.6 ps at SS, 15.4 at TT, 14.6 at FF | `make tile-clock-check`, `slvt-rebuild` |
 | SRAM clock window (review R8, specification SRAM clock window) | input hold and read hold at FF, input setup at SS, all >= 0 | input hold -0.6 ps (missed), read hold +152.6 ps, input setup +84.4 ps; advance over the data writers 8.4 to 162.3 ps at SS against the tree's aim of 60 to 80 ps | `engine-24pe-eco`, `make flat-timing` |
