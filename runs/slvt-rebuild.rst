@@ -360,9 +360,10 @@ by hand over its pins (grown by 2 um, M1 to M4):
    eco: 1 nets without wires after detailed routing: result_station/fifo/_00275_
    eco: result_station/fifo/_00275_ given guides by hand over 32.90 170.83 37.66 175.82 um
 
-The detailed router accepted the guides; that trial's route of the one net
-walks the whole die (about 2.5 minutes for each tenth on 6 threads) and had
-not ended when this was written. The second round, with the mend, was
+On those guides the detailed router routed the net with no violation and
+the stage found no net still open (``Number of violations = 0``; antenna
+check 0 net and 0 pin violations); the route of the one net walks the whole
+die, 25 minutes on 6 threads. The second round, with the mend, was
 started again from ``eco.odb`` (``make engine`` with the earlier databases
 held by ``-o``).
 
