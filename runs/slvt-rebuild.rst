@@ -363,7 +363,7 @@ by hand over its pins (grown by 2 um, M1 to M4):
 On those guides the detailed router routed the net with no violation and
 the stage found no net still open (``Number of violations = 0``; antenna
 check 0 net and 0 pin violations); the route of the one net walks the whole
-die, 25 minutes on 6 threads. The second round, with the mend, was
+die, 21.4 minutes on 6 threads. The second round, with the mend, was
 started again from ``eco.odb`` (``make engine`` with the earlier databases
 held by ``-o``).
 
