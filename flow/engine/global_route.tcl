@@ -86,8 +86,10 @@ proc gr_remove {inst} {
     error "gr_remove: no buffer named"
   }
   remove_buffers $name
+  # A buffer left in place would break what the caller relies on (no register later than the
+  # round's latest, a balance step undone), so the stage stops.
   if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    utl::warn FLW 131 "global_route: $name could not be taken out"
+    error "global_route: $name could not be taken out"
   }
 }
 proc gr_end {} {

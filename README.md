@@ -34,9 +34,10 @@ the clock trees of both levels in SLVT cells (run `slvt-rebuild`, from commit
   grid stage prints no PDN warning. In `clean-rebuild` its skew over both
   levels came to 105.4 ps at FF once routed, since the tiles' RVT trees
   shrank from SS to FF far more than the engine's SLVT tree; with SLVT trees
-  at both levels the tree stage of `slvt-rebuild` gives 55.5 ps at SS and
-  77.8 ps at FF on placement estimates. The engine's stages from global
-  routing on were running when this was written (see Open).
+  at both levels the final stage report of `slvt-rebuild` gives 58.1 ps at
+  SS and 79.4 ps at FF, setup +17.2 ps and hold +8.6 ps. That final database
+  held one net without wires, left by the second ECO round; the round now
+  mends such nets, and was running again at commit `825923f` (see Open).
 
 ## Targets and measured results
 
