@@ -199,6 +199,21 @@ foreach net [$block getNets] {
   }
 }
 puts [format "eco: %d nets keep their wires and lose their guides" $kept]
+
+# NETS WITHOUT GUIDES
+# In run slvt-rebuild the engine's second round left one changed net without wires or guides
+# (result_station/fifo/_00275_, which hold repair had given a buffer): the incremental global
+# route gave it no guides, the detailed router had nothing to route, and the database held an
+# open net. Every signal net with two or more pins and neither wires nor guides gets guides by
+# hand here, over the box of its pins grown by eco_guide_margin on M1 to M4, so that this
+# round's one detailed route takes it; a trial on that database routed the net so with no
+# violation. A level's own check after the route (flow/engine/eco_opens.tcl) stops on any net
+# still open.
+set unguided [unguided_nets]
+foreach net $unguided {
+  guide_by_hand $net $eco_guide_margin
+}
+puts [format "eco: %d nets without wires or guides given guides by hand" [llength $unguided]]
 write_db $build_dir/${eco_output}_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

@@ -1,6 +1,8 @@
 # OPEN NETS
 # Sourced after an ECO round's detailed route (flow/common/eco_repair.tcl has written the
-# round's database). In run slvt-rebuild the second round left one net without wires or guides:
+# round's database, and has given nets without wires or guides guides by hand before its
+# route, so this pass should find none). In run slvt-rebuild the second round left one net
+# without wires or guides:
 # result_station/fifo/_00275_, on which hold repair had put a hold buffer; the incremental
 # global route gave it no guides, the detailed router had nothing to route, and the final
 # database held an open net. Every signal net with two or more pins and no wire is made dirty
@@ -34,30 +36,11 @@ if {[llength $open]} {
   global_route -end_incremental
   # The incremental global route gave result_station/fifo/_00275_ no guides even so (a trial on
   # the second round's database of run slvt-rebuild): a net still without guides gets guides by
-  # hand, over the box of its pins grown by open_net_margin, on M1 to M4.
-  set open_net_margin 2.0 ;# um
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set die [[ord::get_db_block] getDieArea]
+  # hand (guide_by_hand, flow/common/eco_repair.tcl).
   foreach net $open {
-    if {[llength [$net getGuides]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
+    if {![llength [$net getGuides]]} {
+      guide_by_hand $net $eco_guide_margin
     }
-    set grow [expr {int($open_net_margin * $dbu)}]
-    set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $grow)}]
-    set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $grow)}]
-    set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $grow)}]
-    set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $grow)}]
-    foreach name {M1 M2 M3 M4} {
-      set layer [[ord::get_db_tech] findLayer $name]
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    puts [format "eco: %s given guides by hand over %.2f %.2f %.2f %.2f um" [$net getName] \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
   }
   detailed_route \
     -output_drc $build_dir/reports/${eco_output}_opens_drc.rpt \
