@@ -311,7 +311,8 @@ the tb_data registers on the routed tile's extracted wires in its ECO stage
 order; after detailed routing, the wires are extracted in a session of their
 own and the ECO stage (`flow/engine/eco.tcl`, then `eco_retime.tcl` on the
 first round's own extracted wires) mends the clock, slew and
-timing misses that the extracted wires show, and each round ends by routing
-any net that it left without wires (`eco_opens.tcl`), before the final
-stage. `build/`
+timing misses that the extracted wires show; each round gives nets that its
+incremental global route leaves without guides guides by hand before its
+detailed route, and ends by routing again any net still without wires, or
+stopping (`eco_opens.tcl`), before the final stage. `build/`
 is made on first use; keep it out of the repository.
