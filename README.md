@@ -218,8 +218,9 @@ figure. In order of the work:
   own behavioural models of the eight sequential cells, whose start state the
   kit's UDPs cannot take. The workload run's traceback words are not
   compared.
-- CI took 25.9 minutes with four threads at commit `15f0ca9`, over the aim
-  of 20; the mutants take 17 of them.
+- CI took 19.0 minutes with four threads at commit `2d56e11` (25.9 at
+  `15f0ca9`); the mutants take 13 of them, so the aim of about 20 minutes
+  has little room.
 
 ## RTL freeze
 
@@ -298,8 +299,8 @@ sign-off run on that netlist (`make engine-early`); both early runs must end
 in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `15f0ca9` in 25.9 minutes with
-`NUM_CORES=4` (mutants 17.0 minutes).
+clean clone with an empty HOME at commit `2d56e11` in 19.0 minutes with
+`NUM_CORES=4` (mutants 13.1 minutes).
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
