@@ -1,5 +1,29 @@
-set port_patterns {feed_in_* feed_out_* result_in_* result_out_* reg_*}
+# VIEWS AGAINST THE ROUTED LEVEL
+# Times a level's routed database and its Liberty models, one corner a session, and compares the
+# worst setup and hold slack at every signal port bit; they must agree within the tolerance.
+#   tclsh scripts/views_agree.tcl -level tile|engine [-threads N] corner=model.lib ...
+# The tile's routed database is found through TILE_BUILD, the engine's through ENGINE_BUILD;
+# work files go to AGREE_DIR (default: the level's build folder, views_agree).
 set tolerance 10.0 ;# ps
+set levels {
+  tile {
+    ports {west_* east_* band_* score_* tb_* edge_* best_* scan_*}
+    settings flow/tile/settings.tcl
+    design aln_tile
+    instance tile
+    macros {}
+  }
+  engine {
+    ports {feed_in_* feed_out_* result_in_* result_out_* reg_*}
+    settings flow/engine/settings.tcl
+    design aln_engine
+    instance engine
+    macros {fakeram_256x128 fakeram_256x64}
+  }
+}
+proc level_sdc {level} {
+  return [expr {$level eq "tile" ? "constraints/tile_func.sdc" : $::env(ENGINE_SDC)}]
+}
 
 # PORT SLACKS
 # Worst setup and hold slack at every bit, one port a line. An unconstrained port reads INF, and
@@ -7,7 +31,7 @@ set tolerance 10.0 ;# ps
 # of minus its input delay, the model no arc at all.
 proc write_slacks {file} {
   set channel [open $file w]
-  foreach pattern $::port_patterns {
+  foreach pattern [dict get $::levels $::env(AGREE_LEVEL) ports] {
     foreach port [get_ports $pattern] {
       set setup [get_property $port slack_max]
       set hold [get_property $port slack_min]
@@ -23,7 +47,7 @@ proc write_slacks {file} {
 }
 
 # The budgets are read while the clocks are still ideal, so that they refer to the clock at the
-# engine's pin on both sides. The model has no registers to take a mean arrival from. Derates
+# level's pin on both sides. The model has no registers to take a mean arrival from. Derates
 # come off after reading because the model folds each input's path and the clock insertion into
 # one setup or hold value, which a cell derate does not scale.
 proc read_budgets {sdc log} {
@@ -65,49 +89,49 @@ proc read_slacks {file} {
   return $slacks
 }
 
-proc difference {engine model} {
-  if {$engine eq "INF" || $model eq "INF"} {
-    return [expr {$engine eq $model ? 0.0 : "Inf"}]
+proc difference {routed model} {
+  if {$routed eq "INF" || $model eq "INF"} {
+    return [expr {$routed eq $model ? 0.0 : "Inf"}]
   }
-  return [expr {abs($model - $engine)}]
+  return [expr {abs($model - $routed)}]
 }
 
-proc compare {corner engine_file model_file report} {
-  set engine [read_slacks $engine_file]
+proc compare {corner routed_file model_file report} {
+  set routed [read_slacks $routed_file]
   set model [read_slacks $model_file]
-  if {[lsort [dict keys $engine]] ne [lsort [dict keys $model]]} {
-    error "views_agree: $corner engine and model report different ports"
+  if {[lsort [dict keys $routed]] ne [lsort [dict keys $model]]} {
+    error "views_agree: $corner routed level and model report different ports"
   }
   set channel [open $report w]
-  puts $channel [format "%-24s %10s %10s %10s %10s" port "setup eng" "setup lib" "hold eng" "hold lib"]
+  puts $channel [format "%-24s %10s %10s %10s %10s" port "setup pnr" "setup lib" "hold pnr" "hold lib"]
   set worst {setup {0.0 -} hold {0.0 -}}
   set failures {}
   set unconstrained 0
-  dict for {port figures} $engine {
-    lassign $figures engine_setup engine_hold
-    if {$engine_setup eq "INF"} {
+  dict for {port figures} $routed {
+    lassign $figures routed_setup routed_hold
+    if {$routed_setup eq "INF"} {
       incr unconstrained
     }
     lassign [dict get $model $port] model_setup model_hold
-    puts $channel [format "%-24s %10s %10s %10s %10s" $port $engine_setup $model_setup $engine_hold $model_hold]
-    foreach check {setup hold} engine_slack [list $engine_setup $engine_hold] \
+    puts $channel [format "%-24s %10s %10s %10s %10s" $port $routed_setup $model_setup $routed_hold $model_hold]
+    foreach check {setup hold} routed_slack [list $routed_setup $routed_hold] \
         model_slack [list $model_setup $model_hold] {
-      set delta [difference $engine_slack $model_slack]
+      set delta [difference $routed_slack $model_slack]
       if {$delta > [lindex [dict get $worst $check] 0]} {
         dict set worst $check [list $delta $port]
       }
       if {$delta > $::tolerance} {
-        lappend failures [format "  %-24s %-5s engine %10s  model %10s" \
-          $port $check $engine_slack $model_slack]
+        lappend failures [format "  %-24s %-5s routed %10s  model %10s" \
+          $port $check $routed_slack $model_slack]
       }
     }
   }
   close $channel
-  if {$unconstrained == [dict size $engine]} {
-    error "views_agree: $corner no port of the engine is constrained"
+  if {$unconstrained == [dict size $routed]} {
+    error "views_agree: $corner no port of the level is constrained"
   }
   puts [format "%s: %d port bits (%d unconstrained), largest difference %.1f ps in setup (%s)\
-    and %.1f ps in hold (%s)" $corner [dict size $engine] $unconstrained {*}[dict get $worst setup] \
+    and %.1f ps in hold (%s)" $corner [dict size $routed] $unconstrained {*}[dict get $worst setup] \
     {*}[dict get $worst hold]]
   if {[llength $failures]} {
     puts "$corner: [llength $failures] port checks differ by more than $::tolerance ps"
@@ -124,25 +148,30 @@ proc run {tool log args} {
 
 set side [expr {[info exists ::env(AGREE_SIDE)] ? $::env(AGREE_SIDE) : ""}]
 
-# ROUTED ENGINE
-if {$side eq "engine"} {
-  source flow/engine/settings.tcl
+# ROUTED LEVEL
+if {$side eq "routed"} {
+  set level $::env(AGREE_LEVEL)
+  source [dict get $levels $level settings]
   set agree_corner $::env(AGREE_CORNER)
   set library_corners [list $agree_corner [string toupper $agree_corner]]
   set read_lefs 0
-  dict set tile_libs tt $::env(ENGINE_TILE_LIB_TT)
-  if {![file exists [dict get $tile_libs $agree_corner]]} {
-    error "views_agree: no $agree_corner Liberty of aln_tile at [dict get $tile_libs $agree_corner]"
+  if {$level eq "engine"} {
+    dict set tile_libs tt $::env(ENGINE_TILE_LIB_TT)
+    if {![file exists [dict get $tile_libs $agree_corner]]} {
+      error "views_agree: no $agree_corner Liberty of aln_tile at [dict get $tile_libs $agree_corner]"
+    }
   }
   source flow/common/libraries.tcl
-  source flow/engine/macros.tcl
+  if {$level eq "engine"} {
+    source flow/engine/macros.tcl
+  }
   source flow/common/constraints.tcl
   read_db $build_dir/final.odb
   read_spef $build_dir/final.spef
-  read_budgets $engine_sdc $::env(AGREE_OUT).sdc.log
+  read_budgets [level_sdc $level] $::env(AGREE_OUT).sdc.log
   write_slacks $::env(AGREE_OUT)
 
-  # The wrapper around the model takes the engine's signal ports, bus by bus.
+  # The wrapper around the model takes the level's signal ports, bus by bus.
   set ranges {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -170,10 +199,11 @@ if {$side eq "engine"} {
     lappend connections "    .$name\($name\)"
   }
   set channel [open $::env(AGREE_WRAPPER) w]
-  puts $channel "// Generated by scripts/views_agree.tcl from the ports of the routed engine."
-  puts $channel "module aln_engine_model ([join $names {, }]);"
+  set design [dict get $levels $level design]
+  puts $channel "// Generated by scripts/views_agree.tcl from the ports of the routed $design."
+  puts $channel "module ${design}_model ([join $names {, }]);"
   puts $channel [join $declarations "\n"]
-  puts $channel "  aln_engine engine ("
+  puts $channel "  $design [dict get $levels $level instance] ("
   puts $channel [join $connections ",\n"]
   puts $channel "  );"
   puts $channel "endmodule"
@@ -181,46 +211,66 @@ if {$side eq "engine"} {
 }
 
 # LIBERTY MODEL
-# The model stands alone in a wrapper with the engine's ports, under the engine's constraints.
-# The kit's buffer and SRAM views are read because those constraints name them.
+# The model stands alone in a wrapper with the level's ports, under the level's constraints. The
+# kit's buffer views, and the SRAMs' at the engine, are read because those constraints name them.
 if {$side eq "model"} {
+  set level $::env(AGREE_LEVEL)
+  set design [dict get $levels $level design]
+  set instance [dict get $levels $level instance]
   set nldm_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [string toupper $::env(AGREE_CORNER)]
   read_liberty $nldm_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-  foreach master {fakeram_256x128 fakeram_256x64} {
+  foreach master [dict get $levels $level macros] {
     read_liberty $nldm_dir/$master.lib
   }
   read_liberty -max $::env(AGREE_LIB)
   read_liberty -min [file rootname $::env(AGREE_LIB)]_early.lib
   read_verilog $::env(AGREE_WRAPPER)
   sta::redirect_string_begin
-  link_design aln_engine_model
+  link_design ${design}_model
   set text [sta::redirect_string_end]
   puts -nonewline $text
   set line ""
   if {[regexp -line {^.*(?:Warning|Error).*$} $text line]
-      || [get_property [get_cells engine] ref_name] ne "aln_engine"} {
+      || [get_property [get_cells $instance] ref_name] ne $design} {
     error "views_agree: the wrapper does not link against $::env(AGREE_LIB)\n$line"
   }
-  read_budgets $::env(ENGINE_SDC) $::env(AGREE_OUT).sdc.log
+  read_budgets [level_sdc $level] $::env(AGREE_OUT).sdc.log
   write_slacks $::env(AGREE_OUT)
 }
 
 # SESSIONS
-# Each corner is timed twice, on the routed engine in OpenROAD and on its model in OpenSTA,
-# each session with that corner alone. The arguments are corner=model pairs.
+# Each corner is timed twice, on the routed level in OpenROAD and on its model in OpenSTA, each
+# session with that corner alone. The arguments are the level and corner=model pairs.
 if {$side eq ""} {
   set threads 2
-  set pairs $argv
-  if {[lindex $pairs 0] eq "-threads"} {
-    set threads [lindex $pairs 1]
-    set pairs [lrange $pairs 2 end]
+  set level ""
+  set pairs {}
+  for {set i 0} {$i < [llength $argv]} {incr i} {
+    set arg [lindex $argv $i]
+    switch -- $arg {
+      -threads { set threads [lindex $argv [incr i]] }
+      -level { set level [lindex $argv [incr i]] }
+      default { lappend pairs $arg }
+    }
   }
-  if {![llength $pairs]} {
-    error "usage: tclsh scripts/views_agree.tcl \[-threads N\] corner=model.lib ..."
+  if {![dict exists $levels $level] || ![llength $pairs]} {
+    error "usage: tclsh scripts/views_agree.tcl -level tile|engine \[-threads N\] corner=model.lib ..."
   }
-  set work $::env(ENGINE_BUILD)/views_agree
+  set build_var [string toupper $level]_BUILD
+  if {![info exists ::env($build_var)] || $::env($build_var) eq ""} {
+    error "views_agree: $build_var is not set"
+  }
+  foreach file {final.odb final.spef} {
+    if {![file exists $::env($build_var)/$file]} {
+      error "views_agree: no routed $level at $::env($build_var)/$file"
+    }
+  }
+  set work [expr {[info exists ::env(AGREE_DIR)] && $::env(AGREE_DIR) ne ""
+    ? $::env(AGREE_DIR) : "$::env($build_var)/views_agree"}]
   file mkdir $work
+  set design [dict get $levels $level design]
+  set ::env(AGREE_LEVEL) $level
   set failed 0
   foreach pair $pairs {
     if {![regexp {^(ss|tt|ff)=(.+)\.lib$} $pair -> corner lib]
@@ -228,21 +278,21 @@ if {$side eq ""} {
       error "views_agree: $pair is no corner=model pair of existing late and early models"
     }
     set ::env(AGREE_CORNER) $corner
-    set ::env(AGREE_WRAPPER) $work/aln_engine_model.v
-    set ::env(AGREE_SIDE) engine
-    set ::env(AGREE_OUT) $work/engine_$corner.slacks
+    set ::env(AGREE_WRAPPER) $work/${design}_model.v
+    set ::env(AGREE_SIDE) routed
+    set ::env(AGREE_OUT) $work/${level}_$corner.slacks
     file delete $::env(AGREE_WRAPPER) $::env(AGREE_OUT)
-    run [list openroad -threads $threads] $work/engine_$corner.log [info script]
+    run [list openroad -threads $threads] $work/${level}_$corner.log [info script]
     set ::env(AGREE_SIDE) model
     set ::env(AGREE_LIB) $lib.lib
     set ::env(AGREE_OUT) $work/model_$corner.slacks
     file delete $::env(AGREE_OUT)
     run [list sta -threads $threads] $work/model_$corner.log [info script]
-    incr failed [compare $corner $work/engine_$corner.slacks $work/model_$corner.slacks $work/$corner.rpt]
+    incr failed [compare $corner $work/${level}_$corner.slacks $work/model_$corner.slacks $work/$corner.rpt]
   }
   if {$failed} {
-    puts "views_agree: FAIL"
+    puts "views_agree $level: FAIL"
     exit 1
   }
-  puts "views_agree: PASS"
+  puts "views_agree $level: PASS"
 }

@@ -52,14 +52,14 @@ HANDOFF_TILE_PAIRS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_TIL
 
 tile-views-agree:
 	mkdir -p $(HANDOFF_CHECKS)
-	TILE_BUILD=$(HANDOFF_TILE) TILE_AGREE_DIR=$(HANDOFF_CHECKS)/tile_views_agree \
-		tclsh scripts/tile_views_agree.tcl -threads $(NUM_CORES) $(HANDOFF_TILE_PAIRS) 2>&1 \
+	TILE_BUILD=$(HANDOFF_TILE) AGREE_DIR=$(HANDOFF_CHECKS)/tile_views_agree \
+		tclsh scripts/views_agree.tcl -level tile -threads $(NUM_CORES) $(HANDOFF_TILE_PAIRS) 2>&1 \
 		| tee $(HANDOFF_CHECKS)/tile_views_agree.log
 
 tile-views-agree-bad:
 	mkdir -p $(HANDOFF_CHECKS)
-	! TILE_BUILD=$(HANDOFF_TILE) TILE_AGREE_DIR=$(HANDOFF_CHECKS)/tile_views_agree_bad \
-		tclsh scripts/tile_views_agree.tcl -threads $(NUM_CORES) ss=$(HANDOFF_TILE_LIBS)/aln_tile_ff.lib 2>&1 \
+	! TILE_BUILD=$(HANDOFF_TILE) AGREE_DIR=$(HANDOFF_CHECKS)/tile_views_agree_bad \
+		tclsh scripts/views_agree.tcl -level tile -threads $(NUM_CORES) ss=$(HANDOFF_TILE_LIBS)/aln_tile_ff.lib 2>&1 \
 		| tee $(HANDOFF_CHECKS)/tile_views_agree_bad.log
 	grep -q "differ by more than" $(HANDOFF_CHECKS)/tile_views_agree_bad.log
 

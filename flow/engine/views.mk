@@ -34,7 +34,7 @@ $(ENGINE_BUILD)/aln_engine_%_early.lib: $(ENGINE_BUILD)/aln_engine_%.lib
 # The models must give the routed engine's port slacks within 10 ps at every corner, and two
 # engines timed from them must close both rings.
 views-agree: $(ENGINE_MODELS) $(ENGINE_BUILD)/final.spef scripts/views_agree.tcl $(ENGINE_SDC)
-	tclsh scripts/views_agree.tcl -threads $(NUM_CORES) $(ENGINE_MODEL_PAIRS) 2>&1 \
+	tclsh scripts/views_agree.tcl -level engine -threads $(NUM_CORES) $(ENGINE_MODEL_PAIRS) 2>&1 \
 		| tee $(ENGINE_BUILD)/logs/views_agree.log
 
 abutment: $(ENGINE_MODELS) scripts/abutment.tcl constraints/derates.tcl
@@ -43,7 +43,7 @@ abutment: $(ENGINE_MODELS) scripts/abutment.tcl constraints/derates.tcl
 
 # The FF model in place of the SS one must be refused.
 views-agree-bad: $(ENGINE_MODELS) $(ENGINE_BUILD)/final.spef scripts/views_agree.tcl $(ENGINE_SDC)
-	! tclsh scripts/views_agree.tcl -threads $(NUM_CORES) ss=$(ENGINE_BUILD)/aln_engine_ff.lib 2>&1 \
+	! tclsh scripts/views_agree.tcl -level engine -threads $(NUM_CORES) ss=$(ENGINE_BUILD)/aln_engine_ff.lib 2>&1 \
 		| tee $(ENGINE_BUILD)/logs/views_agree_bad.log
 	grep -q "differ by more than" $(ENGINE_BUILD)/logs/views_agree_bad.log
 
