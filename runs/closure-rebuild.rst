@@ -83,6 +83,16 @@ did not change:
    figures: bench_chunk_cycles=1345 synth_cells=33559 die_area_um2=7938.8 core_area_um2=7558.6 cell_area_um2=4388.9 wire_length_um=1.6694e+05 power_mw=4.0808 period_ns=1.111 setup_slack_ns=0.007322 hold_slack_ns=0.009479 timed_endpoints=7910 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/tile.toml --release -j 4 --out
+build/signoff/tile_release`` then applied the release bars to the same
+database (20 minutes): every check passed, and its ``record`` check found
+the figures within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 The tile's own checks on the same database (``make tile-clock-check
 scan-shift-tile tile-views-agree tile-views-agree-bad``), all passing:
 

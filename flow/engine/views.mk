@@ -56,3 +56,22 @@ abutment-bad: $(ENGINE_MODELS) scripts/abutment.tcl constraints/derates.tcl
 # TARGETS
 .PHONY: engine-views views-agree views-agree-bad abutment abutment-bad
 engine-views: $(ENGINE_BUILD)/aln_engine.lef $(ENGINE_MODELS)
+
+# CLOCK FIGURES FOR INTEGRATION
+# The engine's clock arrivals at each corner (registers, tile and SRAM clock pins, ring input
+# registers), on the final netlist and wires with the tiles by their views, one corner a
+# session. The integration SDC's insertion table and the integration notes take them from here.
+ENGINE_CLOCK_FIGURES = $(foreach corner,ss tt ff,$(ENGINE_BUILD)/clock_figures/$(corner).txt)
+$(ENGINE_BUILD)/clock_figures/ss.txt: $(ENGINE_TILE_LIB_SS)
+$(ENGINE_BUILD)/clock_figures/tt.txt: $(ENGINE_TILE_LIB_TT)
+$(ENGINE_BUILD)/clock_figures/ff.txt: $(ENGINE_TILE_LIB_FF)
+$(ENGINE_BUILD)/clock_figures/%.txt: $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef scripts/clock_figures.tcl \
+		flow/common/libraries.tcl constraints/engine_func.sdc constraints/engine_ports.tcl constraints/derates.tcl
+	mkdir -p $(@D) $(ENGINE_BUILD)/logs
+	CLOCK_CORNER=$* CLOCK_DIR=$(@D) CLOCK_TILE_LIB=$(word 1,$(filter %_$*.lib,$^)) \
+		sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/clock_figures.tcl 2>&1 \
+		| tee $(ENGINE_BUILD)/logs/clock_figures_$*.log
+
+.PHONY: clock-figures
+clock-figures: $(ENGINE_CLOCK_FIGURES)
+	cat $^
