@@ -113,4 +113,157 @@ tile-views-agree-bad``).
 Engine
 ------
 
+``make engine NUM_CORES=14`` from synthesis to GDS took 2 hours 2 minutes
+(19:48 to 21:50 on the machine's clock), beside the tile's sign-off runs.
+The floorplan and grid stages printed no PDN warning. The register tree,
+before the tiles and SRAMs are hung on it, came out as in
+``slvt-rebuild``:
+
+.. code-block:: text
+
+   clock clk at ss: 4166 engine registers 456.9 to 513.6 ps (mean 491.3), insertion 513.6 ps, skew 56.7 ps
+   clock clk at ff: 4166 engine registers 306.4 to 375.0 ps (mean 335.9), insertion 375.0 ps, skew 68.5 ps
+
+Tree stage
+~~~~~~~~~~
+
+With the base buffers' branch on a root of its own at the port (not in
+``slvt-rebuild``'s tree stage), the level balance put two delay buffers
+ahead of the tiles' tree, and every SRAM came inside the 60 to 80 ps window
+at SS (59.9 to 78.6 ps in ``slvt-rebuild``, the base buffers on the tiles'
+tree then):
+
+.. code-block:: text
+
+   balance: buffer 0 ahead of the tiles, gaps 9.9 and 23.5 ps, skew 78.9 ps
+   balance: buffer 1 ahead of the tiles, gaps -11.3 and 9.9 ps, skew 68.0 ps
+   balance: buffer 2 ahead of the engine would leave gaps of 39.9 and 40.4 ps and skew 95.7 ps, taken out
+   clock clk at ss: 4166 engine registers 464.2 to 519.1 ps (mean 496.8), tile pins 350.1 to 357.0 ps (neighbours within 5.4), insertion 520.9 ps, skew 56.8 ps over both levels
+   clock clk at ff: 4166 engine registers 312.3 to 379.6 ps (mean 340.4), tile pins 224.5 to 234.1 ps (neighbours within 6.2), insertion 379.6 ps, skew 67.2 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 62.2 to 77.7 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 1.3 to 59.4 ps ahead of their writers
+   worst slack max 10.09
+   worst slack min 9.92
+
+Global routing
+~~~~~~~~~~~~~~
+
+Four early-register rounds (187, 33, 4 and 1 delay buffers; 14 taken out
+again), one balance buffer ahead of the tiles, and three SRAM rounds (37
+delay buffers ahead of 21 banks) left every SRAM 62.4 to 75.0 ps ahead of
+its writers at SS on global-route wires. No overflow on any layer (12.8% of
+the resources, 812,810 um of wire); repair added 58 buffers for slew and 239
+hold buffers (655 in ``slvt-rebuild``).
+
+.. code-block:: text
+
+   balance: buffer 0 ahead of the tiles, gaps -20.2 and 0.5 ps, skew 56.9 ps
+   balance: buffer 1 ahead of the engine would leave gaps of 32.1 and 31.5 ps and skew 87.8 ps, taken out
+   clock clk at ss: 28 SRAM clock pins 62.4 to 75.0 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 18.9 to 57.7 ps ahead of their writers
+   setup WNS at SS        9.0 ps
+   hold WNS at FF         7.0 ps
+   clock at ss        insertion 596.8 ps, skew 57.0 ps over both levels, tile pins 420.9 to 432.8 ps, neighbours within 5.6 ps
+   clock at ff        insertion 418.3 ps, skew 55.2 ps over both levels, tile pins 273.6 to 284.9 ps, neighbours within 8.0 ps
+
+The insertion at SS on global-route wires, 596.8 ps, stood 1.8 ps over the
+595 ps limit; the platform's wire estimate is pessimistic for clock nets,
+and on extracted wires the same tree gave 540.2 ps before the ECO and 515.8
+ps in the final database. The stage does not judge insertion; the final
+stage report, flat timing and sign-off do.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Clean in seven passes (9,637, 872, 447, 10, 1, 1, 0; 21.0 minutes on 14
+threads).
+
+ECO, first round
+~~~~~~~~~~~~~~~~
+
+On the routed engine's extracted wires the skew over both levels was 88.9
+ps at SS and 99.0 ps at FF. Two trunk nets above 90 late register clock pins
+were routed again on M6 and M7, eight trims taken out, one leaf group over
+the slew aim given its own buffer, one long net a slew buffer, and hold and
+setup repaired. No net was left without guides, and the reroute ended clean
+in six passes (11,722, 381, 166, 4, 4, 0; 16.5 minutes):
+
+.. code-block:: text
+
+   eco: routed: setup 9.9 ps at SS, hold -32.7 ps at FF, 3 slew and 0 capacitance violations
+   clock clk at ss: 4166 engine registers 451.4 to 540.2 ps (mean 484.1), tile pins 339.4 to 375.4 ps (neighbours within 11.8), insertion 540.2 ps, skew 88.9 ps over both levels
+   clock clk at ff: 4166 engine registers 311.7 to 409.5 ps (mean 333.0), tile pins 220.8 to 251.4 ps (neighbours within 15.3), insertion 409.5 ps, skew 99.0 ps over both levels
+   eco: clock trunk net15719, 143 um, routed again on M6-M7: 3053 to 1758 ohm, 28.1 to 25.0 fF, wire delays scaled by 0.58
+   eco: clock trunk net15721, 151 um, routed again on M6-M7: 2201 to 1852 ohm, 27.3 to 26.2 fF, wire delays scaled by 0.84
+   eco: 8 trims taken out; tile pins now 346.1 351.4 341.6 347.4 346.8 343.7 346.7 347.9 350.3 340.9 339.4 343.4 ps at SS
+   clock clk at ss: 4166 engine registers 451.4 to 510.5 ps (mean 483.3), tile pins 339.4 to 351.4 ps (neighbours within 9.8), insertion 515.4 ps, skew 64.0 ps over both levels
+   clock clk at ff: 4166 engine registers 311.7 to 371.5 ps (mean 332.2), tile pins 220.8 to 235.2 ps (neighbours within 10.2), insertion 371.5 ps, skew 61.0 ps over both levels
+   eco: repaired, before legalization: setup 10.5 ps at SS, hold 10.0 ps at FF, 0 slew and 0 capacitance violations
+   eco: 144 cells added, resized or moved, 8 taken out, 152 nets rerouted
+   eco: 0 nets without wires or guides given guides by hand
+   eco: 0 nets without wires after detailed routing
+
+ECO, second round
+~~~~~~~~~~~~~~~~~
+
+On the first round's own extracted wires (``eco_retime.tcl``); the reroute
+ended clean in six passes (1,446, 74, 31, 1, 1, 0; 16.0 minutes):
+
+.. code-block:: text
+
+   eco: routed: setup 9.6 ps at SS, hold -11.8 ps at FF, 1 slew and 0 capacitance violations
+   clock clk at ss: 4166 engine registers 452.4 to 523.5 ps (mean 484.2), tile pins 340.0 to 352.4 ps (neighbours within 9.2), insertion 523.5 ps, skew 71.1 ps over both levels
+   clock clk at ff: 4166 engine registers 312.8 to 391.2 ps (mean 332.9), tile pins 221.3 to 235.4 ps (neighbours within 10.4), insertion 391.2 ps, skew 80.2 ps over both levels
+   clock clk at ss: 28 SRAM clock pins 55.0 to 97.8 ps ahead of their writers
+   clock clk at ff: 28 SRAM clock pins 29.3 to 73.6 ps ahead of their writers
+   eco: repaired, before legalization: setup 9.6 ps at SS, hold 10.0 ps at FF, 0 slew and 0 capacitance violations
+   eco: 15 cells added, resized or moved, 0 taken out, 13 nets rerouted
+   eco: 0 nets without wires or guides given guides by hand
+   eco: 0 nets without wires after detailed routing
+
+As in ``slvt-rebuild``, the trunks' scaled wire delays predicted less than
+the routed wires gave: the latest register at FF came to 391.2 ps against
+371.5 ps predicted (388.1 against 357.1 there). The skew stays within 100 ps
+at both corners. The first round's hold repair, made on nets without
+parasitics, left -11.8 ps at FF once routed (-13.1 ps in ``slvt-rebuild``);
+the second round repairs it on extracted wires.
+
+Final engine
+~~~~~~~~~~~~
+
+Final stage report (``reports/final/timing.rpt``), on the final database's
+extracted wires:
+
+.. code-block:: text
+
+   setup WNS at SS        9.6 ps
+   setup TNS at SS        0.0 ps
+   hold WNS at FF         9.9 ps
+   hold TNS at FF         0.0 ps
+   cells                37863 (taps and fill aside)
+   cell area           5763.9 um2 (taps included), macros 131782.2 um2
+   RVT LVT SLVT      24203 11537 2123, SLVT 5.6%
+   die               650.86 x 291.87 um
+   utilization       10.3% of the core outside macros
+   clock at ss        insertion 515.8 ps, skew 64.0 ps over both levels, tile pins 339.4 to 351.8 ps, neighbours within 9.2 ps
+   clock at ff        insertion 381.8 ps, skew 71.2 ps over both levels, tile pins 220.9 to 235.0 ps, neighbours within 10.4 ps
+
+Clock figures for integration (``make clock-figures``, one corner a
+session, tiles by their views; the integration SDCs now carry these means):
+
+.. code-block:: text
+
+   clk      engine registers               4166  earliest  451.8  mean  483.4  latest  513.0 ps   (SS)
+   cfg_clk  engine registers                228  earliest  100.8  mean  110.2  latest  119.0 ps
+   clk      tile clock pins                  12  earliest  339.4  mean  345.9  latest  351.8 ps
+   clk      SRAM clock pins                  28  earliest  401.8  mean  428.1  latest  446.0 ps
+   clk      ring input registers            204  earliest  451.8  mean  477.0  latest  491.8 ps
+   clk      engine registers               4166  earliest  362.4  mean  383.4  latest  424.8 ps   (TT)
+   cfg_clk  engine registers                228  earliest   74.8  mean   84.2  latest   93.7 ps
+   clk      engine registers               4166  earliest  312.3  mean  332.3  latest  381.8 ps   (FF)
+   cfg_clk  engine registers                228  earliest   61.8  mean   71.6  latest   82.2 ps
+
+Engine sign-off
+~~~~~~~~~~~~~~~
+
 (running)
