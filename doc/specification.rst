@@ -279,18 +279,18 @@ scan, the clock tree and the SRAM hold buffers, against the estimate of
 stages and the 16-word result FIFO make up about half of it. Both levels
 stay under their locked ceilings (52,000 and 32,000 synthesized cells).
 
-The corrected planned size, as routed (run engine-24pe-eco):
+The corrected planned size, as routed (run closure-rebuild, taps and fill
+aside):
 
 =================  ===========  ===========  ===================================
 level              estimate     routed       reason
 =================  ===========  ===========  ===================================
-tile               26,000       35,543       24 PEs at about 1,190 cells, scan
+tile               26,000       35,369       24 PEs at about 1,190 cells, scan
                                              flops, the tree and hold repair
-top                16,000       38,411       the walker's column stages, scan,
-                                             the three clock trees and 2,112
+top                16,000       37,863       the walker's column stages, scan,
+                                             the three clock trees and the
                                              SRAM hold buffers and delay cells
-engine             330,000      about        twelve tiles and the top
-                                465,000
+engine             330,000      462,291      twelve tiles and the top
 =================  ===========  ===========  ===================================
 
 Microarchitecture

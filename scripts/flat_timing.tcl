@@ -402,11 +402,23 @@ foreach clock [lsort [dict keys $latencies]] {
   judge "${clock}_insertion_ps" [format %.1f $insertion] [expr {$insertion <= 595}] "<= 595 (registers of both levels)"
   judge "${clock}_skew_ps" [format %.1f $skew] [expr {$skew <= 100}] "<= 100 (registers of both levels, gated ones in)"
 }
+# The timer gives a tile's hierarchical clock pin no arrival (it printed -inf), so each tile's
+# clock is read at the inputs of the tile tree's first buffers, which the tile's clock pin drives
+# alone, a few um of wire inside the tile.
 set tile_pins {}
 foreach t $tile_indices {
-  lappend tile_pins [format %.1f [expr {[sta::time_sta_ui [get_property [lindex [tile_pins $t clk] 0] arrival_max_rise]]}]]
+  set arrivals {}
+  foreach leaf {clkbuf_0_clk/A delaybuf_0_clk/A} {
+    foreach pin [tile_pins $t $leaf] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "flat_timing: no first clock buffer (clkbuf_0_clk, delaybuf_0_clk) in [tile_name $t]"
+  }
+  lappend tile_pins [format %.1f [tcl::mathfunc::min {*}$arrivals]]
 }
-puts $report "tile clock pins, tiles 0 to 11 (late arrival, ps): [join $tile_pins { }]"
+puts $report "tile clocks at the first buffers of each tile's tree, tiles 0 to 11 (late arrival, ps): [join $tile_pins { }]"
 
 # SRAM CLOCK AGAINST ITS WRITERS
 # Each SRAM is clocked ahead of the registers that write its data: a traceback bank's are its
