@@ -31,7 +31,7 @@ Placement
 * The abstract obstructs M1 to M9 over the whole outline, and the chip routes
   nothing across an engine. Every signal pin other than the rings is on the
   south edge (between x = 18.8 and 60.1 um, and ``clk`` and ``rst_n`` at x =
-  353.2 and 354.3 um), so each row needs a routing channel along its south
+  348.4 and 349.4 um), so each row needs a routing channel along its south
   edge. The north edge has no pins.
 
 Ring connection
@@ -39,8 +39,8 @@ Ring connection
 
 The ring pins stand on the west and east edges at the same offsets and
 layers: 134 feed pins on M4 (0.024 um wide) and 70 result pins on M6 (0.032
-um wide), in the band between the tile rows (between y = 94.14 and
-201.04 um on the previous outline of run ``engine-24pe-eco``). Every pin is
+um wide), in the band between the tile rows (between y = 92.50 and
+199.40 um). Every pin is
 0.48 um deep, so two abutted pins form one shape across the seam. The pin
 order files of the release give every offset.
 
@@ -88,7 +88,7 @@ Clocks
 ===========  =====  =======  =====  ================================================
 pin          edge   x (um)   layer  clock
 ===========  =====  =======  =====  ================================================
-``clk``      south  353.244  M5     compute, 1,111 ps (900 MHz), 10 ns in shift
+``clk``      south  348.396  M5     compute, 1,111 ps (900 MHz), 10 ns in shift
 ``cfg_clk``  south  31.788   M5     configuration, 10 ns, asynchronous to ``clk``
 ===========  =====  =======  =====  ================================================
 
@@ -105,17 +105,17 @@ The chip balances its tree on the mean insertion of the corner: the registers
 at the far end of the row-end ring paths are clocked at the engine's ``clk``
 pin arrival plus that figure, and those at the far end of the register port at
 the ``cfg_clk`` pin arrival plus the ``cfg_clk`` figure. The engine's port
-registers stand within 24.7, 35.9 and 43.5 ps of the mean at SS, TT and FF.
-The engine's tree is built of SLVT buffers and its mean falls from 476.1 ps
-at SS to 325.0 ps at FF (0.68 times), so a chip tree of another threshold
+registers stand within 31.6, 41.4 and 49.5 ps of the mean at SS, TT and FF.
+The engine's tree is built of SLVT buffers and its mean falls from 483.4 ps
+at SS to 332.3 ps at FF (0.69 times), so a chip tree of another threshold
 voltage must be balanced at both corners, not at SS alone.
 Between abutted engines the chip keeps the ``clk`` pins at one arrival, within
 the margins of Ring connection.
 
 The models carry the insertion in their arcs, so chip timing with them needs no
 figure from the table. Their clock-tree path arcs should not steer the chip's
-balance, though: at SS the model gives 253.1 ps for the latest rising path and
-319.3 ps for the earliest, which cannot both hold, and neither matches the
+balance, though: at SS the model gives 332.7 ps for the latest rising path and
+374.1 ps for the earliest, which cannot both hold, and neither matches the
 register arrivals.
 
 The engine was closed with 33 ps of setup and 8 ps of hold uncertainty on
@@ -200,13 +200,13 @@ covered by these views.
 Power
 -----
 
-The engine's supply pins are 31 VDD and 31 VSS straps on M9, 1.6 um wide,
-running the full height (y = 1.071 to 294.039 um) at a pitch of 21.6 um for
-each net. The VSS straps are centred at x = 5.08 + 21.6 k um and the VDD
-straps 3.2 um east of them (k = 0 to 30). The width of the engine is not a
-multiple of 21.6 um, so the straps of two abutted engines do not continue one
-grid: 7.62 um separate the west engine's last VDD strap from the east engine's
-first VSS strap. The chip's grid must land on every strap of every engine.
+The engine's supply pins are 30 VDD and 30 VSS straps on M9, 1.6 um wide,
+running from y = 1.071 to 290.799 um at a pitch of 21.6 um for each net. The
+VSS straps are centred at x = 5.08 + 21.6 k um and the VDD straps 3.2 um east
+of them (k = 0 to 29). The width of the engine is not a multiple of 21.6 um,
+so the straps of two abutted engines do not continue one grid: 19.66 um
+separate the west engine's last VDD strap from the east engine's first VSS
+strap. The chip's grid must land on every strap of every engine.
 
 The specification holds static IR drop to 3% a rail and divides it between
 the levels: 1.0% inside a tile and 2.0% from the engine's M9 pins to the tiles'
@@ -282,19 +282,19 @@ The following rest on a model and are estimates:
   depend on it.
 * The kit's SRAMs have an abstract and no layout. The engine's GDS holds 28
   empty SRAM cells, which the chip must fill before DRC and LVS of the chip.
-* The engine's models and its own sign-off take the tiles by their views.
-  Timed flat on both netlists, the engine misses hold by 5.5 ps at FF on a
-  scan-input port path, and the skew limit over every register of both
-  levels (see the README, section Open).
-* The engine's views of run ``engine-24pe-eco`` were written on tile views
-  whose hold arcs carried the late clock-to-output.
+* The engine's models and its own sign-off take the tiles by their views,
+  with the tiles' early models for hold. Timed flat on both netlists, the
+  engine meets setup (+9.6 ps at SS) and hold (+7.9 ps at FF) and the skew
+  limit over every register of both levels (62.5 / 71.1 ps at SS / FF).
 
 Measured figures
 ----------------
 
-Run ``engine-24pe-eco`` (engine) on the tile of run ``tile-24pe-route``.
-Times in ps. The clock figures come from OpenSTA on the engine's ``final.v``
-and ``final.spef`` as described under Clocks.
+Run ``closure-rebuild``, both levels. Times in ps. The clock figures come
+from OpenSTA on the engine's ``final.v`` and ``final.spef`` as described
+under Clocks (``make clock-figures``), the ring-port figures with the chip at
+its budget from the engine's models under the integration SDC, without OCV
+(``make integration-ports``).
 
 .. list-table::
    :header-rows: 1
@@ -307,64 +307,64 @@ and ``final.spef`` as described under Clocks.
      - source
    * - ``clk`` insertion to the engine's 4,166 registers, earliest / mean /
        latest
-     - 432.2 / 476.1 / 519.3
-     - 336.5 / 376.1 / 416.5
-     - 287.0 / 325.0 / 372.3
+     - 451.8 / 483.4 / 513.0
+     - 362.4 / 383.4 / 424.8
+     - 312.3 / 332.3 / 381.8
      - OpenSTA
    * - ``clk`` at the tiles' clock pins
-     - 263.9 to 272.4
-     - 203.2 to 214.8
-     - 172.7 to 187.6
+     - 339.4 to 351.8
+     - 261.3 to 273.9
+     - 220.9 to 235.0
      - OpenSTA
-   * - ``clk`` at the traceback SRAM clock pins
-     - 346.1 to 450.3
-     - 279.2 to 351.0
-     - 245.3 to 299.1
+   * - ``clk`` at the 28 SRAM clock pins
+     - 401.8 to 446.0
+     - 307.1 to 347.3
+     - 257.0 to 297.1
      - OpenSTA
    * - ``clk`` at the ring input registers
-     - 470.9 to 497.7
-     - 373.3 to 392.5
-     - 323.6 to 343.6
+     - 451.8 to 491.8
+     - 362.4 to 391.9
+     - 317.6 to 341.3
      - OpenSTA
    * - ``cfg_clk`` insertion to its 228 registers, earliest / mean / latest
-     - 105.8 / 115.1 / 127.6
-     - 78.5 / 86.6 / 93.2
-     - 64.9 / 72.6 / 77.5
+     - 100.8 / 110.2 / 119.0
+     - 74.8 / 84.2 / 93.7
+     - 61.8 / 71.6 / 82.2
      - OpenSTA
-   * - latest register of either level
-     - 519.3
+   * - latest register of either level (flat)
+     - 514.3
      -
-     - 372.3
-     - stage report
+     - 381.8
+     - ``make flat-timing``
    * - port registers against the mean (55.6 allowed)
-     - 24.7
-     - 35.9
-     - 43.5
+     - 31.6
+     - 41.4
+     - 49.5
      - sign-off ``clocks``
    * - two abutted engines, ring setup / hold
-     - +525.0 / +263.2
-     - +692.9 / +184.1
-     - +779.9 / +136.4
+     - +511.1 / +268.2
+     - +673.9 / +181.1
+     - +755.8 / +131.0
      - ``make abutment``
    * - ring ports with the chip at its budget, worst setup / hold, without OCV
-     - +48.2 / +121.7
-     - +129.0 / +79.0
-     - +174.6 / +51.5
-     - models and integration SDC, OpenSTA
+     - +50.5 / +122.2
+     - +124.8 / +81.5
+     - +165.0 / +50.8
+     - ``make integration-ports``
    * - engine models against the routed engine, largest difference
      - 8.0
-     - 6.4
+     - 6.3
      - 5.0
      - ``make views-agree``
    * - tile models against the routed tile, largest difference
-     - 4.1
-     - 3.4
+     - 3.5
+     - 3.1
      - 2.5
      - ``make tile-views-agree``
    * - static IR drop, tile / engine VDD / engine VSS, against 1.0 / 2.0 /
        2.0%
      - 
-     - 0.21 / 1.14 / 0.82%, sum 1.34%
+     - 0.23 / 0.96 / 0.89%, sum 1.19%
      -
      - sign-off ``ir``
 
@@ -386,7 +386,11 @@ requires every view, the early models included, and runs:
 * ``make abstract-abutment``, which reads each abstract, requires pin shapes,
   obstructions and supply pins, places two instances side by side and
   requires every ring pin (the tile's chain pins) to meet its partner in
-  layer and extent, touching no other pin.
+  layer and extent, touching no other pin;
+* ``make integration-insertion``, which measures the engine's clock
+  arrivals at SS, TT and FF (``make clock-figures``) and requires the
+  insertion table of both integration SDCs to equal the mean arrivals within
+  0.1 ps.
 
 The pin order files are written from the final databases by
 ``scripts/pin_order.py``. Each check has a target that shows it failing:
@@ -403,20 +407,19 @@ The pin order files are written from the final databases by
        without its obstructions, and without its VDD pin
    * - ``make pin-order-bad``
      - the tile's floorplan database, whose pins are not yet placed
+   * - ``make integration-insertion-bad``
+     - the functional SDC with the TT ``clk`` insertion 1 ps off
    * - ``make views-agree-bad``, ``make abutment-bad``
      - the engine's own (see the README, section Own checks)
 
-The integration SDCs have no check of their own in make. Each reads without a
-warning on each corner's model pair in both modes (OpenSTA, run
-``engine-24pe-eco``). On the routed netlist at SS and FF, without OCV, the
-functional one gives every ring port's worst setup and hold slack within
-7.6 ps of the engine's own constraints, whose reference register stands that
-far from the mean. With OCV the two differ by up to 32 ps, because the
-virtual clocks' latency takes no derate while the engine's reference
-register does.
+Beyond their insertion table, the integration SDCs are read without a
+warning on each corner's model pair in the functional mode by ``make
+integration-ports`` (run ``closure-rebuild``). A comparison of their ring-port
+slacks with the engine's own constraints on the routed netlist was made on
+run ``engine-24pe-eco`` (within 7.6 ps without OCV, up to 32 ps with OCV,
+because the virtual clocks' latency takes no derate while the engine's
+reference register does) and has not been repeated on ``closure-rebuild``.
 
-On the databases of run ``engine-24pe-eco`` the hand-off stops at its inputs,
-because the tile of that run has no early models. The figures above come from
-early models that the tile's current view script wrote from the tile's final
-database into a folder of its own (``HANDOFF_TILE_LIBS``); its late models are
-the same as those of the run.
+On the databases of run ``closure-rebuild``, ``make handoff
+HANDOFF_RUN=closure-rebuild`` ran its checks and collected the release;
+its manifest names the commit and the run.

@@ -75,3 +75,14 @@ $(ENGINE_BUILD)/clock_figures/%.txt: $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/fin
 .PHONY: clock-figures
 clock-figures: $(ENGINE_CLOCK_FIGURES)
 	cat $^
+
+# RING PORTS AT THE CHIP'S BUDGET
+# The engine's models under the integration SDC, one corner a session, for the integration
+# notes. The wrapper around the model is the one that make views-agree writes.
+.PHONY: integration-ports
+integration-ports: $(ENGINE_MODELS) scripts/integration_ports.tcl constraints/engine_integration_func.sdc
+	for corner in ss tt ff; do \
+		PORTS_CORNER=$$corner PORTS_LIB=$(ENGINE_BUILD)/aln_engine_$$corner.lib \
+		PORTS_WRAPPER=$(ENGINE_BUILD)/views_agree/aln_engine_model.v \
+		sta -no_init -no_splash -exit scripts/integration_ports.tcl || exit 1; \
+	done 2>&1 | tee $(ENGINE_BUILD)/logs/integration_ports.log
