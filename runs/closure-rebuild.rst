@@ -266,4 +266,144 @@ session, tiles by their views; the integration SDCs now carry these means):
 Engine sign-off
 ~~~~~~~~~~~~~~~
 
-(running)
+``signoff run signoff/engine.toml -j 10 --record --out
+build/signoff/engine`` at commit ``b07a2ac`` (41 minutes, beside flat
+timing and the scan shift), on the final database of this run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 799 s
+   PASS  lvs          7 of 7 items passed, 804 s
+   PASS  slack        42 of 42 items passed, 1408 s
+   PASS  ir           2 of 2 items passed, 2022 s
+   PASS  clocks       16 of 16 items passed, 2202 s
+   PASS  drc          3 of 3 items passed, 2382 s
+   PASS  routing      6 of 6 items passed, 2462 s
+   figures: bench_chunk_cycles=1345 synth_cells=29320 die_area_um2=1.8997e+05 core_area_um2=1.8794e+05 cell_area_um2=5079.6 wire_length_um=7.3784e+05 power_mw=166.06 period_ns=1.111 setup_slack_ns=0.009614 hold_slack_ns=0.009916 timed_endpoints=25784 exceptions=13 excepted_endpoints=4600 max_delays_ns=11.111
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items from ``report.json``:
+
+.. code-block:: text
+
+   setup/func/SS: 0.009614 ns, band_ctrl/best_reduce/group_score[59] to band_ctrl/best_reduce/best_index[0]
+   setup/func/TT: 0.1304 ns;  setup/func/FF: 0.18378 ns
+   hold/func/FF: 0.009916 ns, result_station/fifo/storage[7][2] to result_station/fifo/storage[15][4] (scan path)
+   hold/func/TT: 0.017227 ns;  hold/func/SS: 0.027292 ns
+   port_skew/func/SS/clk: 0.031567 ns (at most 0.05555), mean 0.4834; 0 of 440 port registers over
+   port_skew/func/TT/clk: 0.041408 ns;  port_skew/func/FF/clk: 0.049522 ns (mean 0.3323)
+   slew/func/TT: 49.786 ps (at most 60); 0 of 4394 pins over
+   drop/VDD: 0.95786 % (at most 2);  drop/VSS: 0.89129 % (at most 2)
+   routing opens: 0 of 44255 signal nets open; rules: 0 violations; shorts: 0
+   lvs opens: 0 of 44257 nets open (metal traced to the cells' pins; the kit has no LVS deck)
+   mutants: all 28 of 30 (survivors 3, 7), control 17 of 20 (survivors 92, 104, 110)
+
+``runs/signoff.csv`` took this run's engine figures (die 189,967 um2 for
+194,897; setup 9.6 ps for 17.7; hold 9.9 ps for 0.9).
+
+Engine own checks
+~~~~~~~~~~~~~~~~~
+
+All pass on the same databases (``make flat-timing scan-shift-engine
+views-agree abutment own-checks abstract-abutment gate-sim-random
+gate-sim-ones gate-sim-unknown``):
+
+.. code-block:: text
+
+   ss setup_worst_slack_ps                          9.6  PASS  >= 0
+   ss clk_insertion_ps                            514.3  PASS  <= 595 (registers of both levels)
+   ss clk_skew_ps                                  62.5  PASS  <= 100 (registers of both levels, gated ones in)
+   ss sram_clock_ahead_min_ps                      47.2  NOTE  aim 60 to 80 at SS
+   ss sram_clock_ahead_max_ps                      99.7  NOTE  aim 60 to 80 at SS
+   ss sram_input_setup_slack_ps                    70.5  PASS  >= 0
+   ff hold_worst_slack_ps                           7.9  PASS  >= 0
+   ff clk_insertion_ps                            381.8  PASS  <= 595 (registers of both levels)
+   ff clk_skew_ps                                  71.1  PASS  <= 100 (registers of both levels, gated ones in)
+   ff sram_input_hold_slack_ps                      7.9  PASS  >= 0
+   ff sram_read_hold_slack_ps                     149.4  PASS  >= 0
+   clk      top registers              3151    451.8    513.0    480.8     61.2   (SS)
+   clk      top gated registers        1015    478.8    508.4    491.3     29.7
+   clk      tile registers            22464    477.5    514.3    499.1     36.8
+   clk      registers                 26630    451.8    514.3    496.6     62.5
+   scan_shift: 26846 flops in 17 chains, 26846 scan flops in the netlist, 1920 shift cycles on icarus
+   SCAN SHIFT engine PASS
+   ss: 487 port bits (6 unconstrained), largest difference 8.0 ps in setup (feed_in_data[55]) and 7.9 ps in hold (feed_out_engine[1])
+   tt: 487 port bits (6 unconstrained), largest difference 6.3 ps in setup (feed_in_data[55]) and 6.2 ps in hold (feed_out_engine[1])
+   ff: 487 port bits (6 unconstrained), largest difference 5.0 ps in setup (feed_in_data[55]) and 4.9 ps in hold (feed_out_engine[1])
+   views_agree engine: PASS
+   ss setup 511.1 / hold 268.2, tt setup 673.9 / hold 181.1, ff setup 755.8 / hold 131.0 (abutment: PASS)
+   sram_hold_buffers: PASS 1314 buffers and delay cells, at most 1 an input (3608)
+   ir_drop_sum: PASS tile and engine together 1.189% of the supply, at most 3%
+   utilization: tile PASS 58.5% of the core outside macros, target 58%, 57 to 59% allowed when routed
+   abstract_abutment: aln_engine PASS, aln_tile PASS
+   GATE PASS (random), GATE PASS (ones), GATE PASS (unknown)
+
+Flat timing was run three times on the same databases: first by the
+pipeline; then after its tile clock line, which had printed ``-inf`` for the
+tiles' hierarchical clock pins, was made to read each tile tree's first
+buffers (368.0 to 374.6 ps late arrival at SS); then after its port
+reference left the SRAMs out of the mean, as the sign-off command does
+(FLAT_REF). The judged figures did not change between the runs.
+
+Against the runs before
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-24pe-route / engine-24pe-eco (previous outline)
+     - slvt-rebuild, final
+     - closure-rebuild, final
+   * - tile die, utilization
+     - 
+     - 7,938.8 um2, 58.5%
+     - 7,938.8 um2, 58.5%
+   * - engine die
+     - 660.42 x 295.11 um, 194,897 um2
+     - 650.86 x 291.87 um, 189,967 um2
+     - 650.86 x 291.87 um, 189,967 um2
+   * - engine setup WNS at SS / hold WNS at FF (sign-off)
+     - +17.7 / +0.9 ps
+     - +17.2 / +8.6 ps (stage report; not signed off)
+     - +9.6 / +9.9 ps
+   * - flat setup / hold WNS (TNS)
+     - +7.3 / -0.6 ps (-1.5)
+     - not run (open net)
+     - +9.6 / +7.9 ps (0 / 0)
+   * - skew over both levels with the gated registers, SS / FF
+     - 87.1 / 85.3 ps (flat)
+     - 58.1 / 79.4 ps (stage report)
+     - 62.5 / 71.1 ps (flat)
+   * - insertion from the pin, SS
+     - 519.3 ps (flat)
+     - 518.4 ps
+     - 514.3 ps (flat)
+   * - SRAM input hold at FF (flat)
+     - -0.6 ps
+     - 
+     - +7.9 ps
+   * - SRAM advance over writers at SS
+     - 8.4 to 162.3 ps
+     - 27.5 to 83.7 ps (ECO)
+     - 47.2 to 99.7 ps (flat)
+   * - SRAM hold buffers and delay cells
+     - 2,112 (0.59 an input)
+     - 
+     - 1,314 (0.36 an input)
+   * - port registers against the mean, FF
+     - 43.5 ps
+     - 
+     - 49.5 ps
+   * - engine IR drop VDD / VSS
+     - 1.14 / 0.82%
+     - 
+     - 0.96 / 0.89%
+   * - cells, top (taps and fill aside)
+     - 38,411
+     - 38,512
+     - 37,863
+   * - sign-off
+     - tile PASS, engine PASS (previous limits)
+     - tile PASS, engine not run
+     - tile PASS, engine PASS; tile release PASS, engine release ENGINE_RELEASE

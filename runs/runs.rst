@@ -186,3 +186,25 @@ routing.
      - 38,512
      - 648.70 x 289.71
      - `slvt-rebuild <slvt-rebuild.rst>`__
+   * - closure-rebuild (tile)
+     - tile at the outline limit, from an empty build folder by the committed flow
+     - detailed route, ECO, final, GDS, views; sign-off and release runs
+     - +8.4
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `closure-rebuild <closure-rebuild.rst>`__
+   * - closure-rebuild (engine)
+     - engine at the outline limit, from an empty build folder by the committed flow
+     - detailed route, two ECO rounds, final, GDS, views; sign-off run, own checks
+     - +9.6
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 37,863
+     - 648.70 x 289.71
+     - `closure-rebuild <closure-rebuild.rst>`__
