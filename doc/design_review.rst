@@ -97,7 +97,10 @@ First review
        estimate. The proposal to lock the cell count at the estimate was not
        adopted: the locked figure is a ceiling of twice the estimate.
      - Hold at FF after the engine's clock tree, with the count of hold
-       buffers at the top.
+       buffers at the top: flat timing judges each SRAM's input hold and
+       read hold at FF and input setup at SS (+7.9, +149.4 and +70.5 ps in
+       run ``closure-rebuild``), and ``make sram-hold-buffers`` counts the
+       buffers (1,314 on 3,608 inputs, 0.36 an input).
    * - R9
      - 24 macros of 16.72 um and 12 pin channels make about 485 um, more than
        the 472 um of tiles.
@@ -159,7 +162,8 @@ Second review
      - Within a tile, no flop arrives more than 20 ps after the traceback
        output flops, across tiles included. This is a clock-tree target of
        the tile, checked before the tile is frozen.
-     - ``make tile-clock-check`` on the routed tile: 18.2 ps at SS, 12.9 ps
-       at TT, 11.2 ps at FF; seen to fail on a register clocked three buffers
-       late (``make tile-clock-bad``). Across the engine, the clock report of
-       the engine's stages (run ``engine-24pe-route``).
+     - ``make tile-clock-check`` on the routed tile: 16.6 ps at SS, 15.4 ps
+       at TT, 14.6 ps at FF (run ``closure-rebuild``); seen to fail on a
+       register clocked three buffers late (``make tile-clock-bad``). Across
+       the engine, flat timing's skew over every register of both levels:
+       62.5 ps at SS, 71.1 ps at FF (``make flat-timing``, same run).
