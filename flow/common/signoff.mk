@@ -16,7 +16,7 @@ tile-clock-bad: $(TILE_BUILD)/final.odb
 # the project's own checks. A failed step does not stop the others, and the target fails at the
 # end if any of them failed. It takes hours, so it stays out of CI.
 SIGNOFF_OWN_CHECKS = tile-clock-check scan-shift-tile scan-shift-engine flat-timing views-agree abutment own-checks \
-	tile-views-agree abstract-abutment gate-sim-random gate-sim-ones
+	tile-views-agree abstract-abutment gate-sim-random gate-sim-ones gate-sim-unknown integration-insertion
 
 .PHONY: signoff
 signoff:
