@@ -343,7 +343,9 @@ pipeline; then after its tile clock line, which had printed ``-inf`` for the
 tiles' hierarchical clock pins, was made to read each tile tree's first
 buffers (368.0 to 374.6 ps late arrival at SS); then after its port
 reference left the SRAMs out of the mean, as the sign-off command does
-(FLAT_REF). The judged figures did not change between the runs.
+(4,166 registers, mean 483.4 ps at SS and 332.3 ps at FF, equal to the
+sign-off's; 4,194 pins and 483.0 / 332.0 ps with the SRAMs in). The judged
+figures did not change between the three runs.
 
 Against the runs before
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -178,7 +178,10 @@ proc port_reference {clock} {
       sta::set_propagated_clock $other
     }
   }
-  set found [::clock_arrival::latencies]
+  # The timer counts an SRAM's clock pin as a register's; the sign-off command, which reads the
+  # layout, leaves macros out of the mean, and so does this reference (4194 pins with them in
+  # closure-rebuild's first flat run, 0.4 ps off the sign-off mean at SS).
+  set found [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}]
   if {![dict exists $found $clock]} {
     error "flat_timing: $clock reaches no register"
   }
