@@ -298,6 +298,16 @@ Items from ``report.json``:
    lvs opens: 0 of 44257 nets open (metal traced to the cells' pins; the kit has no LVS deck)
    mutants: all 28 of 30 (survivors 3, 7), control 17 of 20 (survivors 92, 104, 110)
 
+``signoff run signoff/engine.toml --release -j 12 --out
+build/signoff/engine_release`` then applied the release bars to the same
+database at commit ``97ee769``, with the pending list empty (37 minutes,
+beside CI):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ``runs/signoff.csv`` took this run's engine figures (die 189,967 um2 for
 194,897; setup 9.6 ps for 17.7; hold 9.9 ps for 0.9).
 
@@ -408,4 +418,4 @@ Against the runs before
    * - sign-off
      - tile PASS, engine PASS (previous limits)
      - tile PASS, engine not run
-     - tile PASS, engine PASS; tile release PASS, engine release ENGINE_RELEASE
+     - tile PASS, engine PASS; release runs PASS on both

@@ -10,76 +10,81 @@ port on an asynchronous 100 MHz clock configures the engine.
 
 ![The routed engine: tiles in two rows facing the traceback SRAM row, west region at the left](doc/images/engine_routed.png)
 
-The routed engine of run `slvt-rebuild` at the outline limit (650.86 x
+The routed engine of run `closure-rebuild` at the outline limit (650.86 x
 291.87 um): twelve tiles in two rows, the 24 traceback SRAMs in the central
 band, the base buffers and control in the west region. The routed tile of
 the same run is in `doc/images/tile_routed.png`, the placed engine in
 `doc/images/engine_placed.png`.
 
-The locked limits hold an outline goal at each level: a tile die of at most
-7,970 um2 (58% utilization) and an engine die of at most 190,600 um2. Both
-levels are being rebuilt from an empty build folder at these outlines, with
-the clock trees of both levels in SLVT cells (run `slvt-rebuild`, from commit
-`9d75711`):
-
-- The tile is **signed off** at the new outline: rebuilt to GDS and views at
-  89.10 um square (7,939 um2, 58.5% utilization), clock insertion 182.7 ps at
-  SS. `signoff run signoff/tile.toml --record` gives SIGNOFF PASS (27 checks,
-  commit `68147b0`), recorded in `runs/signoff.csv`; its own checks (tile
-  clock, scan shift, tile views within 10 ps) pass.
-- The engine is **not signed off at the current limits**. Its last
-  sign-off, SIGNOFF PASS at commit `04e6f83` on the database of run
-  `engine-24pe-eco`, has a die of 194,897 um2, over the new limit. The
-  rebuilt engine's floorplan is 650.86 x 291.87 um (189,967 um2), and its
-  grid stage prints no PDN warning. In `clean-rebuild` its skew over both
-  levels came to 105.4 ps at FF once routed, since the tiles' RVT trees
-  shrank from SS to FF far more than the engine's SLVT tree; with SLVT trees
-  at both levels the final stage report of `slvt-rebuild` gives 58.1 ps at
-  SS and 79.4 ps at FF, setup +17.2 ps and hold +8.6 ps. That final database
-  held one net without wires, left by the second ECO round; the round now
-  mends such nets, and was running again at commit `825923f` (see Open).
+Both levels are **signed off** at the specification's targets and the locked
+outline limits: run `closure-rebuild` rebuilt them from an empty build folder
+with the steps of `make signoff`, and `signoff run --record` gives SIGNOFF
+PASS for the tile (27 checks) and the engine (29 checks); every own check
+passes. See Release 1.0 below for what is closed and what is open.
 
 ## Targets and measured results
 
-The RTL is frozen at commit `20fd2b6`, with one change since (see RTL
-freeze). Each figure names the run record in `runs/` or the check that made
-it. Tile figures come from run `slvt-rebuild` and its sign-off run. Engine
-figures come from run `engine-24pe-eco` at the previous outline (the ECO
-stage of commit `90fe89e` on the routed engine of run `engine-24pe-ports`),
-its sign-off run at commit `04e6f83` and the own checks on its database;
-flat timing and the SRAM window were measured again on those databases with
-the flat script of commit `5fd79f7`. They stand until the rebuilt engine is
-routed.
+Every figure comes from run `closure-rebuild` (record in
+`runs/closure-rebuild.rst`): both levels built by the flow of commit
+`744bff8` (the tile's stages before its ECO ran at `2d56e11`, which differs
+only in the ECO files), the sign-off runs at commits `949c4b4` (tile) and
+`b07a2ac` (engine), and the own checks on the same databases. The RTL is frozen at commit `20fd2b6`, with one change since (see
+RTL freeze).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +7.3 ps in its sign-off run; engine +17.7 ps at SS in its sign-off run (tiles by their views; +142.4 ps at TT, +193.9 ps at FF), flat on both extracted netlists +7.3 ps | `slvt-rebuild`; `engine-24pe-eco`, engine sign-off `slack`, `make flat-timing` |
-| hold at FF | slack >= 0 | tile +9.5 ps in its sign-off run; engine +0.9 ps at FF in its sign-off run (+12.1 ps at TT, +20.3 ps at SS), with the tile's early model +2.0 ps through the tile outputs (+10.0 ps from the late model); flat -0.6 ps (TNS -1.5 ps) into `traceback[7].odd_bank` (missed; see Open) | same |
+| compute clock, setup at SS 0.63 V 100 C | 1.111 ns, slack >= 0 | tile +7.3 ps; engine +9.6 ps at SS (tiles by their views; +130.4 ps at TT, +183.8 ps at FF); flat on both extracted netlists +9.6 ps, TNS 0 | sign-off `slack`; `make flat-timing` |
+| hold at FF | slack >= 0 | tile +9.5 ps; engine +9.9 ps at FF (+17.2 ps at TT, +27.3 ps at SS), the tiles by their early models; flat +7.9 ps, TNS 0 | same |
 | uncertainty setup / hold | 33 / 8 ps | in every SDC; both levels' `sdc` checks pass | `constraints/` |
-| ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +525.0 ps at SS, hold +136.4 ps at FF | `make abutment` |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 24.7 / 35.9 / 43.5 ps at SS / TT / FF (69.9 ps at FF before the ECO) | engine sign-off `clocks` |
-| clock slew at TT | 60 ps | 52.7 ps at worst over 4,394 clock pins (64.0 ps before the ECO) | engine sign-off `clocks` |
-| register port delays | 5 ns each way | constrained; see the engine's sign-off run | `constraints/engine_ports.tcl` |
+| ring port delays | 722 ps in and out | two abutted engines from their views: ring setup +511.1 ps at SS, hold +131.0 ps at FF | `make abutment` |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 31.6 / 41.4 / 49.5 ps at SS / TT / FF | engine sign-off `clocks` |
+| clock slew at TT | 60 ps | 49.8 ps at worst over 4,394 clock pins | engine sign-off `clocks` |
+| register port delays | 5 ns each way | constrained; `cfg_clk` port registers within 10.6 ps of their mean | `constraints/engine_ports.tcl`, sign-off `clocks` |
 | cells per cycle | 12 x PEs per tile | 288 (24 PEs a tile, an accepted size) | specification, Sizing |
-| chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | engine sign-off run |
-| tile outline | square, 58%, die at most 7,970 um2 | 89.10 um square die (7,939 um2), 58.5% | `slvt-rebuild`, final stage report |
-| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations after the ECO's reroute | `slvt-rebuild` |
-| engine outline | about 2:1, die at most 190,600 um2 | rebuilt floorplan 650.86 x 291.87 um (189,967 um2, 2.23:1); `engine-24pe-eco` 660.42 x 295.11 um (194,897 um2, over the limit) | `slvt-rebuild`, `engine-24pe-eco` |
-| engine routing | M1 to M7, clean | global route 0 overflow, detailed route 0 violations (`engine-24pe-ports`); the ECO's reroute 0 violations after 11 iterations; sign-off routing, drc and lvs pass | `engine-24pe-eco` |
-| channels between tiles | at most 10 um | 7.97 to 8.02 um | same, placed report |
-| ring pins matched west and east | offset and layer | 204 pairs, 0 differ | same |
-| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 182.7 ps at SS (SLVT tree; 265.1 ps with RVT in `clean-rebuild`); engine 519.3 ps at SS, flat over the registers of both levels | `slvt-rebuild`; `engine-24pe-eco`, `make flat-timing` |
-| clock skew in a tile / across the engine | 80 / 100 ps | tile 24.2 ps at SS, 19.5 ps at FF (`slvt-rebuild`); engine, flat over every register of both levels with the clock-gated ones (1,015 behind the engine's gates), 87.1 / 85.3 ps at SS / FF (`engine-24pe-eco`); at the outline limit 58.1 / 79.4 ps in the final stage report of `slvt-rebuild`, before its open-net mend and not yet flat | same; `slvt-rebuild` |
-| chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 8.5 ps at SS and 13.8 ps at FF on the extracted engine (23.6 ps before the ECO) | `engine-24pe-eco` |
-| tile flops after traceback registers (review D5) | at most 20 ps | 16.6 ps at SS, 15.4 at TT, 14.6 at FF | `make tile-clock-check`, `slvt-rebuild` |
-| SRAM clock window (review R8, specification SRAM clock window) | input hold and read hold at FF, input setup at SS, all >= 0 | input hold -0.6 ps (missed), read hold +152.6 ps, input setup +84.4 ps; advance over the data writers 8.4 to 162.3 ps at SS against the tree's aim of 60 to 80 ps | `engine-24pe-eco`, `make flat-timing` |
-| hold buffers at the SRAM inputs (review R8) | about one an input | 2,112 buffers and delay cells on 3,608 inputs (0.59 an input) | `make sram-hold-buffers` |
-| SLVT share | at most 25% of cells | tile 4.1% (`slvt-rebuild`, final stage report), engine 4.3% (`engine-24pe-eco`) | `make slvt-share` |
-| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.23% (`slvt-rebuild`); engine 1.14% on VDD, 0.82% on VSS (`engine-24pe-eco`) | sign-off `ir` |
-| Liberty views agree with the routed engine | within 10 ps | 8.0 ps at SS, 6.4 at TT, 5.0 at FF at worst, over 481 timed port bits (6 register write-data bits reach no register) | `make views-agree` |
+| chunk, start to last result word | at most 1,700 cycles | 1,345 (`bench_chunk_cycles`) | sign-off `bench` |
+| tile outline | square, 58%, die at most 7,970 um2 | 89.10 um square die (7,938.8 um2), 58.5% routed | final stage report, `make utilization` |
+| tile routing layers | M1 to M6 | M2 to M6, 0 DRC violations after the ECO's reroute | run record |
+| engine outline | about 2:1, die at most 190,600 um2 | 650.86 x 291.87 um (189,967 um2, 2.23:1) | sign-off `goals` |
+| engine routing | M1 to M7, clean | global route 0 overflow, detailed route 0 violations, both ECO reroutes 0 violations and no open net; sign-off routing, drc and lvs pass | run record, sign-off |
+| channels between tiles | at most 10 um | 7.96 to 8.00 um | placed report |
+| ring pins matched west and east | offset and layer | 204 pairs, 0 differ; two abutted abstracts meet at every ring pin | placed report, `make abstract-abutment` |
+| clock insertion in a tile / from the engine pin | 350 / 595 ps | tile 182.7 ps at SS; engine 514.3 ps at SS, flat over the registers of both levels | `make tile-clock-check`; `make flat-timing` |
+| clock skew in a tile / across the engine | 80 / 100 ps | tile 24.2 ps at SS, 19.5 ps at FF; engine, flat over all 26,630 registers of both levels with the 1,015 behind the engine's clock gates, 62.5 ps at SS and 71.1 ps at FF | same |
+| chain-neighbour tiles within 20 ps (review R2) | 20 ps | tile clock pins within 9.2 ps at SS and 10.4 ps at FF | final stage report |
+| tile flops after traceback registers (review D5) | at most 20 ps | 16.6 ps at SS, 15.4 at TT, 14.6 at FF | `make tile-clock-check` |
+| SRAM clock window (review R8, specification SRAM clock window) | input hold and read hold at FF, input setup at SS, all >= 0 | input hold +7.9 ps, read hold +149.4 ps, input setup +70.5 ps; advance over the data writers 47.2 to 99.7 ps at SS, 25.7 to 76.6 ps at FF | `make flat-timing` |
+| hold buffers at the SRAM inputs (review R8) | about one an input | 1,314 buffers and delay cells on 3,608 inputs (0.36 an input) | `make sram-hold-buffers` |
+| SLVT share | at most 25% of cells | tile 4.1%, engine 5.6% | `make slvt-share` |
+| static IR drop | tile 1.0%, engine 2.0%, sum 3% | tile 0.23%; engine 0.96% on VDD, 0.89% on VSS; sum 1.19% | sign-off `ir`, `make ir-drop-sum` |
+| Liberty views agree with the routed level | within 10 ps | engine 8.0 / 6.3 / 5.0 ps at SS / TT / FF over 487 port bits (6 register write-data bits reach no register); tile 3.5 / 3.1 / 2.5 ps over 332 | `make views-agree`, `make tile-views-agree` |
 | two abutted engines close the ring | every corner | pass at SS, TT and FF | `make abutment` |
-| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,360 synthesized; tile 35,369 routed (`slvt-rebuild`), top 38,411 after the ECO of `engine-24pe-eco` | sign-off `size`, stage reports |
+| cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized; tile 35,369 routed, top 37,863 final; 462,291 over the engine | sign-off `size`, stage reports |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 29 of 30 / 19 of 20, engine 28 of 30 / 17 of 20 with the traceback-word check | sign-off runs |
+
+## Release 1.0
+
+Release 1.0 is the databases of run `closure-rebuild` with the commit that
+its hand-off manifest names (below).
+
+- Sign-off: `signoff run --record` gives SIGNOFF PASS on both levels (tile 27
+  checks, engine 29), recorded in `runs/signoff.csv`; `signoff run
+  --release` gives SIGNOFF PASS on the tile (28 checks, its `record` check
+  within 2% of `runs/signoff.csv`) and on the engine (30 checks, likewise).
+- Own checks, all passing on the same databases: tile clock, scan shift of
+  both final netlists (4 tile chains, 17 engine chains, 26,846 flops), flat
+  timing, engine and tile views against the routed levels, abutment of two
+  engines from their views, abstracts abutted, SLVT share, utilization, SRAM
+  hold buffers, the IR-drop sum, the gate-level reset simulation from
+  random, all-ones and unknown starts, and the integration SDC's insertion
+  against the final engine's clock arrivals.
+- Hand-off: `make handoff HANDOFF_RUN=closure-rebuild` checks the views again
+  on the release files and collects, in `build/handoff`, both levels' GDS,
+  LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and
+  pin order, and the engine's integration SDC for both modes, with a
+  manifest that names the commit and the run. `doc/integration.rst` is the
+  integration note. Netlists, GDS and SPEF are not committed; the hand-off is
+  rebuilt from the checkout by `make signoff` and then `make handoff`.
+- Open: see the section Open.
 
 ## Closed
 
@@ -95,122 +100,97 @@ routed.
   covered: each of the four taken out of a copy of the PE fails 8 of the 12
   runs.
 - Four-state reset simulation with the clock gates closed (`make xcheck`),
-  and gate-level reset simulation of both final netlists from random,
-  all-ones and unknown starts (review R4; `make gate-sim-random`, `make
-  gate-sim-ones`, `make gate-sim-unknown`, run on the databases of
-  `engine-24pe-eco`).
-- Constraints for both levels and both modes.
-- The tile at the 58% outline from synthesis to GDS (runs `clean-rebuild`
-  and `slvt-rebuild`): an SLVT clock tree designed for the traceback rule
-  (latest register 16.6 ps after the tb_data registers at SS, 20 allowed),
-  an ECO stage that resizes leaf drivers on the extracted wires where that
-  gap exceeds 17 ps (none needed it in `slvt-rebuild`; 21.4 to 17.3 ps in
-  `clean-rebuild`), its abstract and its SS, TT and FF views with an early
-  model each, every corner written in a session of its own.
-- The steps that both levels repeat are shared procedures in `flow/common`
-  (early-register rounds, repair after the tree and after global routing,
-  stage timing reports, timing views with early models, the ECO session and
-  its repair and reroute). A missing tile view stops an engine stage.
-- Scan: 4 chains in the tile, 17 in the engine (16 on `clk` through three
-  tile chains each, one on `cfg_clk`); the tile's chains shift a pattern end
-  to end on the final netlist (`make scan-shift-tile`).
+  and gate-level reset simulation of both final netlists of
+  `closure-rebuild` from random, all-ones and unknown starts (review R4;
+  `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown`).
+- Constraints for both levels and both modes, and the engine's integration
+  SDC for both modes, whose insertion table equals the final engine's
+  measured mean arrivals (`make clock-figures`, `make
+  integration-insertion`).
+- Both levels rebuilt from an empty build folder by the committed flow and
+  signed off (run `closure-rebuild`): the tile in 53 minutes on 8 threads,
+  figure for figure as in `slvt-rebuild`; the engine in 2 hours on 14
+  threads. The flow repeats exactly on a pinned thread count.
+- The tile at the 58% outline: an SLVT clock tree designed for the traceback
+  rule (latest register 16.6 ps after the tb_data registers at SS, 20
+  allowed), an ECO stage that resizes leaf drivers on the extracted wires
+  where that gap exceeds 17 ps, its abstract and its SS, TT and FF views with
+  an early model each, every corner written in a session of its own.
+- The engine's clock: SLVT trees at both levels; a register tree built with
+  the macros off the clock and early registers delayed by slew-sized delay
+  buffers; a repeated tree for the twelve tiles, trimmed to within 6 ps; the
+  levels balanced both ways and judged at SS and FF; the base buffers on a
+  branch with its own root at the port, and each traceback SRAM on a join
+  buffer of its own; on global-route wires the early-register rounds, the
+  balance and the SRAM aim run again at both corners. Skew over all 26,630
+  registers of both levels with the gated ones: 62.5 ps at SS, 71.1 ps at FF.
+- The engine's ECO, two rounds on wires extracted in sessions of their own
+  (`flow/engine/eco.tcl`, `eco_retime.tcl`): long clock trunks above late
+  registers routed again on M6 and M7, tile trims taken out, slew and hold
+  repaired, nets beside changed cells routed again on their guides, nets
+  left without guides by the incremental global route given guides by hand
+  before the detailed route (none were needed in `closure-rebuild`), and a
+  stop on any net still open. Both reroutes ended with no violation.
 - The walker's read mux split by column (RTL change after the freeze, with
   the global-route congestion report as its reason): each column's four banks
   are masked, shifted to a window of seven cells and registered beside the
   banks, so the engine's global route has no overflow (44,026 before).
-- At the previous outline, the engine routed to GDS, with its abstract and
-  its SS, TT and FF views, each written in a session of its own (run
-  `engine-24pe-ports`): global
-  route without overflow and detailed route without violations. Its clock: a
-  register tree built with the macros off the clock, early registers delayed
-  towards the 99th percentile by delay buffers sized for clock slew, a
-  repeated tree of its own for the twelve tiles trimmed to within 6 ps, a
-  branch of that tree to the base buffers, and each SRAM on a join buffer of
-  its own beside the driver of the net it joins.
-- Fixes for the layout and grid misses of the first routed run: die-edge pins
-  one minimum width wide (the deck's width rules bar even multiples; 648
-  markers before, none now in the 402 windows the deck ran), four rows
-  between the stacked base buffers (2 spacing violations before, none now),
-  and the engine's straps carried half a row into the tiles' halo so that
-  the rail under the upper tiles takes its vias (VSS drop 3.89% before,
-  0.83% now). Sign-off's routing, drc, lvs and ir items pass on the engine.
-- The ECO stage on the routed engine (`flow/engine/eco.tcl`, in the chain
-  since commit `90fe89e`; run `engine-24pe-eco`). On wires extracted in a
-  session of its own it routes the east ring-output branch's two long clock
-  nets again on M6 and M7 (port registers 43.5 ps from the mean at FF,
-  69.9 ps before), takes 13 of the tiles' trims out (tile clock pins within
-  8.5 ps at SS, 23.6 ps before), gives the five register clock pins over the
-  clock slew limit a buffer of their own, buffers one long scan hop, and
-  repairs hold and setup (142 hold buffers). Nets that pass within 0.5 um of
-  a changed cell are routed again on their guides; detailed routing ends
-  with no violation. The engine's sign-off run on its database gave SIGNOFF
-  PASS (29 checks) under the limits of that time: setup +17.7 ps at SS, hold
-  +0.9 ps at FF, no slew or capacitance miss, clock slew 52.7 ps at TT.
-- Static IR drop at both levels within the specification: tile 0.23% (`slvt-rebuild`), engine
-  1.14% on VDD and 0.82% on VSS (run `engine-24pe-eco`), sum 1.37% against 3%.
-- Two abutted engines close both rings at every corner from the engine's
-  views (`make abutment`), and the views agree with the routed engine within
-  10 ps at SS, TT and FF (`make views-agree`). Hold buffers at the SRAM inputs
-  stay under one an input (review R8). All 17 engine chains shift a pattern
-  end to end on the routed netlist (`make scan-shift-engine`, 26,846 flops).
-- The engine's grid at the new outline: each SRAM's supply halo clears the
-  M5 and M6 straps, and the core's east edge clears the last M5 strap pair,
-  so the grid stage prints no PDN warning (PDN-0110 left 84 crossings without
-  a via in `engine-24pe-eco`).
-- Flat timing counts the engine's port budgets from the engine's own
-  registers, as its sign-off does, and judges skew over every register of
-  both levels with the gated ones; the SRAM pins are judged against their
-  writers (specification, SRAM clock window).
-- CI runs the early sign-off run of the synthesized engine and a check of the
-  engine's flow settings against the floorplan and scan targets.
-- Hand-off: `make handoff HANDOFF_RUN=...` collects both levels' GDS,
-  abstracts, late and early Liberty at SS, TT and FF, netlists, SPEF, pin
-  order and the integration SDC with a manifest, once the view checks pass
-  (`doc/integration.rst`). It has not been run on a signed-off database at the
-  new outline.
+- Layout and grid: die-edge pins one minimum width wide, four rows between
+  the stacked base buffers, straps carried half a row into the tiles' halo,
+  each SRAM's supply halo clear of the M5 and M6 straps, so the grid stage
+  prints no PDN warning. Static IR drop: tile 0.23%, engine 0.96% on VDD and
+  0.89% on VSS, sum 1.19% against 3%.
+- Scan: 4 chains in the tile, 17 in the engine (16 on `clk` through three
+  tile chains each, one on `cfg_clk`); every chain of both final netlists
+  shifts a pattern end to end (`make scan-shift-tile`, `make
+  scan-shift-engine`, 26,846 flops).
+- Flat timing of both levels' netlists and extracted wires counts the
+  engine's port budgets from the engine's own registers, as its sign-off
+  does, judges skew over every register of both levels with the gated ones,
+  and judges the SRAM pins against their writers (specification, SRAM clock
+  window).
+- Views: the engine's models agree with the routed engine within 8.0 ps and
+  the tile's within 3.5 ps at every corner; two engines abutted from their
+  views close both rings at SS, TT and FF; the abstracts of two abutted
+  engines (and tiles) meet at every ring pin.
+- CI runs the model check, the four-state reset simulation, the tile flow
+  through chain stitching with its floorplan checks, the early sign-off runs
+  of the placed tile and the synthesized engine, a check of the engine's flow
+  settings, and the engine's bench, coverage and mutants.
+- The steps that both levels repeat are shared procedures in `flow/common`,
+  and a missing tile view stops an engine stage.
 
 ## Open
 
-Every open item of the own checks stands in `signoff/pending` with its
-figure. In order of the work:
+`signoff/pending` is empty: no sign-off item and no own check misses. What
+stays open, and the weaknesses that the runs showed:
 
-- The engine at the outline limit (run `slvt-rebuild`) is routed and
-  through both ECO rounds, but not signed off. With SLVT trees at both levels
-  and the clock judged again on global-route wires, its final stage report
-  gives the skew over both levels as 58.1 ps at SS and 79.4 ps at FF (105.4
-  ps at FF in `clean-rebuild`), setup +17.2 ps and hold +8.6 ps. Flat timing
-  then stopped on a driver without parasitics: the second ECO round had left
-  one net (`result_station/fifo/_00275_`, given a hold buffer) without wires
-  or guides, an open net in the final database. The ECO rounds now route such
-  nets again, with guides by hand where the incremental global route gives
-  none, or stop (`flow/engine/eco_opens.tcl`); the second round, the final
-  stage, the views, sign-off and the own checks on the engine run again from
-  there.
-- The tree stage of `slvt-rebuild` ran with the first form of the level
-  balance and the global-route stage with the later one (commits in the run
-  record), so its databases are not yet the output of one commit; the
-  closing `make signoff` from an empty build folder is still to run.
-- SRAM clocks on global-route wires: five SRAMs stand less than 60 ps ahead
-  of their writers at SS. The base buffers hang on a branch of the tiles'
-  tree, which the level balance delays; traceback bank 6 (odd) comes 52.3 ps
-  after its writers at FF. Hold repair covers their inputs. The tree stage
-  now gives the base buffers' branch a root of its own at the port, so that
-  the balance moves it with the engine's registers; `slvt-rebuild`'s tree
-  stage ran before that change.
-- Flat timing (`make flat-timing`) on the databases of `engine-24pe-eco`:
-  hold misses by 0.6 ps at FF into `traceback[7].odd_bank` (its clock joins
-  tile 8's leaf net and comes 27.9 ps after the writer at FF). The tree stage
-  no longer joins SRAMs to the nets between a tile's leaf buffer and its
-  clock pin, and the engine's hold repair now reads the tile's early models,
-  which give this path's tile output its early arrival.
-- SRAM clocks (review R8). The tree aims each traceback bank 70 ps ahead of
-  the middle of its tile's tb_data registers; on `engine-24pe-eco` the
-  advance over the data writers ran from 8.4 to 162.3 ps at SS. The window is
-  now derived from what bounds it (specification, SRAM clock window) and
-  judged by the input and read slacks; the input hold above is its miss.
+- SRAM clock aim. The tree aims every SRAM 60 to 80 ps ahead of its writers
+  at SS; on the final engine of `closure-rebuild` the advance runs from 47.2
+  to 99.7 ps at SS (flat timing). The window that binds is the one the
+  specification derives (SRAM clock window): the SRAMs' input hold (+7.9 ps
+  at FF), read hold (+149.4 ps) and input setup (+70.5 ps) all pass, so the
+  aim's spread is reported, not judged. The ECO rounds move tile trims and
+  clock trunks after the SRAMs were aimed and do not aim them again.
+- Clock predictions in the ECO. The first round's trunk reroute predicted
+  371.5 ps for the latest register at FF from scaled wire delays; routed it
+  came to 391.2 ps (388.1 against 357.1 in `slvt-rebuild`). The skew over
+  both levels stays within 100 ps (71.1 ps at FF, flat), but the trunk model
+  is optimistic by about 20 ps.
+- Insertion on global-route wires. The global-route stage's report gave
+  596.8 ps at SS, over the 595 ps limit, on the platform's pessimistic wire
+  estimate; extracted, the final engine gives 514.3 ps (flat). The stage does
+  not judge insertion; the final report, flat timing and sign-off do.
+- Margins at FF: port registers 49.5 ps from the mean clock arrival against
+  55.6 ps allowed, hold +9.9 ps in the engine's sign-off and +7.9 ps flat.
 - The sign-off command reads one Liberty a corner for the tile, so the
   engine's sign-off takes the tile's early model at FF, where hold binds, and
-  reads setup at FF from the early arcs too.
+  reads setup at FF from the early arcs too. Flat timing on both netlists
+  covers the late arcs at SS.
+- Written twice: the engine's global-route stage runs its own two-corner
+  early-register rounds beside `delay_early_registers` in
+  `flow/common/stages.tcl` (SS only, used by the tile); one procedure taking
+  the corners would serve both, at the cost of a tile rebuild.
 - Known test gaps: tile mutants 12 and 101 and engine mutants 3, 7, 92, 104
   and 110 survive; 12 needs a difference beyond the reach of in-band scores,
   101 and 7 are overridden by the edge rules, 110 changes no value after the
@@ -218,8 +198,11 @@ figure. In order of the work:
   own behavioural models of the eight sequential cells, whose start state the
   kit's UDPs cannot take. The workload run's traceback words are not
   compared.
-- CI took 19.0 minutes with four threads at commit `2d56e11` (25.9 at
-  `15f0ca9`); the mutants take 13 of them, so the aim of about 20 minutes
+- The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
+  corners) and no layout: the GDS holds them as empty cells, and every figure
+  on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
+- CI took 19.0 minutes with four threads at commit `e9f603c` (25.9 at
+  `15f0ca9`); the mutants take 14 of them, so the aim of about 20 minutes
   has little room.
 
 ## RTL freeze
@@ -255,6 +238,7 @@ does not measure; each has a target that shows it failing on a bad input.
 | tile views against the routed tile, within 10 ps | `make tile-views-agree` | `make tile-views-agree-bad` |
 | abstracts of two abutted engines (and tiles) meet at every ring pin | `make abstract-abutment` | `make abstract-abutment-bad` |
 | pin order of each level from its final database | `make handoff` | `make pin-order-bad` |
+| integration SDC insertion against the final engine's mean clock arrivals (`make clock-figures`) | `make integration-insertion` | `make integration-insertion-bad` |
 | gate-level reset simulation of both final netlists | `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown` | `make gate-sim-bad` |
 | traceback words in the engine bench | sign-off `bench` | `make traceback-bad` |
 
@@ -299,8 +283,8 @@ sign-off run on that netlist (`make engine-early`); both early runs must end
 in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `2d56e11` in 19.0 minutes with
-`NUM_CORES=4` (mutants 13.1 minutes).
+clean clone with an empty HOME at commit `e9f603c` in 19.0 minutes with
+`NUM_CORES=4`, beside the engine's release run (mutants 14.3 minutes).
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
@@ -317,3 +301,13 @@ incremental global route leaves without guides guides by hand before its
 detailed route, and ends by routing again any net still without wires, or
 stopping (`eco_opens.tcl`), before the final stage. `build/`
 is made on first use; keep it out of the repository.
+
+After `make signoff`, `make handoff HANDOFF_RUN=NAME` runs the view checks
+again on the release files (views agree, abutment, tile views agree,
+abstracts abutted, integration SDC insertion) and collects the hand-off in
+`build/handoff` with its manifest (`doc/integration.rst`, Hand-off). `make
+clock-figures` writes the final engine's clock arrivals at SS, TT and FF
+(`build/engine/clock_figures`), from which the integration SDC's insertion
+table is taken. `make signoff` takes about 4 hours on 15 cores: tile 53
+minutes (8 threads), engine 2 hours (14 threads), the tile's sign-off 21
+minutes and the engine's 41 minutes, besides the own checks.
