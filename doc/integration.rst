@@ -421,5 +421,9 @@ because the virtual clocks' latency takes no derate while the engine's
 reference register does) and has not been repeated on ``closure-rebuild``.
 
 On the databases of run ``closure-rebuild``, ``make handoff
-HANDOFF_RUN=closure-rebuild`` ran its checks and collected the release;
-its manifest names the commit and the run.
+HANDOFF_RUN=closure-rebuild`` ran at commit ``9ecfa7d`` on a clean tree
+(release 1.0): views agree within 8.0 / 6.3 / 5.0 ps (engine) and 3.5 / 3.1 /
+2.5 ps (tile) at SS / TT / FF, two abutted engines close both rings, both
+abstracts abut, and the SDCs' insertion equals the measured means. It
+collected 13 engine files, 11 tile files and the 5 check logs, with the
+manifest.

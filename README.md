@@ -63,8 +63,11 @@ RTL freeze).
 
 ## Release 1.0
 
-Release 1.0 is the databases of run `closure-rebuild` with the commit that
-its hand-off manifest names (below).
+Release 1.0 is commit `9ecfa7d` with the databases of run
+`closure-rebuild`: `make handoff HANDOFF_RUN=closure-rebuild` ran at that
+commit on a clean tree, its checks passed again on the release files, and
+its manifest names the commit and the run. The commits after it change
+documents only.
 
 - Sign-off: `signoff run --record` gives SIGNOFF PASS on both levels (tile 27
   checks, engine 29), recorded in `runs/signoff.csv`; `signoff run
