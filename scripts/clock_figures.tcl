@@ -26,15 +26,7 @@ foreach file [list $engine_build/final.v $engine_build/final.spef $tile_lib] {
 file mkdir $output_dir
 
 # LIBRARIES AND DESIGN
-proc suppress_message {tool id} {
-  suppress_msg $id
-}
-set library_corners [list $corner [string toupper $corner]]
-set read_lefs 0
-source flow/common/libraries.tcl
-foreach master {fakeram_256x128 fakeram_256x64} {
-  read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-}
+source flow/common/sta_libraries.tcl
 read_liberty -corner $corner $tile_lib
 read_verilog $engine_build/final.v
 link_design aln_engine

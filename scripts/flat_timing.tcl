@@ -41,16 +41,7 @@ foreach file $inputs {
 file mkdir $output_dir
 
 # LIBRARIES
-# The flow's library list serves one corner here. OpenSTA names the message filter differently.
-proc suppress_message {tool id} {
-  suppress_msg $id
-}
-set library_corners [list $corner [string toupper $corner]]
-set read_lefs 0
-source flow/common/libraries.tcl
-foreach master {fakeram_256x128 fakeram_256x64} {
-  read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-}
+source flow/common/sta_libraries.tcl
 
 # NETLISTS
 read_verilog $tile_netlist

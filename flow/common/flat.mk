@@ -6,7 +6,7 @@ TILE_BUILD ?= build/tile
 FLAT_BUILD = build/flat
 FLAT_STA = sta -threads 2 -no_init -no_splash -exit
 FLAT_INPUTS = $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef
-FLAT_SOURCES = scripts/flat_timing.tcl flow/common/libraries.tcl constraints/engine_func.sdc \
+FLAT_SOURCES = scripts/flat_timing.tcl flow/common/libraries.tcl flow/common/sta_libraries.tcl constraints/engine_func.sdc \
 	constraints/engine_ports.tcl constraints/engine_crossings.tcl constraints/derates.tcl
 
 # The options of a development run are cleared, so that these reports always rest on both SPEFs.

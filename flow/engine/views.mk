@@ -66,7 +66,8 @@ $(ENGINE_BUILD)/clock_figures/ss.txt: $(ENGINE_TILE_LIB_SS)
 $(ENGINE_BUILD)/clock_figures/tt.txt: $(ENGINE_TILE_LIB_TT)
 $(ENGINE_BUILD)/clock_figures/ff.txt: $(ENGINE_TILE_LIB_FF)
 $(ENGINE_BUILD)/clock_figures/%.txt: $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef scripts/clock_figures.tcl \
-		flow/common/libraries.tcl constraints/engine_func.sdc constraints/engine_ports.tcl constraints/derates.tcl
+		flow/common/libraries.tcl flow/common/sta_libraries.tcl constraints/engine_func.sdc constraints/engine_ports.tcl \
+		constraints/derates.tcl
 	mkdir -p $(@D) $(ENGINE_BUILD)/logs
 	CLOCK_CORNER=$* CLOCK_DIR=$(@D) CLOCK_TILE_LIB=$(word 1,$(filter %_$*.lib,$^)) \
 		sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/clock_figures.tcl 2>&1 \
