@@ -27,8 +27,18 @@ read_liberty -max $lib
 read_liberty -min [file rootname $lib]_early.lib
 read_verilog $wrapper
 link_design aln_engine_model
-# The SDC names the engine's ports, which the wrapper carries under the same names.
-read_sdc constraints/engine_integration_func.sdc
+# The SDC names the engine's ports, which the wrapper carries under the same names. A warning
+# (a port or cell it does not find) stops the run, since the figures would then miss a budget.
+sta::redirect_string_begin
+set failed [catch {read_sdc constraints/engine_integration_func.sdc} message]
+set sdc_log [sta::redirect_string_end]
+if {$failed} {
+  error "integration_ports: constraints/engine_integration_func.sdc: $message"
+}
+set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $sdc_log]
+if {[llength $warnings]} {
+  error "integration_ports: constraints/engine_integration_func.sdc\n[join $warnings \n]"
+}
 suppress_msg 1010
 
 set ring [get_ports {feed_in_* result_in_* feed_out_* result_out_*}]

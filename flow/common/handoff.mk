@@ -107,7 +107,9 @@ pin-order-bad:
 HANDOFF_CLOCK_FIGURES = $(HANDOFF_ENGINE)/clock_figures
 integration-insertion:
 	mkdir -p $(HANDOFF_CHECKS)
-	$(MAKE) --no-print-directory clock-figures ENGINE_BUILD=$(HANDOFF_ENGINE)
+	$(MAKE) --no-print-directory clock-figures ENGINE_BUILD=$(HANDOFF_ENGINE) \
+		ENGINE_TILE_LIB_SS=$(HANDOFF_TILE_LIBS)/aln_tile_ss.lib ENGINE_TILE_LIB_TT=$(HANDOFF_TILE_LIBS)/aln_tile_tt.lib \
+		ENGINE_TILE_LIB_FF=$(HANDOFF_TILE_LIBS)/aln_tile_ff.lib
 	python3 scripts/integration_insertion.py $(HANDOFF_CLOCK_FIGURES) $(HANDOFF_SDC) 2>&1 \
 		| tee $(HANDOFF_CHECKS)/integration_insertion.log
 
