@@ -67,9 +67,11 @@ Release 1.0 is commit `9ecfa7d` with the databases of run
 `closure-rebuild`: `make handoff HANDOFF_RUN=closure-rebuild` ran at that
 commit on a clean tree, its checks passed again on the release files, and
 its manifest names the commit and the run. The commits after it change
-documents, and move the library loading of the two OpenSTA scripts (flat
-timing, clock figures) into one file; rerun on the same databases, both
-give the same figures.
+documents, move the library loading of the two OpenSTA scripts (flat
+timing, clock figures) into one file, make the ring-port figures stop on a
+warning from the integration SDC, and give the hand-off's clock figures the
+hand-off's tile views; rerun on the same databases, all give the same
+figures.
 
 - Sign-off: `signoff run --record` gives SIGNOFF PASS on both levels (tile 27
   checks, engine 29), recorded in `runs/signoff.csv`; `signoff run
