@@ -208,7 +208,7 @@ stays open, and the weaknesses that the runs showed:
 - The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
   corners) and no layout: the GDS holds them as empty cells, and every figure
   on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
-- CI took 17.1 minutes with four threads at commit `4f521cd` (19.0 at
+- CI took 17.3 minutes with four threads at commit `52c803a` (19.0 at
   `e9f603c` beside a sign-off run, 25.9 at `15f0ca9`); the mutants take most
   of it, so the aim of about 20 minutes has little room.
 
@@ -290,7 +290,7 @@ sign-off run on that netlist (`make engine-early`); both early runs must end
 in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `4f521cd` in 17.1 minutes with
+clean clone with an empty HOME at commit `52c803a` in 17.3 minutes with
 `NUM_CORES=4`.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
