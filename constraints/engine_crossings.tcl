@@ -1,7 +1,9 @@
 # RESETS
 # Each reset is asserted asynchronously and reaches its domain through a two-flop
 # synchronizer, or straight through in test mode. Its release is bounded to one period of
-# its clock, and it has no hold check against a clock it does not belong to.
+# its clock, and it has no hold check against a clock it does not belong to. The clk domain
+# takes its reset from a third stage without a clear, so the bound also covers that stage's
+# capture of the assertion, and the reset's paths into the domain are timed on clk.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]

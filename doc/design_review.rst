@@ -3,10 +3,10 @@ Design review
 
 The first draft of the specification was reviewed against the requirements
 twice before design work, the second time by reading alone, with nothing
-run. Each row below is a fault that the review showed with a failing case,
-the fix that the specification now carries, and the test or run that covers
-it. Bench runs are named as ``+test=NAME`` of the
-engine testbench.
+run. Each row below is a fault shown with a failing case, the fix that the
+specification carries, and the test or run that covers it. The second case of
+D4 and the rows under Design faults were found in the design after the
+reviews. Bench runs are named as ``+test=NAME`` of the engine testbench.
 
 First review
 ------------
@@ -45,7 +45,7 @@ First review
        the address.
      - high
      - One running and one waiting job, the bank freed by the job's last
-       status word, a word count in the descriptor, start after the last base
+       result word, a word count in the descriptor, start after the last base
        word, and a sticky overflow flag.
      - ``+test=overflow``: a third job sent early and a job one word too
        long, checked against ``OVERFLOW`` and the untouched jobs.
@@ -149,11 +149,17 @@ Second review
      - ``+test=resets``: nothing is taken between the reset and the arm.
    * - D4
      - Z=200, a peak of 350 in chunk 1, a cut at 250, a drop in chunk 2. The
-       job ended at 250 with the falling tail in its CIGAR.
+       job ended at 250 with the falling tail in its CIGAR. Z=100, an exact
+       stretch of 184 bases then noise: chunk 1 is cut at (266,246), and the
+       maximum (184,184), score 368, lies off chunk 1's path, so no word gave
+       a path to it.
      - medium
      - A Z-drop status word is followed by a maximum word with the running
-       maximum and its cell, to which the collector trims the CIGAR.
-     - ``+test=zdrop`` (tail case).
+       maximum and its cell. A cut chunk that raised the maximum also walks
+       a branch from the maximum's cell and sends it as branch runs, from
+       which the collector builds the alignment to that cell.
+     - ``+test=zdrop`` (tail case, and a collector check on every Z-drop
+       job).
    * - D5
      - The SRAM clock 60 to 80 ps ahead of the tile's north-port flops, with
        80 ps of skew inside a tile, spreads the engine's arrivals over 140 to
@@ -167,3 +173,39 @@ Second review
        register clocked three buffers late (``make tile-clock-bad``). Across
        the engine, flat timing's skew over every register of both levels:
        62.5 ps at SS, 71.1 ps at FF (``make flat-timing``, same run).
+
+Design faults
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two ``clk`` resets meet the bring-up. An ``ARM`` written after the
+       first reset word was cancelled when the second reset reached the
+       register file, and the clear of the sticky flags erased the second
+       reset's ``COMPUTE_RESET``.
+     - medium
+     - The reset word leaves only once the ``clk`` domain accepts ``ARM``
+       again, so an ``ARM`` written after it always counts. Software arms
+       after every reset word, starts again at a new one, and does not wait
+       for ``COMPUTE_RESET``.
+     - ``+test=rearm``
+   * - F2
+     - ``rst_n`` asserted just before a ``clk`` edge. Its asynchronous
+       assertion entered the insert and take decisions of the ring stations
+       untimed, so the output registers could capture part of an inserted
+       word and part of the passing slot, tearing a ring slot.
+     - high
+     - The ring stations take a reset from a third register after the
+       ``rst_n`` synchronizer, which asserts and releases in step with
+       ``clk``. The rest of the engine keeps the two-stage reset. The path
+       from that register to the ring output registers is timed.
+     - ``make ring-reset-timing``: no path from ``rst_n`` reaches a ring
+       output register.

@@ -135,20 +135,24 @@ time.
 
 At power-up both resets are asserted together, ``cfg_rst_n`` must see at least
 two rising edges of ``cfg_clk`` while it is low, and ``rst_n`` is released after
-``cfg_rst_n``. Software then configures and arms the engine:
+``cfg_rst_n``. Software writes ``ENGINE_ID``, ``SCORE``, ``AMBIGUOUS`` and
+``ZDROP`` as needed.
 
-#. wait for the reset word on the result ring (reason 3, tag 0) and for
-   ``STATUS.COMPUTE_RESET``;
-#. write ``ENGINE_ID``, ``SCORE``, ``AMBIGUOUS`` and ``ZDROP`` as needed;
+After every reset word of the engine (reason 3, tag 0), power-up included,
+software arms it:
+
 #. write ``CONTROL`` with ``ENABLE`` and ``ARM`` set;
-#. wait until ``STATUS.PENDING`` reads 0 and ``STATUS.ARMED`` reads 1, then
-   clear the sticky flags (``COMPUTE_RESET`` included) by writing 1s;
-#. send jobs against the engine's credits.
+#. wait until ``STATUS.PENDING`` reads 0 and ``STATUS.ARMED`` reads 1;
+#. write ``STATUS`` to clear the sticky flags, ``COMPUTE_RESET`` included.
+
+If another reset word arrives during any step, software starts again at
+step 1. It then sends jobs against the engine's credits. ``COMPUTE_RESET`` is
+not waited for. It records that a reset happened, and the clear in step 3 can
+also remove the flag of a later reset whose reset word has not yet arrived.
 
 Every register write sets ``PENDING`` until the configuration has reached the
 ``clk`` domain, so a job that depends on a write is sent only once
-``PENDING`` reads 0. An ``ARM`` written before ``COMPUTE_RESET`` has become
-readable after a ``clk`` reset has no effect.
+``PENDING`` reads 0.
 
 =========================  ==========================================================
 event                      effect

@@ -39,6 +39,9 @@ port                   dir  bits  clock      use
 ``scan_out``           out  17
 =====================  ===  ====  =========  ==========================================
 
+Operation is specified with ``clk`` at 900 MHz and ``cfg_clk`` at 100 MHz, in
+any phase.
+
 Feed ring
 ---------
 
@@ -52,19 +55,20 @@ a two-stage delay line.
 
 Bits 127:126 of a feed word give its kind.
 
-======  ============  ======================================================
-127:126 kind          other fields
-======  ============  ======================================================
-01      descriptor    125:118 tag, 117:105 ``Lq``, 104:92 ``Lr``,
-                      91:68 start score ``h0`` (two's complement),
-                      67:59 base word count ``n``; other bits 0
-10      base word     62:0 query bases, 125:63 reference bases, 21 each,
-                      3 bits a base, the first base in the lowest bits
-00, 11  reserved      taken like a base word and dropped
-======  ============  ======================================================
+=======  ============  ======================================================
+127:126  kind          other fields
+=======  ============  ======================================================
+01       descriptor    125:118 tag, 117:105 ``Lq``, 104:92 ``Lr``,
+                       91:68 start score ``h0`` (two's complement),
+                       67:59 base word count ``n``; other bits 0
+10       base word     62:0 query bases, 125:63 reference bases, 21 each,
+                       3 bits a base, the first base in the lowest bits
+00, 11   reserved      taken like a base word and dropped
+=======  ============  ======================================================
 
 A descriptor is legal when ``1 <= n <= 256``, ``1 <= Lq <= 21n`` and
-``1 <= Lr <= 21n``.
+``1 <= Lr <= 21n``. ``h0`` must lie within plus or minus 2^22, so that every
+score of the job fits in 24 bits. The engine does not check it.
 Base word ``w`` (from 0) of a job holds query and reference bases ``21w+1``
 to ``21w+21``. Base codes 4 to 7 all mean N.
 
@@ -107,11 +111,12 @@ are never interleaved with another job's.
 63:62   kind        other fields
 ======  ==========  ======================================================
 01      CIGAR run   61:54 tag, 53:52 operation (0 M, 1 I, 2 D),
-                    51:42 length (1 to 512); other bits 0
+                    51:42 length (1 to 512), 41 branch; other bits 0
 10      status      61:54 tag, 53:51 reason, 50:38 end query position,
                     37:25 end reference position, 24 last, 23:0 score
 11      maximum     61:54 tag, 50:38 query position, 37:25 reference
-                    position, 23:0 score of the job's running maximum
+                    position, 23:0 score of the job's running maximum;
+                    other bits 0
 ======  ==========  ======================================================
 
 Positions are in job coordinates (0 is the anchor, ``Lq`` and ``Lr`` the
@@ -126,9 +131,15 @@ reason  name    meaning
 3       reset   a ``clk`` reset aborted whatever the engine held
 ======  ======  ===========================================================
 
-A chunk sends its CIGAR runs from its end cell back to its start, then its
-status word. A Z-drop status word is followed by the maximum word. The reset
-word has tag 0, positions 0 and score 0, and returns both credits.
+A chunk sends its CIGAR runs, then its status word. Main runs (bit 41 0)
+give the path from the end cell back to the start. A cut chunk that raised the
+running maximum can also send branch runs (bit 41 1), which give the path from
+the maximum's cell back to the cell where the branch stopped. Runs leave in the
+order in which they close, so the two paths interleave, each end to start
+(specification, Traceback walk). A Z-drop status word is followed by the
+maximum word. The reset word has tag 0, positions 0 and score 0, and returns
+both credits. Its engine field is the ``ENGINE_ID`` that has reached the
+``clk`` domain when it is sent.
 
 Register port
 -------------
@@ -141,30 +152,32 @@ with ``reg_rdata`` valid for a read (0 for a write). The requester lowers
 cycles after ``reg_req`` and falls at most 3 cycles after ``reg_req`` falls.
 During a ``cfg_clk`` reset ``reg_ack`` is low (it falls with the asynchronous
 assertion) and no access is performed. A request raised during the reset is
-served when the reset ends. A request that was already high when the reset
-began is served only after it has been seen low. ``reg_rdata`` returns to 0
-when ``reg_ack`` falls. ``STATUS`` and the counters read 0 after a
-``cfg_clk`` reset until the first status transfer, about 60 ns later.
+served when the reset ends, with ``reg_ack`` at most 3 cycles after
+``cfg_rst_n`` rises. A request that was already high when the reset began is
+served only after it has been seen low. ``reg_rdata`` returns to 0 when
+``reg_ack`` falls, or at the first ``cfg_clk`` edge of a ``cfg_clk`` reset.
+``STATUS`` and the counters read 0 after a ``cfg_clk`` reset until the first
+status transfer, about 60 ns later.
 
-=======  ===============  ====  ==========  ================================
-address  register         acc.  reset       fields
-=======  ===============  ====  ==========  ================================
-0x000    ``CONTROL``      RW    0           0 ``ENABLE``; 1 ``ARM`` (write 1
-                                            to arm; reads 0)
-0x004    ``ENGINE_ID``    RW    0           4:0
-0x008    ``SCORE``        RW    0x02040402  4:0 ``MATCH``, 12:8
-                                            ``MISMATCH``, 20:16 ``GAP_OPEN``,
-                                            28:24 ``GAP_EXTEND``
-0x00C    ``AMBIGUOUS``    RW    1           4:0, penalty of a pair with N
-0x010    ``ZDROP``        RW    400         15:0
-0x014    ``STATUS``       mix   0           see below
-0x018    ``JOBS_DONE``    RO    0           jobs ended, modulo 2^32
-0x01C    ``WORDS_DROPPED`` RO   0           feed words dropped, modulo 2^32
-=======  ===============  ====  ==========  ================================
+=======  =================  ====  ==========  ================================
+address  register           acc.  reset       fields
+=======  =================  ====  ==========  ================================
+0x000    ``CONTROL``        RW    0           0 ``ENABLE``; 1 ``ARM`` (write 1
+                                              to arm; reads 0)
+0x004    ``ENGINE_ID``      RW    0           4:0
+0x008    ``SCORE``          RW    0x02040402  4:0 ``MATCH``, 12:8
+                                              ``MISMATCH``, 20:16 ``GAP_OPEN``,
+                                              28:24 ``GAP_EXTEND``
+0x00C    ``AMBIGUOUS``      RW    1           4:0, penalty of a pair with N
+0x010    ``ZDROP``          RW    400         15:0
+0x014    ``STATUS``         mix   0           see below
+0x018    ``JOBS_DONE``      RO    0           jobs ended, modulo 2^32
+0x01C    ``WORDS_DROPPED``  RO    0           feed words dropped, modulo 2^32
+=======  =================  ====  ==========  ================================
 
-Other addresses read 0 and ignore writes. A write of ``SCORE`` with
-``MATCH + GAP_OPEN + GAP_EXTEND > 31`` is refused: the register keeps its
-value and ``REFUSED`` is set.
+Other addresses and bits without a field read 0 and ignore writes. A write
+of ``SCORE`` with ``MATCH + GAP_OPEN + GAP_EXTEND > 31`` is refused: the
+register keeps its value and ``REFUSED`` is set.
 
 ``STATUS`` fields:
 
@@ -187,18 +200,21 @@ started after the write completes. Addresses are decoded on all 12 bits. A
 sticky flag that is set and cleared in the same cycle stays set. A job that depends on a write must be
 sent only once ``PENDING`` reads 0. The status fields read the last completed
 status transfer, and the counters and sticky flags follow the ``clk`` domain
-within about 30 ``cfg_clk`` cycles.
+within 30 ``cfg_clk`` cycles.
 
 Arming
 ~~~~~~
 
 After a ``clk`` reset the engine is disarmed: it takes nothing off the feed
 ring. A write of ``CONTROL`` with ``ARM`` set arms it once that write has
-reached the ``clk`` domain. An ``ARM`` written before ``COMPUTE_RESET`` has
-become readable after a ``clk`` reset has no effect, so software arms the
-engine after it has seen the reset word on the result ring and
-``COMPUTE_RESET`` in ``STATUS``. ``COMPUTE_RESET`` is also set after power-up.
-A ``cfg_clk`` reset does not disarm the engine.
+reached the ``clk`` domain. The engine sends its reset word only once the
+``clk`` domain accepts ``ARM`` again, which waits for a status transfer to the
+register file and a configuration transfer back. An ``ARM`` written after the
+reset word therefore always counts, and one written before it may have no
+effect. Software arms the engine after every reset word (integration notes,
+Resets and configuration). Only a ``clk`` reset disarms the engine. Clearing
+``ENABLE`` does not, and neither does a ``cfg_clk`` reset. Power-up also sets
+``COMPUTE_RESET``.
 
 Where requests meet
 -------------------
@@ -234,11 +250,15 @@ configuration transfer that the register file never loaded.
 =========================  =====================================================
 event                      seen at the ports
 =========================  =====================================================
-``rst_n`` alone            both rings keep passing every word with two cycles of
-                           latency; nothing is taken; held jobs are dropped
-                           without status; after the reset the first result
-                           word is the reset word, then the engine stays
-                           disarmed until armed
+``rst_n`` alone            Both rings keep passing every word with two cycles of
+                           latency, and whatever the time of the assertion a
+                           slot passes whole or carries a whole inserted word.
+                           Nothing is taken. Held jobs are dropped without
+                           status. ``JOBS_DONE`` and ``WORDS_DROPPED`` return to
+                           0. ``OVERFLOW`` and ``DESC_ERROR`` events not yet in
+                           ``STATUS`` may be lost. The first result word after
+                           the reset is the reset word (Arming), and the engine
+                           stays disarmed until armed.
 ``cfg_rst_n`` alone        ``reg_ack`` low, registers to reset values; the
                            ``clk`` domain becomes disabled once the defaults
                            have crossed; held jobs finish
@@ -268,14 +288,19 @@ port                     dir  bits   use
 ``east_u_in``            in   6      ``u`` of the left neighbour of the last PE
 ``east_y_in``            in   6      ``y`` of the same
 ``east_query_in``        in   3      query code entering on a down move or a preload
-``band_enable``          in   1      PE array clock enable
+``band_enable``          in   1      PE array clock enable, 1 in every step of a
+                                     chunk (``band_mode`` 1 or 2), which come in
+                                     consecutive cycles, and in the cycle after
+                                     the last one; free otherwise
 ``band_mode``            in   2      0 idle, 1 preload, 2 sweep
 ``band_move``            in   1      0 right, 1 down
 ``band_first``           in   1      the tile's first PE is PE 0 (static)
 ``band_last``            in   1      the tile's last PE is PE W-1 (static)
-``band_boundary_score``  in   24     boundary score of the anti-diagonal in its
-                                     score-update cycle
-``score_match``          in   5      job configuration (static during a job)
+``band_boundary_score``  in   24     boundary score of the anti-diagonal, in its
+                                     compute cycle (T+1)
+``score_match``          in   5      job configuration, stable from the first
+                                     preload cycle of a chunk to its last sweep
+                                     cycle
 ``score_mismatch``       in   5
 ``score_ambiguous``      in   5
 ``score_gap_open``       in   5
@@ -298,3 +323,7 @@ During a preload, every PE takes the query code of its east-side neighbour
 0 of the band), its differences to the anchor's outputs, and its score to
 ``band_boundary_score``. ``band_move`` is 0 in every cycle that is not a
 sweep.
+
+Chain outputs of invalid cells are free, and so are ``u`` of a cell in row 0
+or of band PE 0 after a right move, and ``v`` of a cell in column 0 or of band
+PE ``W-1`` after a down move.

@@ -182,25 +182,35 @@ Chunk end
 The first of these that occurs ends the chunk:
 
 * Z-drop at ``d``: the chunk is walked from the chunk best, whose score is
-  the status score. The job ends. A second status word gives ``Hmax`` and
-  its cell, and the collector trims the job's CIGAR to that cell.
+  the status score. The job ends. A maximum word gives ``Hmax`` and its
+  cell.
 * ``d = dt``: the target is reached. The chunk is walked from the target,
   with its score. The job ends.
 * ``d = 512``: the chunk is cut. It is walked from the best cell of
   anti-diagonal 512, and the next chunk starts at that cell with its score.
-  Every cut chunk advances the job by 512 anti-diagonals, so a job ends after
-  at most ``ceil((Lq + Lr) / 512)`` chunks.
+  If the running maximum was raised in the chunk, its cell is the chunk best
+  and the walk also follows a branch from it (Traceback walk). Every cut
+  chunk advances the job by 512 anti-diagonals, so a job ends after at most
+  ``ceil((Lq + Lr) / 512)`` chunks.
 
 The Z-drop test of anti-diagonal ``d`` comes before the target and the cut
 tests of the same anti-diagonal, and the target test comes before the cut
 (``dt = 512`` ends the job). A chunk that drops at ``d = 1`` is walked
 from its anchor and emits no CIGAR run.
 
+After a Z-drop the collector takes the chunk whose anti-diagonals hold the
+maximum's cell. The alignment is the CIGAR of the chunks before it, then that
+chunk's main path from its anchor to the cell where its branch stopped (the
+maximum's cell when the chunk sent no branch run), then the branch read
+forward. It ends at the maximum's cell with the maximum's score, as if the
+bases had fallen in one chunk. When the maximum lies in the Z-drop chunk,
+that chunk is walked from its chunk best, which is the maximum's cell.
+
 Traceback walk
 ~~~~~~~~~~~~~~
 
-The walker starts at the end cell in state H and stops at the anchor. At each
-cell, with ``t`` its traceback bits:
+The main walk starts at the end cell in state H and stops at the anchor. At
+each cell, with ``t`` its traceback bits:
 
 * state E: if ``ext_x``, emit I and go up in state E, else act as state H;
 * state F: if ``ext_y``, emit D and go left in state F, else act as state H;
@@ -210,9 +220,22 @@ cell, with ``t`` its traceback bits:
 Up is ``(i-1, j)`` on ``d-1``, left is ``(i, j-1)`` on ``d-1`` and the
 diagonal is ``(i-1, j-1)`` on ``d-2``. With ``dn(d)`` 1 when the move into
 ``d`` was down, the PE index changes by ``dn(d) - 1``, ``dn(d)`` and
-``dn(d) + dn(d-1) - 1`` respectively. Equal consecutive operations form one
-run, and runs are sent end to start, one result word each, before the chunk's
-status word.
+``dn(d) + dn(d-1) - 1`` respectively.
+
+In a cut chunk that raised the running maximum, a second walk, the branch,
+starts at the maximum's cell in state H. The two walks advance together, one
+anti-diagonal a cycle from the end. The branch stops when it is in the same
+cell and state as the main walk on the same anti-diagonal, or at the anchor.
+When the main walk passes the maximum's cell in state H, the branch stops at
+once and sends nothing. Target and Z-drop chunks have no branch.
+
+Equal consecutive operations of one walk form one run, sent as one result
+word, with bit 41 set for the branch. Runs are sent in the order in which
+they close, before the chunk's status word. On one anti-diagonal a main run
+goes before a branch run, and at the anchor the main walk's last run goes
+before the branch's. Each path therefore arrives end to start: the main walk
+from the end cell to the anchor, the branch from the maximum's cell to the
+cell where it stopped.
 
 Jobs and banks
 --------------
@@ -221,8 +244,9 @@ A job is a descriptor followed by its base words. The engine holds at most two
 jobs, one in each bank of the query and reference buffers: one running and one
 waiting, or one loading. Jobs run in the order in which their descriptors were
 accepted. A job starts when its last base word is written and the previous job
-has sent its last status word. A job's last status word frees its bank, which
-is the dispatcher's credit for the next job.
+has ended. A job ends when its last result word (the target status word, or
+the maximum word after a Z-drop) enters the result FIFO. It then frees its
+bank and counts in ``JOBS_DONE``, and that word is the dispatcher's credit.
 
 Intake of feed words is defined in the interface document. In short, a
 descriptor is taken when the engine is enabled, armed, out of reset and the
@@ -248,6 +272,10 @@ status word to ``result_out_``              6
 total                                       about 1,340
 =========================================  ==============
 
+The branch of a cut chunk shares the walk's anti-diagonal reads, so it adds
+no walk cycles. Its runs can stall the walk only when the result FIFO or the
+walker's run queue is full.
+
 The required limit is 1,700 cycles. The preload is longer than the 195 cycles
 of a band centred on the anchor, because the band starts with the anchor at
 PE 0 and fills from the PE ``W-1`` end alone. In exchange, the first ``W``
@@ -262,12 +290,12 @@ The specification plans 32 PEs a tile at an estimated 26,000 cells, and
 accepts 24 to 32. The first synthesis of the tile in the flow (ORFS Yosys,
 SS corner, RVT and LVT, hierarchical, with the PE kept as a module) gave:
 
-=================  =========  ===========  ==============================
+=================  ==========  ===========  ==============================
 PES_PER_TILE       tile cells  cells a PE   outside the PEs
-=================  =========  ===========  ==============================
-32                 49,600     about 1,390   about 5,100
-24                 33,559     about 1,190   5,086
-=================  =========  ===========  ==============================
+=================  ==========  ===========  ==============================
+32                 49,600      about 1,390  about 5,100
+24                 33,559      about 1,190  5,086
+=================  ==========  ===========  ==============================
 
 We set ``PES_PER_TILE`` to 24, which comes nearest the estimate, so the band
 is 288 cells and the engine computes 288 cells a cycle. The tile is still 29%
@@ -360,8 +388,10 @@ window two cycles later. The read mux is split by column: the banks of tile
 ``c`` and tile ``11-c`` stand side by side under one column of the band, and
 each column masks its four banks, shifts them to the seven window cells and
 registers the 28 bits beside its banks (the column stage). The window
-register ORs the six columns. Runs go to a 16-word result FIFO, and a full
-FIFO stalls the walker and its reads; the column stage and the window
+register ORs the six columns. The main walk and the branch each have their
+own window select, column stages and window register on the same word. Runs
+pass a short run queue to the 16-word result FIFO, and the queue stalls the
+walker and its reads before it can overflow; the column stage and the window
 register hold in a stalled cycle and the word of that cycle is read again.
 
 Ports
@@ -401,6 +431,15 @@ the ring stations. ``cfg_clk`` (10 ns, asynchronous) runs the register file.
 passes a two-flop synchronizer whose output resets its domain synchronously,
 because ASAP7 scan flops have no asynchronous reset. Every clock gate is held
 open while its domain's reset is asserted.
+
+The ring stations take a reset that asserts and releases in step with
+``clk``, from a third register after the ``rst_n`` synchronizer, so that a
+slot passes whole or carries a whole inserted word whatever the time of the
+assertion. The rest of the engine keeps the reset from the two-stage
+synchronizer, one cycle earlier. The path from that register to the ring
+output registers is timed, and ``make ring-reset-timing`` reports every path
+from ``rst_n`` that reaches a ring output register, of which there must be
+none.
 
 Configuration and status cross by four-phase handshakes whose data is held
 from request to acknowledge. Both run continuously: when one transfer ends the

@@ -256,8 +256,8 @@ def encode_job(tag, query, reference, start_score, word_count=None, padding=None
 # RESULT WORDS
 
 
-def cigar_word(tag, operation, length):
-    return 1 << 62 | (tag & 0xFF) << 54 | operation << 52 | length << 42
+def cigar_word(tag, operation, length, branch=False):
+    return 1 << 62 | (tag & 0xFF) << 54 | operation << 52 | length << 42 | int(branch) << 41
 
 
 def status_word(tag, reason, query_position, reference_position, score):
@@ -276,7 +276,8 @@ def describe_result_word(word):
     kind = (word >> 62) & 3
     tag = (word >> 54) & 0xFF
     if kind == 1:
-        return "cigar tag %02x %d%s" % (tag, (word >> 42) & 0x3FF, OP_NAMES[(word >> 52) & 3])
+        branch = " branch" if (word >> 41) & 1 else ""
+        return "cigar tag %02x %d%s%s" % (tag, (word >> 42) & 0x3FF, OP_NAMES[(word >> 52) & 3], branch)
     position = "(%d,%d)" % ((word >> 38) & 0x1FFF, (word >> 25) & 0x1FFF)
     score = wrap24(word & 0xFFFFFF)
     if kind == 2:
@@ -576,6 +577,8 @@ class ChunkRecord:
     operations: list
     runs: list
     moves: list
+    branch: list
+    ordered_runs: list
     drops: list
     bests: list
     words: list = field(default_factory=list)
@@ -658,6 +661,93 @@ class JobRunner:
             raise SpecificationError("walk ended at d=%d PE %d, not at the anchor" % (diagonal, index))
         return operations
 
+    def walk_heads(self, traceback, valid, moves, end_diagonal, end_index, branch_start):
+        """Main walk and branch, one anti-diagonal at a time, with their runs in the order in which they close.
+
+        The branch starts on its anti-diagonal in state H and stops when it stands in the main walk's cell and
+        state on the same anti-diagonal, or at the anchor. A run closes when its head takes a different
+        operation, when the branch stops, or at the anchor; on one anti-diagonal the main run goes first.
+        """
+        heads = [{"diagonal": end_diagonal, "index": end_index, "state": STATE_H, "run": None, "live": True}]
+        if branch_start is not None:
+            heads.append({"diagonal": branch_start[0], "index": branch_start[1], "state": STATE_H, "run": None,
+                          "live": False, "waiting": True})
+        operations = [[], []]
+        ordered = []
+
+        def close(number):
+            run = heads[number]["run"]
+            if run is not None:
+                ordered.append((number == 1, run[0], run[1]))
+                heads[number]["run"] = None
+
+        for row in range(end_diagonal, 0, -1):
+            main = heads[0]
+            if len(heads) > 1 and heads[1].get("waiting") and heads[1]["diagonal"] == row:
+                heads[1]["waiting"] = False
+                heads[1]["live"] = True
+            merged = (len(heads) > 1 and heads[1]["live"] and
+                      (main["diagonal"], main["index"], main["state"]) ==
+                      (heads[1]["diagonal"], heads[1]["index"], heads[1]["state"]))
+            for number, head in enumerate(heads):
+                if not head["live"]:
+                    continue
+                if number == 1 and merged:
+                    close(1)
+                    head["live"] = False
+                    continue
+                if head["diagonal"] != row:
+                    continue
+                step = self.walk_step(traceback, valid, moves, head)
+                operations[number].append(step)
+                if head["run"] is not None and head["run"][0] == step:
+                    head["run"][1] += 1
+                else:
+                    close(number)
+                    head["run"] = [step, 1]
+        close(0)
+        if len(heads) > 1 and heads[1]["live"]:
+            close(1)
+            if heads[1]["diagonal"] != 0 or heads[1]["index"] != 0:
+                raise SpecificationError("branch ended at d=%d PE %d, not at the anchor"
+                                         % (heads[1]["diagonal"], heads[1]["index"]))
+        if heads[0]["diagonal"] != 0 or heads[0]["index"] != 0:
+            raise SpecificationError("walk ended at d=%d PE %d, not at the anchor"
+                                     % (heads[0]["diagonal"], heads[0]["index"]))
+        return operations[0], operations[1], ordered
+
+    def walk_step(self, traceback, valid, moves, head):
+        diagonal = head["diagonal"]
+        index = head["index"]
+        state = head["state"]
+        if index < 0 or index >= self.width:
+            raise SpecificationError("walk left the band at d=%d PE %d" % (diagonal, index))
+        if not valid[diagonal][index]:
+            raise SpecificationError("walk reached an invalid cell at d=%d PE %d" % (diagonal, index))
+        bits = traceback[diagonal][index]
+        down = moves[diagonal]
+        if state == STATE_E and bits & 4:
+            step = OP_I
+        elif state == STATE_F and bits & 8:
+            step = OP_D
+        else:
+            step = bits & 3
+            if step == 3:
+                raise SpecificationError("source code 3 at d=%d PE %d" % (diagonal, index))
+        if step == OP_M:
+            head["index"] = index + down + moves[diagonal - 1] - 1
+            head["diagonal"] = diagonal - 2
+            head["state"] = STATE_H
+        elif step == OP_I:
+            head["index"] = index + down - 1
+            head["diagonal"] = diagonal - 1
+            head["state"] = STATE_E
+        else:
+            head["index"] = index + down
+            head["diagonal"] = diagonal - 1
+            head["state"] = STATE_F
+        return step
+
     @staticmethod
     def runs(operations):
         runs = []
@@ -683,6 +773,7 @@ class JobRunner:
         drops = [0]
         bests = [start_score]
         chunk_best = (0, 0, start_score)
+        maximum_raised = False
 
         reason = None
         end_diagonal = 0
@@ -714,6 +805,7 @@ class JobRunner:
             if best_score > maximum_score:
                 row = band.top + best_index
                 job_state["maximum"] = (origin[0] + row, origin[1] + diagonal - row, best_score)
+                maximum_raised = True
             if best_score > chunk_best[2]:
                 chunk_best = (diagonal, best_index, best_score)
 
@@ -735,7 +827,13 @@ class JobRunner:
         if reason == REASON_ZDROP:
             words += self.overrun(band, len(moves), last_diagonal, edge_history)
 
-        operations = self.walk(traceback, valid, moves, end_diagonal, end_index)
+        # A cut chunk that raised the running maximum walks the branch from it too. The maximum and the chunk
+        # best rise together once the maximum is passed, so the branch starts at the chunk best.
+        branch_start = chunk_best[:2] if reason == REASON_CUT and maximum_raised else None
+        operations, branch, ordered_runs = self.walk_heads(traceback, valid, moves, end_diagonal, end_index,
+                                                           branch_start)
+        if operations != self.walk(traceback, valid, moves, end_diagonal, end_index):
+            raise SpecificationError("main walk differs from the single walk")
         runs = self.runs(operations)
         end_row = tops[end_diagonal] + end_index
         end_column = end_diagonal - end_row
@@ -750,6 +848,7 @@ class JobRunner:
             counters.longest_run = max(counters.longest_run, max(length for _, length in runs))
         return ChunkRecord(origin=origin, start_score=start_score, diagonals=diagonals, reason=reason,
                            end=end, score=end_score, operations=operations, runs=runs, moves=moves[1:],
+                           branch=branch, ordered_runs=ordered_runs,
                            drops=drops, bests=bests, words=words)
 
     def overrun(self, band, first_diagonal, last_diagonal, edge_history):
@@ -774,8 +873,8 @@ class JobRunner:
         while True:
             chunk = self.run_chunk(query, reference, origin, start_score, job_state, counters)
             chunks.append(chunk)
-            for operation, length in chunk.runs:
-                results.append(cigar_word(tag, operation, length))
+            for branch, operation, length in chunk.ordered_runs:
+                results.append(cigar_word(tag, operation, length, branch))
             results.append(status_word(tag, chunk.reason, chunk.end[0], chunk.end[1], chunk.score))
             if chunk.reason == REASON_ZDROP:
                 row, column, score = job_state["maximum"]

@@ -224,6 +224,7 @@ def banded_chunk(scoring, query, reference, origin, start_score, maximum, width)
     downs = [0]
     edges = [(True, start_score, False, 0)]
     chunk_best = ((0, 0), start_score)
+    maximum_raised = False
 
     def valid(i, j):
         return 0 <= i <= rows and 0 <= j <= columns
@@ -306,6 +307,7 @@ def banded_chunk(scoring, query, reference, origin, start_score, maximum, width)
             break
         if best[1] > maximum[2]:
             maximum[:] = [query_origin + best[0][0], reference_origin + best[0][1], best[1]]
+            maximum_raised = True
         if best[1] > chunk_best[1]:
             chunk_best = best
         if d == target:
@@ -318,26 +320,58 @@ def banded_chunk(scoring, query, reference, origin, start_score, maximum, width)
             end, score = best
             break
 
-    operations = []
-    i, j = end
-    state = 0
-    while (i, j) != (0, 0):
+    def step(head):
+        i, j, state, _ = head
         if state == 0:
             state = source[(i, j)]
-            if state == 0:
-                operations.append(aln_model.OP_M)
-                i -= 1
-                j -= 1
-            continue
+        if state == 0:
+            return aln_model.OP_M, [i - 1, j - 1, 0, aln_model.OP_M]
         if state == 1:
-            operations.append(aln_model.OP_I)
-            state = 1 if extend_e[(i, j)] else 0
-            i -= 1
-        else:
-            operations.append(aln_model.OP_D)
-            state = 2 if extend_f[(i, j)] else 0
-            j -= 1
-    return reason, (query_origin + end[0], reference_origin + end[1]), score, operations
+            return aln_model.OP_I, [i - 1, j, 1 if extend_e[(i, j)] else 0, aln_model.OP_I]
+        return aln_model.OP_D, [i, j - 1, 2 if extend_f[(i, j)] else 0, aln_model.OP_D]
+
+    # Main walk from the end cell and, for a cut chunk that raised the maximum, the branch from the chunk best,
+    # in lockstep by anti-diagonal. Heads hold i, j, the pending gap state and the operation that entered.
+    heads = [[end[0], end[1], 0, aln_model.OP_M]]
+    phase = ["live"]
+    if reason == aln_model.REASON_CUT and maximum_raised:
+        heads.append([chunk_best[0][0], chunk_best[0][1], 0, aln_model.OP_M])
+        phase.append("waiting")
+    operations = []
+    runs = [None, None]
+    ordered = []
+
+    def close(number):
+        if runs[number] is not None:
+            ordered.append((number == 1, runs[number][0], runs[number][1]))
+            runs[number] = None
+
+    for row in range(end[0] + end[1], 0, -1):
+        if len(heads) > 1 and phase[1] == "waiting" and sum(chunk_best[0]) == row:
+            phase[1] = "live"
+        merged = len(heads) > 1 and phase[1] == "live" and heads[1][0:2] == heads[0][0:2] \
+            and heads[1][3] == heads[0][3]
+        for number in range(len(heads)):
+            if phase[number] != "live":
+                continue
+            if number == 1 and merged:
+                close(1)
+                phase[1] = "done"
+                continue
+            if heads[number][0] + heads[number][1] != row:
+                continue
+            operation, heads[number] = step(heads[number])
+            if number == 0:
+                operations.append(operation)
+            if runs[number] is not None and runs[number][0] == operation:
+                runs[number][1] += 1
+            else:
+                close(number)
+                runs[number] = [operation, 1]
+    close(0)
+    if len(heads) > 1 and phase[1] == "live":
+        close(1)
+    return reason, (query_origin + end[0], reference_origin + end[1]), score, operations, ordered
 
 
 def banded_job(scoring, feed, width):
@@ -359,15 +393,10 @@ def banded_job(scoring, feed, width):
     maximum = [0, 0, start_score]
     origin = (0, 0)
     while True:
-        reason, end, score, operations = banded_chunk(scoring, query, reference, origin, start_score, maximum, width)
-        runs = []
-        for operation in operations:
-            if runs and runs[-1][0] == operation:
-                runs[-1][1] += 1
-            else:
-                runs.append([operation, 1])
-        for operation, length in runs:
-            words.append(1 << 62 | tag << 54 | operation << 52 | length << 42)
+        reason, end, score, operations, ordered = banded_chunk(scoring, query, reference, origin, start_score,
+                                                               maximum, width)
+        for branch, operation, length in ordered:
+            words.append(1 << 62 | tag << 54 | operation << 52 | length << 42 | int(branch) << 41)
         last = 0 if reason == aln_model.REASON_CUT else 1
         words.append(2 << 62 | tag << 54 | reason << 51 | end[0] << 38 | end[1] << 25 | last << 24
                      | (score & 0xFFFFFF))
@@ -394,6 +423,103 @@ def check_vectors(model, paths, verbose, width=aln_model.BAND_WIDTH):
                 if verbose:
                     print("%s: job %02x: file and %s differ" % (os.path.basename(path), tag,
                           "banded engine" if banded != expected else "model"))
+    return jobs, failures
+
+
+# COLLECTOR AFTER A Z-DROP
+
+
+def collect_alignment(words):
+    """The collector's alignment of a Z-drop job from its result words (specification, Chunk end).
+
+    Returns the operations end to start and the maximum word's cell and score, or None for other jobs.
+    """
+    chunks = []
+    main = []
+    branch = []
+    maximum = None
+    for word in words:
+        kind = (word >> 62) & 3
+        if kind == 1:
+            run = ((word >> 52) & 3, (word >> 42) & 0x3FF)
+            (branch if (word >> 41) & 1 else main).append(run)
+        elif kind == 2:
+            end = ((word >> 38) & 0x1FFF, (word >> 25) & 0x1FFF)
+            chunks.append((main, branch, end, (word >> 51) & 7))
+            main = []
+            branch = []
+        elif kind == 3:
+            maximum = ((word >> 38) & 0x1FFF, (word >> 25) & 0x1FFF, signed24(word))
+    if not chunks or chunks[-1][3] != aln_model.REASON_ZDROP or maximum is None:
+        return None
+
+    def expand(runs):
+        return [operation for operation, length in runs for _ in range(length)]
+
+    def back(cell, operation):
+        i, j = cell
+        return {aln_model.OP_M: (i - 1, j - 1), aln_model.OP_I: (i - 1, j), aln_model.OP_D: (i, j - 1)}[operation]
+
+    cell = (maximum[0], maximum[1])
+    anchors = [(0, 0)] + [chunk[2] for chunk in chunks[:-1]]
+    holder = None
+    for number, anchor in enumerate(anchors):
+        if sum(anchor) < sum(cell) <= sum(anchor) + 512:
+            holder = number
+    if holder is None:
+        if cell != (0, 0):
+            raise ValueError("maximum cell %s lies in no chunk" % (cell,))
+        return [], maximum
+    main_operations = expand(chunks[holder][0])
+    branch_operations = expand(chunks[holder][1])
+    stop = cell
+    for operation in branch_operations:
+        stop = back(stop, operation)
+    path = [chunks[holder][2]]
+    for operation in main_operations:
+        path.append(back(path[-1], operation))
+    if stop not in path:
+        raise ValueError("the branch stops at %s, off the main path of the chunk at %s"
+                         % (stop, anchors[holder]))
+    operations = branch_operations + main_operations[path.index(stop):]
+    for number in range(holder - 1, -1, -1):
+        operations += expand(chunks[number][0])
+    return operations, maximum
+
+
+def check_collector(model, paths, verbose, width=aln_model.BAND_WIDTH):
+    """Every Z-drop job of the case files: the collected alignment must end at the maximum with its score."""
+    failures = 0
+    jobs = 0
+    for path in paths:
+        for configuration, tag, feed, expected in aln_model.read_vector_file(path):
+            scoring = aln_model.Scoring.from_registers(*configuration)
+            record = model.run_job_words(feed, scoring, width)
+            try:
+                collected = collect_alignment(record.results)
+            except ValueError as error:
+                failures += 1
+                jobs += 1
+                if verbose:
+                    print("%s: job %02x: %s" % (os.path.basename(path), tag, error))
+                continue
+            if collected is None:
+                continue
+            jobs += 1
+            operations, maximum = collected
+            descriptor = aln_model.decode_descriptor(feed[0])
+            query = []
+            reference = []
+            for word in feed[1:]:
+                query_codes, reference_codes = aln_model.decode_base_word(word)
+                query.extend(query_codes)
+                reference.extend(reference_codes)
+            rescored, end = rescore(scoring, query, reference, (0, 0), descriptor.start_score, operations)
+            if end != maximum[:2] or rescored != maximum[2]:
+                failures += 1
+                if verbose:
+                    print("%s: job %02x: alignment ends at %s with %d, maximum %s with %d"
+                          % (os.path.basename(path), tag, end, rescored, maximum[:2], maximum[2]))
     return jobs, failures
 
 
@@ -461,6 +587,7 @@ MUTATIONS = {
     "extension on a tie": ("ce - z + gap_open > 0", "ce - z + gap_open >= 0"),
     "move on an edge tie": ("if first_score > last_score:", "if first_score >= last_score:"),
     "boundary score": ("diagonal * self.scoring.gap_extend)", "(diagonal - 1) * self.scoring.gap_extend)"),
+    "no branch": ("if reason == REASON_CUT and maximum_raised else None", "if False else None"),
 }
 
 
@@ -543,6 +670,11 @@ def main():
             print("self-test, %s: case file check fails %d of %d jobs" % (mutation, failures, jobs))
             if failures == 0:
                 passed.append(mutation)
+        for mutation in ("no branch",):
+            jobs, failures = check_collector(load_corrupted_model(mutation), case_files(["zdrop"]), verbose=False)
+            print("self-test, %s: collector check fails %d of %d Z-drop jobs" % (mutation, failures, jobs))
+            if failures == 0:
+                passed.append(mutation)
         if passed:
             print("FAIL: a broken model passed (%s)" % ", ".join(passed))
             return 1
@@ -559,7 +691,10 @@ def main():
     print("case files against the banded engine: %d of %d jobs differ" % (vector_failures, jobs))
     noise_jobs, noise_failures = check_band_ends(aln_model, case_files(arguments.vectors), verbose=True)
     print("case files with random band end values: %d of %d jobs differ" % (noise_failures, noise_jobs))
-    if failures or chunk_failures or vector_failures or noise_failures or register_failures or jobs == 0:
+    drop_jobs, collector_failures = check_collector(aln_model, case_files(arguments.vectors), verbose=True)
+    print("collector on Z-drop jobs: %d of %d alignments miss the maximum" % (collector_failures, drop_jobs))
+    if failures or chunk_failures or vector_failures or noise_failures or register_failures or jobs == 0 \
+            or collector_failures or drop_jobs == 0:
         print("FAIL")
         return 1
     print("PASS")

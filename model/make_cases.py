@@ -54,6 +54,10 @@ def bases(text):
     return [int(base) for base in text]
 
 
+def bases_of(letters):
+    return ["ACGT".index(letter) for letter in letters]
+
+
 def random_bases(generator, length, alphabet=(0, 1, 2, 3)):
     return [generator.choice(alphabet) for _ in range(length)]
 
@@ -510,6 +514,23 @@ def zdrop_case():
     zdrop = zdrop_for_diagonal(profile, 0, target)
     expect(zdrop is not None, "no drop on the target anti-diagonal")
     case.add(model.Scoring(zdrop=zdrop), Job(query, reference, note="drop on the target anti-diagonal"))
+
+    # maximum of a cut chunk off its walk: an exact stretch of 184 bases, then noise
+    query = bases_of("GCTAGTGTCACTGCGCACAGTAAACATTATCGCACATTTTTAACGGGTGAGCGGGCATTAACTATCACCAGATGTGATGCGGTTTCCTGCCC"
+                     "AGGCCAACAGCAGGACTTGGTCTGAGGTCGGAAACGTCCCTTAGATTATCGGTCACAAATCTAGCGGTACTCATGGAGCAGGCTGCACA"
+                     "AAAGAAGTCTAACTTGTGTTAGACTGATTGACGACATAAACAAACTCTGTGCTAGAGCGATCGACCATTGTGGTTGCGACGTGCTGGGTAA")
+    reference = bases_of("GCTAGTGTCACTGCGCACAGTAAACATTATCGCACATTTTTAACGGGTGAGCGGGCATTAACTATCACCAGATGTGATGCGGTTTCCTG"
+                         "CCCAGGCCAACAGCAGGACTTGGTCTGAGGTCGGAAACGTCCCTTAGATTATCGGTCACAAATCTAGCGGTACTCATGGAGCAGGCTG"
+                         "CACAAAAAGTCGACAGGGCTGCCGCTTCTTACTTTAAGGAGTGGCCTCCGTATGGTGTGCCGATTTGGTTTTTCCCGAGAGGCGCAGAACCC")
+    case.add(model.Scoring(zdrop=100), Job(query, reference, note="maximum (184,184) off the walk of chunk 1"))
+
+    # peak then noise: thirteen base words, an exact stretch of 100 to 200 bases, Z from 30 to 120
+    local = random.Random(4000)
+    for index in range(30):
+        stretch = random_bases(local, local.randint(100, 200))
+        query = stretch + random_bases(local, 273 - len(stretch) - local.randint(0, 4))
+        reference = stretch + random_bases(local, 273 - len(stretch) - local.randint(0, 4))
+        case.add(model.Scoring(zdrop=local.randint(30, 120)), Job(query, reference, note="peak then noise %d" % index))
     return case
 
 

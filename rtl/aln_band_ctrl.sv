@@ -75,6 +75,9 @@ module aln_band_ctrl #(
   output logic                  walk_start,
   output logic [9:0]            walk_diagonal,
   output logic [8:0]            walk_index,
+  output logic                  walk_branch,
+  output logic [9:0]            walk_branch_diagonal,
+  output logic [8:0]            walk_branch_index,
   input  logic                  walk_done,
   output logic                  walker_enable,
 
@@ -432,6 +435,7 @@ module aln_band_ctrl #(
   logic [23:0] maximum_score;
   logic [12:0] maximum_query;
   logic [12:0] maximum_reference;
+  logic        maximum_raised;                 // the running maximum lies in this chunk
   logic [23:0] chunk_best_score;
   logic [9:0]  chunk_best_diagonal;
   logic [8:0]  chunk_best_index;
@@ -462,6 +466,14 @@ module aln_band_ctrl #(
       zdrop_seen <= 1'b0;
     end else if (zdrop_test && drop) begin
       zdrop_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      maximum_raised <= 1'b0;
+    end else if (zdrop_test && !drop && $signed(best_score) > $signed(maximum_score)) begin
+      maximum_raised <= 1'b1;
     end
   end
 
@@ -516,6 +528,12 @@ module aln_band_ctrl #(
   end
 
   assign walk_start = state == CLOSE;
+
+  // A cut chunk that raised the running maximum also walks the branch from it. The maximum and the chunk best
+  // rise together once the maximum is passed, so the branch starts at the chunk best.
+  assign walk_branch = maximum_raised && !zdrop_seen && target_diagonal != {4'd0, last_diagonal};
+  assign walk_branch_diagonal = chunk_best_diagonal;
+  assign walk_branch_index = chunk_best_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

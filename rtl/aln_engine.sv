@@ -54,7 +54,10 @@ module aln_engine (
     .reset_n       (reset_n)
   );
 
-  aln_reset_sync cfg_reset_sync (
+  // reg_ack falls with the pin in a cfg_clk reset (interface, Register port)
+  aln_reset_sync #(
+    .SYNC_ASSERT (1'b0)
+  ) cfg_reset_sync (
     .clk           (cfg_clk),
     .test_mode     (test_mode),
     .async_reset_n (cfg_rst_n),
@@ -68,7 +71,7 @@ module aln_engine (
   logic        status_request;
   logic [73:0] status_data;
   logic        status_acknowledge;
-  logic        config_valid;
+  logic        config_unlocked;
   logic        config_enable;
   logic        config_armed;
   logic [4:0]  config_engine_id;
@@ -112,7 +115,7 @@ module aln_engine (
     .status_request                (status_request),
     .status_data                   (status_data),
     .status_acknowledge            (status_acknowledge),
-    .config_valid                  (config_valid),
+    .config_unlocked               (config_unlocked),
     .config_enable                 (config_enable),
     .config_armed                  (config_armed),
     .config_engine_id              (config_engine_id),
@@ -238,6 +241,9 @@ module aln_engine (
   logic                  walk_start;
   logic [9:0]            walk_diagonal;
   logic [8:0]            walk_index;
+  logic                  walk_branch;
+  logic [9:0]            walk_branch_diagonal;
+  logic [8:0]            walk_branch_index;
   logic                  walk_done;
   logic                  walker_enable;
   logic                  status_valid;
@@ -308,6 +314,9 @@ module aln_engine (
     .walk_start                (walk_start),
     .walk_diagonal             (walk_diagonal),
     .walk_index                (walk_index),
+    .walk_branch               (walk_branch),
+    .walk_branch_diagonal      (walk_branch_diagonal),
+    .walk_branch_index         (walk_branch_index),
     .walk_done                 (walk_done),
     .walker_enable             (walker_enable),
     .status_valid              (status_valid),
@@ -576,6 +585,7 @@ module aln_engine (
   logic       run_valid;
   logic [1:0] run_operation;
   logic [9:0] run_length;
+  logic       run_branch;
   logic       run_ready;
 
   aln_clock_gate walker_clock_gate (
@@ -597,6 +607,9 @@ module aln_engine (
     .start            (walk_start),
     .start_diagonal   (walk_diagonal),
     .start_index      (walk_index),
+    .branch_enable    (walk_branch),
+    .branch_diagonal  (walk_branch_diagonal),
+    .branch_index     (walk_branch_index),
     .read_enable      (walker_read_enable),
     .read_bank        (walker_read_bank),
     .read_address     (walker_read_address),
@@ -605,6 +618,7 @@ module aln_engine (
     .run_valid        (run_valid),
     .run_operation    (run_operation),
     .run_length       (run_length),
+    .run_branch       (run_branch),
     .run_ready        (run_ready),
     .done             (walk_done)
   );
@@ -621,6 +635,7 @@ module aln_engine (
     .run_valid                 (run_valid),
     .run_operation             (run_operation),
     .run_length                (run_length),
+    .run_branch                (run_branch),
     .run_ready                 (run_ready),
     .status_valid              (status_valid),
     .status_maximum            (status_maximum),
@@ -648,7 +663,7 @@ module aln_engine (
     .word_engine       (word_engine),
     .word_data         (word_data),
     .word_ready        (word_ready),
-    .config_valid      (config_valid),
+    .config_unlocked   (config_unlocked),
     .config_engine_id  (config_engine_id)
   );
 

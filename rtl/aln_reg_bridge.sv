@@ -8,7 +8,7 @@ module aln_reg_bridge (
   output logic        status_request,
   output logic [73:0] status_data,
   input  logic        status_acknowledge,
-  output logic        config_valid,
+  output logic        config_unlocked,
   output logic        config_enable,
   output logic        config_armed,
   output logic [4:0]  config_engine_id,
@@ -32,6 +32,7 @@ module aln_reg_bridge (
   // CONFIGURATION RECEIVER
   logic [48:0] config_word;
   logic        config_received;
+  logic        config_valid;
   logic        arm_request;
   logic        epoch;
 
@@ -62,12 +63,14 @@ module aln_reg_bridge (
   // ARMING
   // After a reset the epoch of the first transfer is recorded and arm requests are ignored until the epoch changes.
   // The register file changes it only after it has seen this reset in a status transfer, and cancels every arm
-  // request written before, so an ARM written before or during the reset cannot arm the engine after it.
+  // request written before, so an ARM written before or during the reset cannot arm the engine after it. The
+  // reset word waits for the unlock, so an ARM written after it always counts.
   logic locked;
   logic recorded_epoch;
   logic epoch_changed;
 
   assign epoch_changed = config_valid & (epoch != recorded_epoch);
+  assign config_unlocked = ~locked;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -12,7 +12,7 @@ module aln_result_station (
   input  logic [4:0]  word_engine,
   input  logic [63:0] word_data,
   output logic        word_ready,
-  input  logic        config_valid,
+  input  logic        config_unlocked,
   input  logic [4:0]  config_engine_id
 );
 
@@ -40,8 +40,8 @@ module aln_result_station (
   logic        empty;
   logic        full;
 
-  // The reset word waits for the configuration because it carries ENGINE_ID.
-  assign push_reset_word = reset_n & reset_word_pending & config_valid;
+  // The reset word waits until arm requests count again, and so also for ENGINE_ID.
+  assign push_reset_word = reset_n & reset_word_pending & config_unlocked;
   assign word_ready = reset_n & ~reset_word_pending & ~full;
   assign push = push_reset_word | (word_valid & word_ready);
   assign push_data = push_reset_word ? {config_engine_id, RESET_WORD} : {word_engine, word_data};

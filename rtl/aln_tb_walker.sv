@@ -1,4 +1,4 @@
-// Traceback walker: reads the traceback banks one anti-diagonal a cycle and emits CIGAR runs.
+// Traceback walker: reads the traceback banks one anti-diagonal a cycle and emits the CIGAR runs of the main walk and the branch.
 module aln_tb_walker #(
   parameter int TILES = 12,
   parameter int PES_PER_TILE = 24
@@ -13,6 +13,9 @@ module aln_tb_walker #(
   input  logic                   start,
   input  logic [9:0]             start_diagonal,
   input  logic [8:0]             start_index,
+  input  logic                   branch_enable,
+  input  logic [9:0]             branch_diagonal,
+  input  logic [8:0]             branch_index,
 
   output logic                   read_enable,
   output logic                   read_bank,
@@ -23,6 +26,7 @@ module aln_tb_walker #(
   output logic                   run_valid,
   output logic [1:0]             run_operation,
   output logic [9:0]             run_length,
+  output logic                   run_branch,
   input  logic                   run_ready,
 
   output logic                   done
@@ -32,7 +36,8 @@ module aln_tb_walker #(
   localparam int GROUPS = (CELLS + 7) / 8;
   localparam int COLUMNS = TILES / 2;
   localparam int WINDOW = 7;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int HEADS = 2;                    // 0 walks from the end cell, 1 is the branch from the maximum
+  localparam int QUEUE_DEPTH = 5;
 
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] PREPARE = 3'd1;
@@ -55,8 +60,6 @@ module aln_tb_walker #(
   logic         part_valid;
   logic         part_last;
   logic         part_down;
-  logic [2:0]   part_centre;
-  logic [WINDOW*4-1:0] part_window [COLUMNS];
 
   logic [511:0] history_bits;
   logic [8:0]   history_index;
@@ -66,55 +69,51 @@ module aln_tb_walker #(
   logic         history_index_valid;
   logic         history_read;
 
-  logic [GROUPS-1:0] select_bank0;
-  logic [GROUPS-1:0] select_bank1;
-  logic [3:0]   select_shift;
-  logic [2:0]   select_centre;
-  logic [GROUPS-1:0] group_hit;
-  logic [8:0]   window_base;
-  logic [5:0]   base_group;
-
   logic [GROUPS*32-1:0] bank0_cells;
   logic [GROUPS*32-1:0] bank1_cells;
-  logic [COLUMNS*64-1:0] column_slots;
-  logic [WINDOW*4-1:0] window_select;
 
-  logic [WINDOW*4-1:0] window;
   logic         window_valid;
   logic         window_last;
   logic         window_down_high;              // dn of the window's anti-diagonal
   logic         window_down_low;               // dn of the one below it
-  logic [2:0]   window_pick;                   // walk cell in the window, 3 is the centre
-
-  logic [8:0]   position;
-  logic [1:0]   mode;                          // H, E or F, coded as the operation that entered it
-  logic         skip;
-
-  logic         run_open;
-  logic [1:0]   run_op;
-  logic [9:0]   run_count;
-
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [1:0]   queue_operation [QUEUE_DEPTH];
-  logic [9:0]   queue_length [QUEUE_DEPTH];
 
   logic         decide;
-  logic         take_cell;
-  logic [3:0]   walk_cell;
-  logic         continue_up;
-  logic         continue_left;
-  logic         go_up;
-  logic         go_left;
-  logic [1:0]   operation;
-  logic [1:0]   step;
-  logic         extend_run;
-  logic         flush_run;
-  logic         push;
-  logic [1:0]   push_operation;
-  logic [9:0]   push_length;
+  logic [9:0]   decide_diagonal;               // anti-diagonal of the window being decided
+  logic         branch_waiting;
+  logic         branch_reached;                // the next decision is on the branch's first anti-diagonal
+  logic         branch_live;
+  logic [HEADS-1:0] active;
+  logic         merge;
+
+  logic [8:0]   position [HEADS];
+  logic [1:0]   mode [HEADS];                  // H, E or F, coded as the operation that entered it
+  logic         skip [HEADS];
+  logic [2:0]   part_centre [HEADS];
+  logic [WINDOW*4-1:0] window [HEADS];
+  logic [2:0]   window_pick [HEADS];           // walk cell in the window, 3 is the centre
+
+  logic [HEADS-1:0] take_cell;
+  logic [3:0]   walk_cell [HEADS];
+  logic [1:0]   operation [HEADS];
+  logic [1:0]   step [HEADS];
+  logic [HEADS-1:0] go_up;
+  logic [HEADS-1:0] go_left;
+
+  logic [HEADS-1:0] run_open;
+  logic [1:0]   run_op [HEADS];
+  logic [9:0]   run_count [HEADS];
+  logic [HEADS-1:0] push;
+
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [12:0]  queue_entry [QUEUE_DEPTH];     // branch, operation, length
   logic         pop;
-  logic [QUEUE_DEPTH-1:0] queue_shifted;
-  logic [QUEUE_DEPTH-1:0] queue_load;
+  logic [QUEUE_DEPTH-1:0] queue_kept;
+  logic [12:0]  queue_moved [QUEUE_DEPTH];
+  logic [1:0]   push_count;
+  logic [12:0]  push_first;
+  logic [12:0]  push_second;
+  logic [QUEUE_DEPTH-1:0] load_first;
+  logic [QUEUE_DEPTH-1:0] load_second;
 
   // READ ADDRESS
   // The SRAM samples the address a cycle before its word is used, so a stall
@@ -142,8 +141,8 @@ module aln_tb_walker #(
 
   // STALL
   // The stall is registered from the queue so that the read address can be
-  // held a cycle ahead. Two runs waiting leave room for the one that the
-  // current cycle may still push.
+  // held a cycle ahead. Two runs waiting leave room for the two that each of
+  // the current and the next cycle may still push.
   assign stall_next = queue_valid[1];
 
   always_ff @(posedge clk) begin
@@ -203,39 +202,7 @@ module aln_tb_walker #(
 
   assign history_read = history_index_valid && history_pair[history_index[3:0]];
 
-  // WINDOW SELECT LINES
-  // The select lines are registered from the index of the cycle before the
-  // word arrives, so that they leave registers. The word then passes the
-  // column stage and the window register before the walk decides on it.
-  // Between that centre and the decision the index moves in three decisions
-  // at most: the one made while the lines are loaded, the one made while the
-  // word enters the column stage and the one made while it enters the window
-  // register. Each moves it by at most one (up dn(d)-1, left dn(d), diagonal
-  // dn(d)+dn(d-1)-1), and a stalled or skipped cycle moves it by none, so the
-  // walk cell lies within three of the centre and seven cells hold it.
-  assign window_base = position - 9'd3;
-  assign base_group = window_base[8:3];
-
-  // The index wraps modulo 512 like its register, so that a walk on
-  // inconsistent fields still follows the state machine exactly.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_hit[g] = (base_group == 6'(g)) || (base_group == 6'(g - 1));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    select_bank0 <= group_hit & {GROUPS{read_enable && !read_bank}};
-    select_bank1 <= group_hit & {GROUPS{read_enable && read_bank}};
-    select_shift <= window_base[3:0];
-    select_centre <= position[2:0];
-  end
-
-  // WINDOW DATA
-  // The window spans two neighbouring groups of eight cells, one even and one
-  // odd, so at most two groups are selected and cell p lands at p mod 16 of a
-  // pair of slots. Seven cells from the window base fit in that pair, since
-  // the base lies in the lower group.
+  // BANK CELLS
   for (genvar k = 0; k < GROUPS * 8; k++) begin : gen_cells
     if (k < CELLS) begin : gen_used
       assign bank0_cells[4*k +: 4] = read_data_even[128*(k/PES_PER_TILE) + 4*(k%PES_PER_TILE) +: 4];
@@ -258,46 +225,14 @@ module aln_tb_walker #(
     end
   end
 
-  // COLUMN STAGE
-  // The banks of tile c and tile TILES-1-c stand side by side under one column
-  // of the band (specification, Floorplan). Each column masks its own four
-  // banks into a pair of slots, shifts the pair to the seven window cells and
-  // registers them beside its banks, so that 28 bits a column travel to the
-  // window instead of the 768 data bits of its banks. The stage holds in a
-  // stalled cycle like the window register, and the word of that cycle is
-  // read again, as before.
-  always_comb begin
-    column_slots = '0;
-    for (int k = 0; k < CELLS; k++) begin
-      column_slots[64*((k/PES_PER_TILE) < COLUMNS ? k/PES_PER_TILE : TILES-1-k/PES_PER_TILE) + 4*(k%16) +: 4] |=
-          (bank0_cells[4*k +: 4] & {4{select_bank0[k/8]}}) | (bank1_cells[4*k +: 4] & {4{select_bank1[k/8]}});
-    end
-  end
-
-  for (genvar c = 0; c < COLUMNS; c++) begin : gen_columns
-    logic [63:0]          slots;
-    logic [WINDOW*4-1:0]  cells;
-
-    assign slots = column_slots[64*c +: 64];
-
-    always_comb begin
-      for (int j = 0; j < WINDOW; j++) begin
-        cells[4*j +: 4] = slots[4*(4'(select_shift + 4'(j))) +: 4];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!stall) begin
-        part_window[c] <= cells;
-      end
-    end
-  end
-
+  // SHARED PIPELINE CONTROL
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       part_valid <= 1'b0;
+      window_valid <= 1'b0;
     end else if (!stall) begin
       part_valid <= sram_valid;
+      window_valid <= part_valid;
     end
   end
 
@@ -305,145 +240,276 @@ module aln_tb_walker #(
     if (!stall) begin
       part_last <= sram_last;
       part_down <= history_read;
-      part_centre <= select_centre;
-    end
-  end
-
-  always_comb begin
-    window_select = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      window_select = window_select | part_window[c];
-    end
-  end
-
-  // WINDOW REGISTER
-  // The pick is the walk cell's offset from the window base, three below the
-  // centre: the index after this cycle's step, less the centre, plus three.
-  // The offset lies in 0 to 6, so three bits of each carry it.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      window_valid <= 1'b0;
-    end else if (!stall) begin
-      window_valid <= part_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      window <= window_select;
       window_last <= part_last;
       window_down_high <= window_down_low;
       window_down_low <= part_down;
-      window_pick <= position[2:0] - part_centre + {1'b0, step} + 3'd2;
     end
   end
 
-  // DECISION
   assign decide = walk_state == WALK && window_valid && !stall;
-  assign take_cell = decide && !skip;
 
-  always_comb begin
-    case (window_pick)
-      3'd0: walk_cell = window[3:0];
-      3'd1: walk_cell = window[7:4];
-      3'd2: walk_cell = window[11:8];
-      3'd3: walk_cell = window[15:12];
-      3'd4: walk_cell = window[19:16];
-      3'd5: walk_cell = window[23:20];
-      default: walk_cell = window[27:24];
-    endcase
-  end
-
-  // Src 3 never occurs and is taken as a horizontal gap.
-  assign continue_up = mode == OPERATION_I && walk_cell[2];
-  assign continue_left = mode == OPERATION_D && walk_cell[3];
-  assign go_up = continue_up || (!continue_left && walk_cell[1:0] == 2'd1);
-  assign go_left = continue_left || (!continue_up && walk_cell[1]);
-  assign operation = {go_left, go_up};
-
-  always_comb begin
-    if (!take_cell) begin
-      step = 2'd1;
-    end else if (go_up) begin
-      step = {1'b0, window_down_high};
-    end else if (go_left) begin
-      step = window_down_high ? 2'd2 : 2'd1;
-    end else begin
-      step = 2'({1'b0, window_down_high} + {1'b0, window_down_low});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (walk_state == IDLE && start) begin
-      position <= start_index;
-    end else begin
-      case (step)
-        2'd0: position <= position - 9'd1;
-        2'd2: position <= position + 9'd1;
-        default: position <= position;
-      endcase
-    end
-  end
-
+  // BRANCH START AND MERGE
+  // Both heads decide on the same window anti-diagonal. The branch joins on
+  // the maximum's anti-diagonal and stops once it stands in the main walk's
+  // cell and state, from where the two walks would be the same.
   always_ff @(posedge clk) begin
     if (walk_state == IDLE) begin
-      mode <= OPERATION_M;
-      skip <= 1'b0;
+      decide_diagonal <= start_diagonal;
+      branch_reached <= start_diagonal == branch_diagonal;
     end else if (decide) begin
-      if (skip) begin
-        skip <= 1'b0;
-      end else begin
-        mode <= operation;
-        skip <= !go_up && !go_left;
+      decide_diagonal <= decide_diagonal - 10'd1;
+      branch_reached <= decide_diagonal - 10'd1 == branch_diagonal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      branch_waiting <= 1'b0;
+      branch_live <= 1'b0;
+    end else if (walk_state == IDLE) begin
+      branch_waiting <= start && branch_enable;
+      branch_live <= 1'b0;
+    end else if (decide) begin
+      if (branch_waiting && branch_reached) begin
+        branch_waiting <= 1'b0;
+        branch_live <= !merge;
+      end else if (merge) begin
+        branch_live <= 1'b0;
       end
     end
   end
 
-  // RUN ACCUMULATOR
-  assign extend_run = run_open && run_op == operation;
-  assign flush_run = walk_state == FLUSH && !stall && run_open;
-  assign push = (take_cell && run_open && !extend_run) || flush_run;
-  assign push_operation = run_op;
-  assign push_length = run_count;
+  assign active[0] = 1'b1;
+  assign active[1] = branch_live || (branch_waiting && branch_reached);
+  assign merge = active[1] && position[1] == position[0] && mode[1] == mode[0] && skip[1] == skip[0];
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      run_open <= 1'b0;
-    end else if (walk_state == IDLE) begin
-      run_open <= 1'b0;
-    end else if (take_cell) begin
-      run_open <= 1'b1;
-    end else if (flush_run) begin
-      run_open <= 1'b0;
+  // WALK HEADS
+  for (genvar h = 0; h < HEADS; h++) begin : gen_heads
+    logic [GROUPS-1:0]     group_hit;
+    logic [8:0]            window_base;
+    logic [5:0]            base_group;
+    logic [GROUPS-1:0]     select_bank0;
+    logic [GROUPS-1:0]     select_bank1;
+    logic [3:0]            select_shift;
+    logic [2:0]            select_centre;
+    logic [COLUMNS*64-1:0] column_slots;
+    logic [WINDOW*4-1:0]   part_window [COLUMNS];
+    logic [WINDOW*4-1:0]   window_select;
+    logic                  follow;
+    logic                  continue_up;
+    logic                  continue_left;
+    logic                  extend_run;
+    logic                  flush_run;
+
+    // WINDOW SELECT LINES
+    // The select lines are registered from the index of the cycle before the
+    // word arrives, so that they leave registers. The word then passes the
+    // column stage and the window register before the walk decides on it.
+    // Between that centre and the decision the index moves in three decisions
+    // at most: the one made while the lines are loaded, the one made while the
+    // word enters the column stage and the one made while it enters the window
+    // register. Each moves it by at most one (up dn(d)-1, left dn(d), diagonal
+    // dn(d)+dn(d-1)-1), and a stalled, skipped or waiting cycle moves it by
+    // none, so the walk cell lies within three of the centre and seven cells
+    // hold it.
+    assign window_base = position[h] - 9'd3;
+    assign base_group = window_base[8:3];
+
+    // The index wraps modulo 512 like its register, so that a walk on
+    // inconsistent fields still follows the state machine exactly.
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_hit[g] = (base_group == 6'(g)) || (base_group == 6'(g - 1));
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (take_cell) begin
-      if (extend_run) begin
-        run_count <= run_count + 10'd1;
+    always_ff @(posedge clk) begin
+      select_bank0 <= group_hit & {GROUPS{read_enable && !read_bank}};
+      select_bank1 <= group_hit & {GROUPS{read_enable && read_bank}};
+      select_shift <= window_base[3:0];
+      select_centre <= position[h][2:0];
+    end
+
+    // COLUMN STAGE
+    // The banks of tile c and tile TILES-1-c stand side by side under one
+    // column of the band (specification, Floorplan). Each column masks its own
+    // four banks into a pair of slots, shifts the pair to the seven window
+    // cells and registers them beside its banks, so that 28 bits a column
+    // travel to the window instead of the 768 data bits of its banks. The
+    // window spans two neighbouring groups of eight cells, one even and one
+    // odd, so cell p lands at p mod 16 of the pair. The stage holds in a
+    // stalled cycle like the window register, and the word of that cycle is
+    // read again.
+    always_comb begin
+      column_slots = '0;
+      for (int k = 0; k < CELLS; k++) begin
+        column_slots[64*((k/PES_PER_TILE) < COLUMNS ? k/PES_PER_TILE : TILES-1-k/PES_PER_TILE) + 4*(k%16) +: 4] |=
+            (bank0_cells[4*k +: 4] & {4{select_bank0[k/8]}}) | (bank1_cells[4*k +: 4] & {4{select_bank1[k/8]}});
+      end
+    end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : gen_columns
+      logic [63:0]          slots;
+      logic [WINDOW*4-1:0]  cells;
+
+      assign slots = column_slots[64*c +: 64];
+
+      always_comb begin
+        for (int j = 0; j < WINDOW; j++) begin
+          cells[4*j +: 4] = slots[4*(4'(select_shift + 4'(j))) +: 4];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!stall) begin
+          part_window[c] <= cells;
+        end
+      end
+    end
+
+    always_comb begin
+      window_select = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        window_select = window_select | part_window[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        part_centre[h] <= select_centre;
+      end
+    end
+
+    // WINDOW REGISTER
+    // The pick is the walk cell's offset from the window base, three below the
+    // centre: the index after this cycle's step, less the centre, plus three.
+    // The offset lies in 0 to 6, so three bits of each carry it.
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        window[h] <= window_select;
+        window_pick[h] <= position[h][2:0] - part_centre[h] + {1'b0, step[h]} + 3'd2;
+      end
+    end
+
+    // DECISION
+    assign follow = decide && active[h] && (h == 0 || !merge);
+    assign take_cell[h] = follow && !skip[h];
+
+    always_comb begin
+      case (window_pick[h])
+        3'd0: walk_cell[h] = window[h][3:0];
+        3'd1: walk_cell[h] = window[h][7:4];
+        3'd2: walk_cell[h] = window[h][11:8];
+        3'd3: walk_cell[h] = window[h][15:12];
+        3'd4: walk_cell[h] = window[h][19:16];
+        3'd5: walk_cell[h] = window[h][23:20];
+        default: walk_cell[h] = window[h][27:24];
+      endcase
+    end
+
+    // Src 3 never occurs and is taken as a horizontal gap.
+    assign continue_up = mode[h] == OPERATION_I && walk_cell[h][2];
+    assign continue_left = mode[h] == OPERATION_D && walk_cell[h][3];
+    assign go_up[h] = continue_up || (!continue_left && walk_cell[h][1:0] == 2'd1);
+    assign go_left[h] = continue_left || (!continue_up && walk_cell[h][1]);
+    assign operation[h] = {go_left[h], go_up[h]};
+
+    always_comb begin
+      if (!take_cell[h]) begin
+        step[h] = 2'd1;
+      end else if (go_up[h]) begin
+        step[h] = {1'b0, window_down_high};
+      end else if (go_left[h]) begin
+        step[h] = window_down_high ? 2'd2 : 2'd1;
       end else begin
-        run_op <= operation;
-        run_count <= 10'd1;
+        step[h] = 2'({1'b0, window_down_high} + {1'b0, window_down_low});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (walk_state == IDLE && start) begin
+        position[h] <= h == 0 ? start_index : branch_index;
+      end else begin
+        case (step[h])
+          2'd0: position[h] <= position[h] - 9'd1;
+          2'd2: position[h] <= position[h] + 9'd1;
+          default: position[h] <= position[h];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (walk_state == IDLE) begin
+        mode[h] <= OPERATION_M;
+        skip[h] <= 1'b0;
+      end else if (follow) begin
+        if (skip[h]) begin
+          skip[h] <= 1'b0;
+        end else begin
+          mode[h] <= operation[h];
+          skip[h] <= !go_up[h] && !go_left[h];
+        end
+      end
+    end
+
+    // RUN ACCUMULATOR
+    // A merging branch closes its run at the meeting cell, and the anchor
+    // closes both runs in FLUSH.
+    assign extend_run = run_open[h] && run_op[h] == operation[h];
+    assign flush_run = run_open[h] && ((walk_state == FLUSH && !stall) || (h == 1 && decide && merge));
+    assign push[h] = (take_cell[h] && run_open[h] && !extend_run) || flush_run;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        run_open[h] <= 1'b0;
+      end else if (walk_state == IDLE) begin
+        run_open[h] <= 1'b0;
+      end else if (take_cell[h]) begin
+        run_open[h] <= 1'b1;
+      end else if (flush_run) begin
+        run_open[h] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_cell[h]) begin
+        if (extend_run) begin
+          run_count[h] <= run_count[h] + 10'd1;
+        end else begin
+          run_op[h] <= operation[h];
+          run_count[h] <= 10'd1;
+        end
       end
     end
   end
 
   // RUN QUEUE
-  // Entry 0 is the head, so the run outputs come straight from registers.
+  // Entry 0 is the head, so the run outputs come straight from registers. A
+  // cycle pushes the main run before the branch run. The stall, registered
+  // from two entries, lets at most two cycles of two pushes follow a pop-free
+  // queue of one, so five entries never overflow.
   assign pop = queue_valid[0] && run_ready;
   assign run_valid = queue_valid[0];
-  assign run_operation = queue_operation[0];
-  assign run_length = queue_length[0];
+  assign {run_branch, run_operation, run_length} = queue_entry[0];
+
+  assign push_count = 2'(push[0]) + 2'(push[1]);
+  assign push_first = push[0] ? {1'b0, run_op[0], run_count[0]} : {1'b1, run_op[1], run_count[1]};
+  assign push_second = {1'b1, run_op[1], run_count[1]};
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (pop) begin
-        queue_shifted[i] = i + 1 < QUEUE_DEPTH && queue_valid[(i+1)%QUEUE_DEPTH];
+        queue_kept[i] = i + 1 < QUEUE_DEPTH && queue_valid[(i+1)%QUEUE_DEPTH];
+        queue_moved[i] = queue_entry[(i+1)%QUEUE_DEPTH];
       end else begin
-        queue_shifted[i] = queue_valid[i];
+        queue_kept[i] = queue_valid[i];
+        queue_moved[i] = queue_entry[i];
       end
-      queue_load[i] = push && !queue_shifted[i] && (i == 0 || queue_shifted[(i+QUEUE_DEPTH-1)%QUEUE_DEPTH]);
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      load_first[i] = push_count != 2'd0 && !queue_kept[i] && (i == 0 || queue_kept[(i+QUEUE_DEPTH-1)%QUEUE_DEPTH]);
+      load_second[i] = push_count == 2'd2 && i > 0 && !queue_kept[i] && !queue_kept[(i+QUEUE_DEPTH-1)%QUEUE_DEPTH]
+          && (i == 1 || queue_kept[(i+QUEUE_DEPTH-2)%QUEUE_DEPTH]);
     end
   end
 
@@ -451,18 +517,18 @@ module aln_tb_walker #(
     if (!reset_n) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= queue_shifted | queue_load;
+      queue_valid <= queue_kept | load_first | load_second;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_load[i]) begin
-        queue_operation[i] <= push_operation;
-        queue_length[i] <= push_length;
-      end else if (pop && i + 1 < QUEUE_DEPTH) begin
-        queue_operation[i] <= queue_operation[(i+1)%QUEUE_DEPTH];
-        queue_length[i] <= queue_length[(i+1)%QUEUE_DEPTH];
+      if (load_first[i]) begin
+        queue_entry[i] <= push_first;
+      end else if (load_second[i]) begin
+        queue_entry[i] <= push_second;
+      end else begin
+        queue_entry[i] <= queue_moved[i];
       end
     end
   end
