@@ -203,9 +203,8 @@ Design faults
        untimed, so the output registers could capture part of an inserted
        word and part of the passing slot, tearing a ring slot.
      - high
-     - The ring stations take a reset from a third register after the
-       ``rst_n`` synchronizer, which asserts and releases in step with
-       ``clk``. The rest of the engine keeps the two-stage reset. The path
-       from that register to the ring output registers is timed.
+     - The ``clk`` domain takes its reset from a third register after the
+       ``rst_n`` synchronizer, which asserts and releases at a ``clk`` edge.
+       Its paths to the ring output registers are timed.
      - ``make ring-reset-timing``: no path from ``rst_n`` reaches a ring
        output register.

@@ -128,8 +128,9 @@ Resets and configuration
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. Both are active low and asserted asynchronously, and each reaches its
-domain through a two-flop synchronizer that resets the domain synchronously,
-so the clock must run while its reset is low. Their release is bounded to one
+domain through a synchronizer that resets the domain synchronously (three
+registers for ``clk``, two for ``cfg_clk``), so the clock must run while its
+reset is low. Their release is bounded to one
 period of their clock inside the engine, and the chip may release them at any
 time.
 

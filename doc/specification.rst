@@ -432,14 +432,15 @@ passes a two-flop synchronizer whose output resets its domain synchronously,
 because ASAP7 scan flops have no asynchronous reset. Every clock gate is held
 open while its domain's reset is asserted.
 
-The ring stations take a reset that asserts and releases in step with
-``clk``, from a third register after the ``rst_n`` synchronizer, so that a
-slot passes whole or carries a whole inserted word whatever the time of the
-assertion. The rest of the engine keeps the reset from the two-stage
-synchronizer, one cycle earlier. The path from that register to the ring
-output registers is timed, and ``make ring-reset-timing`` reports every path
-from ``rst_n`` that reaches a ring output register, of which there must be
-none.
+The ``clk`` domain takes its reset from a third register after the two-flop
+synchronizer, which has no clear, so the reset asserts and releases at a
+``clk`` edge and only that register samples the pin's assertion. Otherwise a
+reset falling between edges could reach some registers of a ring slot before
+an edge and others after it, and a slot would leave torn. The reset's paths
+into the domain are timed on ``clk``, and ``make ring-reset-timing`` reports
+every path from ``rst_n`` that reaches a ring output register, of which there
+must be none. The ``cfg_clk`` domain keeps the two-flop synchronizer alone,
+since ``reg_ack`` falls with ``cfg_rst_n`` (interface, Register port).
 
 Configuration and status cross by four-phase handshakes whose data is held
 from request to acknowledge. Both run continuously: when one transfer ends the
