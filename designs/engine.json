@@ -62,13 +62,13 @@
       "+test=ties",
       "+test=extreme",
       "+test=zdrop",
-      "+test=target512",
       "+test=review_r1",
       "+test=random",
       "+test=stall",
       "+test=traffic",
       "+test=overflow",
-      "+test=resets"
+      "+test=resets",
+      "+test=rearm"
     ]
   },
   "spec": "doc/specification.rst",

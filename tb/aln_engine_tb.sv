@@ -118,7 +118,10 @@ module aln_engine_tb;
   function automatic string describe(input logic [63:0] word);
     string text;
     case (word[63:62])
-      2'b01: text = $sformatf("CIGAR tag %02h op %0d length %0d", word[61:54], word[53:52], word[51:42]);
+      2'b01: begin
+        text = $sformatf("CIGAR tag %02h op %0d length %0d", word[61:54], word[53:52], word[51:42]);
+        if (word[41]) text = {text, " branch"};
+      end
       2'b10: text = $sformatf("status tag %02h reason %0d end (%0d, %0d) last %0d score %0d", word[61:54], word[53:51],
                               word[50:38], word[37:25], word[24], $signed(word[23:0]));
       2'b11: text = $sformatf("maximum tag %02h at (%0d, %0d) score %0d", word[61:54], word[50:38], word[37:25],
@@ -504,6 +507,257 @@ module aln_engine_tb;
     end
   endtask
 
+  // ALIGNMENT COLLECTOR
+  // The words of each job are read back as a collector reads them. Each chunk's main runs must lead from its anchor
+  // to its status cell, and score its status score when re-scored from the bases. After a Z-drop the alignment is
+  // built by the collector's rule (specification, Chunk end) and must end at the maximum word's cell with its score.
+  logic [63:0] job_words[$];
+  int          alignments_checked = 0;
+  int          alignments_branched = 0;
+
+  function automatic int base_code(input int job, input bit reference, input int position);
+    logic [127:0] word;
+    int           slot;
+    word = feed_words[jobs[job].feed_first + 1 + (position - 1) / 21];
+    slot = (position - 1) % 21;
+    return reference ? int'(word[63 + 3 * slot +: 3]) : int'(word[3 * slot +: 3]);
+  endfunction
+
+  function automatic int pair_score(input config_t setting, input int query_code, input int reference_code);
+    if (query_code >= 4 || reference_code >= 4) return -int'(setting.ambiguous[4:0]);
+    if (query_code == reference_code) return int'(setting.score[4:0]);
+    return -int'(setting.score[12:8]);
+  endfunction
+
+  // Runs in forward order from a chunk's anchor; a run of I or D is one gap
+  function automatic int score_runs(input int job, input int row, input int column, input int start, input int operations[$],
+                                    input int lengths[$]);
+    config_t setting;
+    int      score;
+    setting = configs[jobs[job].config_index];
+    score = start;
+    foreach (operations[run]) begin
+      if (operations[run] == 0) begin
+        for (int step = 0; step < lengths[run]; step++) begin
+          row++;
+          column++;
+          score += pair_score(setting, base_code(job, 0, row), base_code(job, 1, column));
+        end
+      end
+      else begin
+        score -= int'(setting.score[20:16]) + lengths[run] * int'(setting.score[28:24]);
+        if (operations[run] == 1) row += lengths[run];
+        else column += lengths[run];
+      end
+    end
+    return score;
+  endfunction
+
+  function automatic void append_run(inout int operations[$], inout int lengths[$], input int operation, input int length);
+    if (length == 0) return;
+    if (operations.size() != 0 && operations[$] == operation) lengths[$] += length;
+    else begin
+      operations.push_back(operation);
+      lengths.push_back(length);
+    end
+  endfunction
+
+  // Returns a failure text, or an empty string
+  function automatic string check_alignment(input int id);
+    int     job;
+    string  name;
+    int     start_score;
+    int     chunk;
+    int     chunks;
+    int     chunk_row[$];
+    int     chunk_column[$];
+    int     chunk_start[$];
+    int     end_row[$];
+    int     end_column[$];
+    int     end_score[$];
+    int     end_reason[$];
+    int     run_chunk[$];
+    int     run_operation[$];
+    int     run_length[$];
+    bit     run_branch[$];
+    int     maximum_row;
+    int     maximum_column;
+    int     maximum_score;
+    bit     maximum_seen;
+    int     operations[$];
+    int     lengths[$];
+    int     row;
+    int     column;
+    int     score;
+    int     found;
+    int     stop_row;
+    int     stop_column;
+    int     branch_runs;
+    int     diagonal;
+    int     step;
+    bit     reached;
+    logic [63:0] word;
+
+    job = instance_job[id];
+    name = $sformatf("job tag %02h (instance %0d)", jobs[job].tag, id);
+    start_score = int'($signed(feed_words[jobs[job].feed_first][91:68]));
+
+    // CHUNKS FROM THE WORDS
+    chunk_row.push_back(0);
+    chunk_column.push_back(0);
+    chunk_start.push_back(start_score);
+    chunk = 0;
+    maximum_seen = 0;
+    foreach (job_words[index]) begin
+      word = job_words[index];
+      case (word[63:62])
+        2'b01: begin
+          if (maximum_seen || chunk_row.size() == chunk) return $sformatf("%s: CIGAR run after the job's last status word", name);
+          if (word[53:52] == 2'd3 || word[51:42] == 10'd0 || word[51:42] > 10'd512)
+            return $sformatf("%s: run word %h has no legal operation and length", name, word);
+          run_chunk.push_back(chunk);
+          run_operation.push_back(int'(word[53:52]));
+          run_length.push_back(int'(word[51:42]));
+          run_branch.push_back(word[41]);
+        end
+        2'b10: begin
+          end_row.push_back(int'(word[50:38]));
+          end_column.push_back(int'(word[37:25]));
+          end_score.push_back(int'($signed(word[23:0])));
+          end_reason.push_back(int'(word[53:51]));
+          chunk++;
+          if (word[53:51] == 3'd0) begin
+            chunk_row.push_back(int'(word[50:38]));
+            chunk_column.push_back(int'(word[37:25]));
+            chunk_start.push_back(int'($signed(word[23:0])));
+          end
+        end
+        2'b11: begin
+          maximum_row = int'(word[50:38]);
+          maximum_column = int'(word[37:25]);
+          maximum_score = int'($signed(word[23:0]));
+          maximum_seen = 1;
+        end
+        default: return $sformatf("%s: result word %h of kind 0", name, word);
+      endcase
+    end
+    chunks = end_row.size();
+    if (chunks == 0 || chunk_row.size() != chunks || end_reason[chunks - 1] == 0)
+      return $sformatf("%s: its words hold %0d status words and no last one", name, chunks);
+
+    // MAIN PATH OF EVERY CHUNK
+    for (int index = 0; index < chunks; index++) begin
+      operations.delete();
+      lengths.delete();
+      branch_runs = 0;
+      for (int run = run_chunk.size() - 1; run >= 0; run--)
+        if (run_chunk[run] == index) begin
+          if (run_branch[run]) branch_runs++;
+          else append_run(operations, lengths, run_operation[run], run_length[run]);
+        end
+      if (branch_runs != 0 && end_reason[index] != 0)
+        return $sformatf("%s: chunk %0d of %0d ends with reason %0d and sent %0d branch runs", name, index + 1, chunks,
+                         end_reason[index], branch_runs);
+      row = chunk_row[index];
+      column = chunk_column[index];
+      foreach (operations[run]) begin
+        if (operations[run] != 2) row += lengths[run];
+        if (operations[run] != 1) column += lengths[run];
+      end
+      if (row != end_row[index] || column != end_column[index])
+        return $sformatf("%s: the main runs of chunk %0d lead from (%0d, %0d) to (%0d, %0d), its status word gives (%0d, %0d)",
+                         name, index + 1, chunk_row[index], chunk_column[index], row, column, end_row[index], end_column[index]);
+      score = score_runs(job, chunk_row[index], chunk_column[index], chunk_start[index], operations, lengths);
+      if (score != end_score[index])
+        return $sformatf("%s: the main runs of chunk %0d score %0d from (%0d, %0d), its status word gives %0d", name, index + 1,
+                         score, chunk_row[index], chunk_column[index], end_score[index]);
+    end
+    if (end_reason[chunks - 1] != 2) begin
+      if (maximum_seen) return $sformatf("%s: maximum word after a job that did not end by Z-drop", name);
+      return "";
+    end
+    if (!maximum_seen) return $sformatf("%s: no maximum word after the Z-drop", name);
+
+    // ALIGNMENT AFTER THE Z-DROP
+    // The chunk whose anti-diagonals hold the maximum's cell, from its anchor's exclusive to 512 more inclusive
+    diagonal = maximum_row + maximum_column;
+    found = -1;
+    for (int index = 0; index < chunks; index++)
+      if (diagonal > chunk_row[index] + chunk_column[index] && diagonal <= chunk_row[index] + chunk_column[index] + 512)
+        found = index;
+    score = start_score;
+    row = 0;
+    column = 0;
+    if (diagonal != 0 && found < 0)
+      return $sformatf("%s: the maximum word's cell (%0d, %0d) lies in no chunk of the job", name, maximum_row, maximum_column);
+    for (int index = 0; index < found; index++) begin
+      operations.delete();
+      lengths.delete();
+      for (int run = run_chunk.size() - 1; run >= 0; run--)
+        if (run_chunk[run] == index && !run_branch[run]) append_run(operations, lengths, run_operation[run], run_length[run]);
+      score = score_runs(job, row, column, score, operations, lengths);
+      row = end_row[index];
+      column = end_column[index];
+    end
+    if (found >= 0) begin
+      // Stop cell: the maximum's cell less the branch's displacement
+      stop_row = maximum_row;
+      stop_column = maximum_column;
+      branch_runs = 0;
+      foreach (run_chunk[run])
+        if (run_chunk[run] == found && run_branch[run]) begin
+          branch_runs++;
+          if (run_operation[run] != 2) stop_row -= run_length[run];
+          if (run_operation[run] != 1) stop_column -= run_length[run];
+        end
+      if (found == chunks - 1) begin
+        stop_row = end_row[found];
+        stop_column = end_column[found];
+      end
+      if (branch_runs != 0) alignments_branched++;
+
+      // Main path from the anchor, cut at the stop cell
+      operations.delete();
+      lengths.delete();
+      reached = row == stop_row && column == stop_column;
+      for (int run = run_chunk.size() - 1; run >= 0 && !reached; run--)
+        if (run_chunk[run] == found && !run_branch[run]) begin
+          step = run_length[run];
+          case (run_operation[run])
+            0: reached = stop_row - row == stop_column - column && stop_row - row >= 1 && stop_row - row <= step;
+            1: reached = stop_column == column && stop_row - row >= 1 && stop_row - row <= step;
+            default: reached = stop_row == row && stop_column - column >= 1 && stop_column - column <= step;
+          endcase
+          if (reached) step = run_operation[run] == 2 ? stop_column - column : stop_row - row;
+          append_run(operations, lengths, run_operation[run], step);
+          if (run_operation[run] != 2) row += step;
+          if (run_operation[run] != 1) column += step;
+        end
+      if (row != stop_row || column != stop_column)
+        return $sformatf("%s: the maximum (%0d, %0d) score %0d lies in chunk %0d of %0d, which sent %0d branch runs, and that chunk's main path does not pass their stop cell (%0d, %0d), so no alignment reaches the maximum",
+                         name, maximum_row, maximum_column, maximum_score, found + 1, chunks, branch_runs, stop_row, stop_column);
+
+      // Then the branch, read forward
+      for (int run = run_chunk.size() - 1; run >= 0; run--)
+        if (run_chunk[run] == found && run_branch[run]) begin
+          append_run(operations, lengths, run_operation[run], run_length[run]);
+          if (run_operation[run] != 2) row += run_length[run];
+          if (run_operation[run] != 1) column += run_length[run];
+        end
+      score = score_runs(job, chunk_row[found], chunk_column[found], score, operations, lengths);
+    end
+    alignments_checked++;
+    if (found >= 0 && found < chunks - 1)
+      $display("note: %s: maximum (%0d, %0d) in chunk %0d of %0d, %0d branch runs", name, maximum_row, maximum_column, found + 1,
+               chunks, branch_runs);
+    if (row != maximum_row || column != maximum_column)
+      return $sformatf("%s: the alignment after the Z-drop ends at (%0d, %0d), the maximum word gives (%0d, %0d)", name, row,
+                       column, maximum_row, maximum_column);
+    if (score != maximum_score)
+      return $sformatf("%s: the alignment after the Z-drop scores %0d, the maximum word gives %0d", name, score, maximum_score);
+    return "";
+  endfunction
+
   // RESULT RING DRIVER AND CHECKER
   typedef struct packed {
     logic        valid;
@@ -519,6 +773,9 @@ module aln_engine_tb;
   int           result_slots_checked = 0;
 
   bit           reset_word_due = 1;
+  bit           reset_word_owed = 0;
+  bit           reset_notes = 1;
+  realtime      last_reset_word_time = 0;
   int           reset_assert_cycle = 0;
   logic [4:0]   engine_id_value = 5'd0;
   int           reset_words_seen = 0;
@@ -534,6 +791,7 @@ module aln_engine_tb;
   endfunction
 
   task automatic accept_reset_word(input logic [4:0] engine, input logic [63:0] word);
+    bit previous;
     // Words of the aborted jobs may still leave in the first cycles of the reset
     if (cycle <= reset_assert_cycle + 3 && aborted_ids.size() != 0 && engine == instance_engine[aborted_ids[0]] &&
         word == expected_word(aborted_ids[0], aborted_index)) begin
@@ -544,16 +802,21 @@ module aln_engine_tb;
       end
       return;
     end
-    if (!rst_n || word != RESET_WORD || (engine != engine_id_value && engine != 5'd0))
+    // So may the reset word of a reset before this one, which software also sees
+    previous = reset_word_owed && cycle <= reset_assert_cycle + 3 && word == RESET_WORD;
+    if ((!rst_n && !previous) || word != RESET_WORD || engine != engine_id_value)
       fail($sformatf("result word %h (%s) engine %0d at cycle %0d, expected the reset word %h with engine %0d after rst_n",
                      word, describe(word), engine, cycle, RESET_WORD, engine_id_value));
-    reset_word_due = 0;
+    if (previous) reset_word_owed = 0;
+    else reset_word_due = 0;
     reset_words_seen++;
+    last_reset_word_time = $realtime;
     credits = 2;
     aborted_ids.delete();
     aborted_index = 0;
     last_result_cycle = cycle;
-    $display("note: reset word at cycle %0d with engine field %0d", cycle, engine);
+    if (reset_notes && previous) $display("note: reset word at cycle %0d with engine field %0d, in the next reset", cycle, engine);
+    else if (reset_notes) $display("note: reset word at cycle %0d with engine field %0d", cycle, engine);
   endtask
 
   task automatic accept_result(input logic [4:0] engine, input logic [63:0] word);
@@ -562,6 +825,7 @@ module aln_engine_tb;
     int          chunk_cycles;
     logic [63:0] wanted;
     bit          chunk_end;
+    string       failure;
 
     if (expected_words == 0)
       fail($sformatf("unexpected result word %h (%s) engine %0d at cycle %0d", word, describe(word), engine, cycle));
@@ -572,6 +836,7 @@ module aln_engine_tb;
                      jobs[instance_job[id]].tag, id, expected_index, cycle, wanted, describe(wanted), instance_engine[id],
                      word, describe(word), engine));
     words_checked++;
+    job_words.push_back(word);
     expected_words--;
     expected_index++;
     last_result_cycle = cycle;
@@ -599,6 +864,9 @@ module aln_engine_tb;
     if (word[63:62] == 2'b10) instance_chunks[id]++;
     if (word[63:62] == 2'b10 && word[24]) credits++;
     if (expected_index == jobs[instance_job[id]].result_count) begin
+      failure = check_alignment(id);
+      if (failure != "") fail(failure);
+      job_words.delete();
       jobs_completed++;
       instance_done[id] = 1;
       previous_job_end_cycle = cycle;
@@ -1068,6 +1336,52 @@ module aln_engine_tb;
     clear_sticky_flags(flags);
   endtask
 
+  // SOFTWARE BRING-UP
+  // After every reset word software writes CONTROL with ENABLE and ARM, waits until STATUS reads PENDING 0 and ARMED
+  // 1, then clears the sticky flags, and starts again at step 1 when another reset word arrives in any step. It never
+  // waits for COMPUTE_RESET. The bring-up must end within 100 cfg_clk cycles of the last reset word: two accesses of at
+  // most 8 cycles, and 30 cycles for the status fields to follow the clk domain, with room for the polling reads.
+  localparam real BRING_UP_BOUND_NS = 1000.0;
+
+  int      bring_up_answered = 0;   // reset words seen when the last bring-up began
+  int      bring_up_step = 0;       // 0 when none is in progress
+  int      bring_up_restarts = 0;
+  realtime bring_up_done_time = 0;
+  real     bring_up_worst_ns = 0.0;
+  string   bring_up_context = "";
+
+  task automatic bring_up();
+    logic [31:0] data;
+    int          seen;
+    real         elapsed;
+    do begin
+      seen = reset_words_seen;
+      bring_up_answered = seen;
+      bring_up_step = 1;
+      register_write(CONTROL, 32'h0000_0003);
+      bring_up_step = 2;
+      data = '0;
+      while (reset_words_seen == seen && (data & (PENDING | ARMED)) != ARMED) begin
+        if ($realtime - last_reset_word_time > BRING_UP_BOUND_NS)
+          fail($sformatf("bring-up timed out: STATUS reads %h at %0.0f ns, %0.0f ns after the reset word, and PENDING 0 with ARMED 1 is due within %0.0f ns%s",
+                         data, $realtime, $realtime - last_reset_word_time, BRING_UP_BOUND_NS, bring_up_context));
+        register_read(STATUS, data);
+      end
+      if (reset_words_seen == seen) begin
+        bring_up_step = 3;
+        register_write(STATUS, STICKY_FLAGS);
+      end
+      if (reset_words_seen != seen) bring_up_restarts++;
+    end while (reset_words_seen != seen);
+    bring_up_step = 0;
+    bring_up_done_time = $realtime;
+    elapsed = $realtime - last_reset_word_time;
+    if (elapsed > BRING_UP_BOUND_NS)
+      fail($sformatf("bring-up timed out: it ended %0.0f ns after the reset word, %0.0f ns allowed%s", elapsed, BRING_UP_BOUND_NS,
+                     bring_up_context));
+    if (elapsed > bring_up_worst_ns) bring_up_worst_ns = elapsed;
+  endtask
+
   // Powers up with both resets, waits for the reset word, then configures, enables and arms the engine
   task automatic power_up(input logic [4:0] engine);
     reset_word_due = 1;
@@ -1087,15 +1401,10 @@ module aln_engine_tb;
     avoided_engines[engine] = 1'b1;
     register_write(ENGINE_ID, {27'd0, engine});
     register_expect(ENGINE_ID, 32'h0000_001F, {27'd0, engine}, "ENGINE_ID read-back");
-
-    // An ARM written before COMPUTE_RESET is readable has no effect
-    wait_status(COMPUTE_RESET, COMPUTE_RESET, "COMPUTE_RESET after power-up");
-    register_write(CONTROL, 32'h0000_0003);
+    bring_up();
     register_expect(CONTROL, 32'h0000_0003, 32'h0000_0001, "CONTROL read-back");
-    wait_status(PENDING | ARMED, ARMED, "ARMED");
-    clear_sticky_flags(STICKY_FLAGS);
     set_counter_base();
-    register_expect(STATUS, STICKY_FLAGS, 32'd0, "sticky flags after power-up");
+    register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after power-up");
   endtask
 
   task automatic print_summary();
@@ -1106,6 +1415,7 @@ module aln_engine_tb;
                overrun_writes);
     else
       $display("traceback words not checked");
+    $display("%0d alignments after a Z-drop checked, %0d of them through a branch", alignments_checked, alignments_branched);
   endtask
 
   // Checks the flags and counters at the end of a run, once no word has arrived for 200 cycles
@@ -1182,6 +1492,9 @@ module aln_engine_tb;
     for (int id = first; id < instance_job.size(); id++)
       $display("review R1: job tag %02h ended after %0d chunks, at most %0d allowed", jobs[instance_job[id]].tag,
                instance_chunks[id], instance_bound[id]);
+
+    // Targets on anti-diagonals 512 and 1024
+    run_case("target512");
   endtask
 
   // Long stretches of a full result ring, with short gaps of light traffic; chunks of the ties case carry far
@@ -1358,10 +1671,12 @@ module aln_engine_tb;
     #(real'($urandom_range(1000)) / 1000.0);
     rst_n = 1'b0;
     reset_assert_cycle = cycle;
+    reset_word_owed = reset_word_due;
     reset_word_due = 1;
     aborted_ids = expected_ids;
     aborted_index = expected_index;
     abort_sweeps();
+    job_words.delete();
     expected_ids.delete();
     expected_index = 0;
     expected_words = 0;
@@ -1373,18 +1688,17 @@ module aln_engine_tb;
     rst_n = 1'b1;
   endtask
 
-  // Words for this engine pass until it is armed again after the reset word
+  // Words for this engine pass until it is armed again after the reset word. No flag but COMPUTE_RESET is set,
+  // since nothing was dropped before the reset and a clear made in it holds.
   task automatic rearm(input int job, input logic [4:0] engine);
     while (reset_word_due) @(negedge clk);
     settle_status();
-    register_expect(STATUS, ARMED | BUSY | COMPUTE_RESET | JOBS_HELD, COMPUTE_RESET, "STATUS after rst_n");
+    register_expect(STATUS, ARMED | BUSY | STICKY_FLAGS | JOBS_HELD, COMPUTE_RESET, "STATUS after rst_n");
     push_feed(create_instance(job, engine), 0, jobs[job].feed_count, PASS, 0);
     wait_feed_drained();
-    register_write(STATUS, COMPUTE_RESET);
-    register_write(CONTROL, 32'h0000_0003);
-    wait_status(PENDING | ARMED, ARMED, "ARMED");
+    bring_up();
     set_counter_base();
-    register_expect(STATUS, STICKY_FLAGS, 32'd0, "COMPUTE_RESET cleared");
+    register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after the bring-up");
   endtask
 
   task automatic test_resets();
@@ -1541,6 +1855,111 @@ module aln_engine_tb;
     $display("%0d reset words seen", reset_words_seen);
   endtask
 
+  // CLK RESETS AGAINST THE BRING-UP
+  // A first rst_n pulse, then a second one asserted at a swept time after the first release, so that it meets the
+  // wait for the first reset word and each step of the bring-up; every third point adds a third pulse. Software is
+  // driven by the reset words alone. After the last one the bring-up must end in time, STATUS must read ARMED with
+  // no flag, and a job must return the model's words.
+  localparam int REARM_POINTS = 80;
+  localparam int REARM_LONGEST_PULSE = 24;
+
+  bit software_stop = 0;
+
+  task automatic software();
+    while (!software_stop) begin
+      if (reset_words_seen != bring_up_answered) bring_up();
+      else @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic wait_brought_up();
+    while (reset_word_due || bring_up_step != 0 || bring_up_answered != reset_words_seen) @(negedge clk);
+  endtask
+
+  task automatic check_rearmed(input int job, input logic [4:0] engine);
+    send_job(job, engine);
+    settle_status();
+    register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after the bring-up");
+    wait_all_done();
+  endtask
+
+  function automatic int job_size(input int job);
+    logic [127:0] word;
+    word = feed_words[jobs[job].feed_first];
+    return int'(word[117:105]) + int'(word[104:92]);
+  endfunction
+
+  task automatic test_rearm();
+    int          job;
+    int          met[5];
+    int          step;
+    int          length;
+    realtime     release_time;
+    real         span_ns;
+    logic [4:0]  engine;
+    string       steps[5];
+    steps = '{"before the reset word", "in step 1", "in step 2", "in step 3", "after the bring-up"};
+    engine = engine_id_value;
+    job = case_first["random"];
+    for (int other = job + 1; other < case_first["random"] + case_count["random"]; other++)
+      if (job_size(other) < job_size(job)) job = other;
+    apply_config(configs[jobs[job].config_index]);
+    foreach (met[index]) met[index] = 0;
+    reset_notes = 0;
+    software_stop = 0;
+    fork
+      software();
+    join_none
+
+    // One pulse alone sets the span of the sweep
+    length = $urandom_range(REARM_LONGEST_PULSE);
+    bring_up_context = $sformatf(", after one rst_n pulse of %0d cycles", length);
+    pulse_compute_reset(length);
+    release_time = $realtime;
+    wait_brought_up();
+    span_ns = bring_up_done_time - release_time + 100.0;
+    $display("note: bring-up done %0.0f ns after the release of rst_n; second resets %0.1f ns apart over %0.0f ns",
+             bring_up_done_time - release_time, span_ns / REARM_POINTS, span_ns);
+    check_rearmed(job, engine);
+
+    for (int point = 0; point < REARM_POINTS; point++) begin
+      length = $urandom_range(REARM_LONGEST_PULSE);
+      bring_up_context = $sformatf(", sweep point %0d, first rst_n pulse %0d cycles", point, length);
+      pulse_compute_reset(length);
+      release_time = $realtime;
+      #(span_ns * point / REARM_POINTS);
+      step = reset_word_due ? 0 : bring_up_answered != reset_words_seen ? 1 : bring_up_step == 0 ? 4 : bring_up_step;
+      met[step]++;
+      length = $urandom_range(REARM_LONGEST_PULSE);
+      bring_up_context = $sformatf("%s, second %0d cycles asserted %0.1f ns after the first release %s", bring_up_context, length,
+                                   $realtime - release_time, steps[step]);
+      pulse_compute_reset(length);
+      if (point % 3 == 2) begin
+        #(real'($urandom_range(int'(span_ns))));
+        length = $urandom_range(REARM_LONGEST_PULSE);
+        bring_up_context = $sformatf("%s, third %0d cycles", bring_up_context, length);
+        pulse_compute_reset(length);
+      end
+      wait_brought_up();
+      if (point == REARM_POINTS - 1) begin
+        settle_status();
+        register_expect(JOBS_DONE, 32'hFFFF_FFFF, 32'd0, "JOBS_DONE after rst_n");
+        register_expect(WORDS_DROPPED, 32'hFFFF_FFFF, 32'd0, "WORDS_DROPPED after rst_n");
+        set_counter_base();
+      end
+      check_rearmed(job, engine);
+    end
+    software_stop = 1;
+    reset_notes = 1;
+    bring_up_context = "";
+    $display("note: second resets %s %0d, %s %0d, %s %0d, %s %0d, %s %0d", steps[0], met[0], steps[1], met[1], steps[2],
+             met[2], steps[3], met[3], steps[4], met[4]);
+    $display("note: %0d reset words, %0d bring-ups started again, the longest %0.0f ns after its reset word (%0.0f ns allowed)",
+             reset_words_seen, bring_up_restarts, bring_up_worst_ns, BRING_UP_BOUND_NS);
+    foreach (met[index])
+      if (met[index] < 3) fail($sformatf("the sweep met the bring-up %s only %0d times", steps[index], met[index]));
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string      text;
@@ -1585,7 +2004,18 @@ module aln_engine_tb;
         result_traffic_percent = 30;
         names = '{"misc"};
       end
-      "moves", "ties", "extreme", "zdrop", "target512", "review_r1": names = '{test_name};
+      "rearm": begin
+        feed_traffic_percent = 30;
+        result_traffic_percent = 30;
+        watchdog_cycles = 200000;
+        names = '{"random"};
+      end
+      "zdrop": begin
+        watchdog_cycles = 120000;
+        names = '{"zdrop"};
+      end
+      "review_r1": names = '{"review_r1", "target512"};
+      "moves", "ties", "extreme", "target512": names = '{test_name};
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     foreach (names[i]) load_case(names[i]);
@@ -1608,6 +2038,7 @@ module aln_engine_tb;
       "traffic": test_traffic();
       "overflow": test_overflow();
       "resets": test_resets();
+      "rearm": test_rearm();
       default: run_case(test_name);
     endcase
     if (test_name != "resets") finish_run();

@@ -292,5 +292,9 @@ report_sram_advances ss
 report_sram_advances ff
 eco_figures "clock mended"
 
+# The round's detailed route stopped with DRT-1231 (result_station/fifo/storage[6][16]/SI
+# without an access point) after ripping up a kept net beside a rerouted one, the tile's
+# failure of run clean-rebuild (run zdrop-branch). Every net is routed again on its guides.
+set eco_reroute_all 1
 source flow/common/eco_repair.tcl
 source flow/engine/eco_opens.tcl

@@ -8,6 +8,7 @@ source flow/engine/eco_session.tcl
 # routes on their extracted wires, which gives the routed margin, and repairs once more what
 # misses there, with the same margins.
 set removed 0
+set eco_reroute_all 1
 global_route -start_incremental
 source flow/common/eco_repair.tcl
 source flow/engine/eco_opens.tcl
