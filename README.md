@@ -16,11 +16,27 @@ band, the base buffers and control in the west region. The routed tile of
 the same run is in `doc/images/tile_routed.png`, the placed engine in
 `doc/images/engine_placed.png`.
 
-Both levels are **signed off** at the specification's targets and the locked
-outline limits: run `closure-rebuild` rebuilt them from an empty build folder
-with the steps of `make signoff`, and `signoff run --record` gives SIGNOFF
-PASS for the tile (27 checks) and the engine (29 checks); every own check
-passes. See Release 1.0 below for what is closed and what is open.
+**Status at commit `074d240`.** Three design faults were mended in the RTL
+(commit `ff37ff9`): a Z-drop maximum that lay off the walk of an earlier cut
+chunk (the walker now also sends the branch from the maximum), a bring-up
+that two close `clk` resets could hang (the reset word waits until `ARM`
+counts again), and a ring slot that an `rst_n` assertion between edges could
+tear (the `clk` domain's reset passes a third synchronizer register). The
+changes are in the engine's top only; the tile's RTL is unchanged.
+
+- Tile: rebuilt from an empty build folder by the committed flow in run
+  `zdrop-branch`; `signoff run signoff/tile.toml --record` gives **SIGNOFF
+  PASS** (27 checks), figure for figure as `closure-rebuild`.
+- Engine: the mended RTL passes the bench (12 runs, including the new
+  `+test=rearm`), the model check and `make ring-reset-timing`, but its
+  layout in run `zdrop-branch` is not finished, so the engine of the current
+  RTL is **not signed off**. Its routed database before the ECO had setup
+  -68.0 ps at SS and hold -16.4 ps at FF; the ECO round's repair predicted
+  +5.0 / -1.4 ps before its route, which stopped with DRT-1231 and is being
+  run again with every net rerouted (`runs/zdrop-branch.rst`).
+
+The engine figures in the table below come from run `closure-rebuild`, the
+engine before these mends, and stand until the new layout replaces them.
 
 ## Targets and measured results
 
@@ -169,8 +185,22 @@ figures.
 
 ## Open
 
-`signoff/pending` is empty: no sign-off item and no own check misses. What
-stays open, and the weaknesses that the runs showed:
+`signoff/pending` is empty, but the engine of the current RTL has no routed
+database yet, so its sign-off is open (see Status at the top). What stays
+open, and the weaknesses that the runs showed:
+
+- Branch walk coverage. Every branch in the cases is a single M run: a
+  branch that reaches the anchor, holds a gap or stops in state E or F, and a
+  cut chunk that raised the maximum but sends no branch, are not exercised
+  on the RTL. The bench's collector check compares words only after they
+  match the model, so it catches only faults that the model shares.
+- Bring-up sweep. `+test=rearm` places the second reset densely over about
+  380 ns after the first release, reaches step 3 of the bring-up about 9
+  times a run, and uses one `cfg_clk` phase a run.
+- The `cfg_clk` domain keeps the two-register synchronizer, whose assertion
+  reaches the register port with the pin (interface, Register port).
+- The third synchronizer register alone resolves the assertion of `rst_n`;
+  no MTBF figure is given.
 
 - SRAM clock aim. The tree aims every SRAM 60 to 80 ps ahead of its writers
   at SS; on the final engine of `closure-rebuild` the advance runs from 47.2
@@ -226,6 +256,16 @@ test, and is named in the commit that makes it. Changes since the freeze:
   mux). The stall case of the bench gained short bursts of a full result
   ring, since a column stage that did not hold in a stalled cycle passed the
   old case.
+- The walker's second head (the branch from the running maximum) and its
+  five-entry run queue, the band controller's record of a maximum raised in
+  the chunk, bit 41 of the CIGAR run word. Reason: a failing case, the
+  maximum (184,184) of a Z-drop job off the walk of its cut chunk, now in
+  the zdrop case and the bench's collector check (review D4).
+- The reset word waits for the `clk` domain's unlock. Reason: two close
+  `clk` resets hung the bring-up (`+test=rearm`, review F1).
+- A third register in the `clk` reset synchronizer. Reason: the stations'
+  insert and take decisions saw the asynchronous assertion of `rst_n`
+  (`make ring-reset-timing`, 71 paths on the design before, review F2).
 
 ## Own checks
 
