@@ -34,3 +34,19 @@ The ECO's detailed route ripped up a kept net beside a rerouted one, the
 tile's failure of run ``clean-rebuild``, and stopped. Both engine ECO rounds
 now route every net again on its guides (``eco_reroute_all``, as the tile
 does), and the run continues from the routed database with 14 threads.
+
+The ECO round then routed without error. Its second round (``eco_retime``)
+started from -10.3 ps setup at SS and -15.0 ps hold at FF on extracted
+wires. The final stage report:
+
+.. code-block:: text
+
+   setup WNS at SS        6.6 ps
+   setup TNS at SS        0.0 ps
+   hold WNS at FF        -0.4 ps
+   hold TNS at FF        -0.4 ps
+   cells                48900 (taps and fill aside)
+
+Not run: the engine's views, ``signoff run signoff/engine.toml``, the own
+checks on the routed engine and the hand-off. The hold miss of 0.4 ps at FF
+stays open for an ECO on the routed database.

@@ -28,12 +28,12 @@ changes are in the engine's top only; the tile's RTL is unchanged.
   `zdrop-branch`; `signoff run signoff/tile.toml --record` gives **SIGNOFF
   PASS** (27 checks), figure for figure as `closure-rebuild`.
 - Engine: the mended RTL passes the bench (12 runs, including the new
-  `+test=rearm`), the model check and `make ring-reset-timing`, but its
-  layout in run `zdrop-branch` is not finished, so the engine of the current
-  RTL is **not signed off**. Its routed database before the ECO had setup
-  -68.0 ps at SS and hold -16.4 ps at FF; the ECO round's repair predicted
-  +5.0 / -1.4 ps before its route, which stopped with DRT-1231 and is being
-  run again with every net rerouted (`runs/zdrop-branch.rst`).
+  `+test=rearm`), the model check and `make ring-reset-timing`. Its layout in
+  run `zdrop-branch` reached the final stage: setup +6.6 ps at SS, hold
+  -0.4 ps at FF on one endpoint (TNS -0.4 ps), final stage report. With a
+  hold miss and no sign-off run yet, the engine of the current RTL is **not
+  signed off**; the next work is a hold ECO on the routed database, then the
+  views, the sign-off command and the own checks (`runs/zdrop-branch.rst`).
 
 The engine figures in the table below come from run `closure-rebuild`, the
 engine before these mends, and stand until the new layout replaces them.
@@ -185,8 +185,9 @@ figures.
 
 ## Open
 
-`signoff/pending` is empty, but the engine of the current RTL has no routed
-database yet, so its sign-off is open (see Status at the top). What stays
+`signoff/pending` is empty, but the engine of the current RTL misses hold by
+0.4 ps at FF in its final stage report and has not been through the sign-off
+command, so its sign-off is open (see Status at the top). What stays
 open, and the weaknesses that the runs showed:
 
 - Branch walk coverage. Every branch in the cases is a single M run: a
