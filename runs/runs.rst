@@ -208,3 +208,25 @@ routing.
      - 37,863
      - 648.70 x 289.71
      - `closure-rebuild <closure-rebuild.rst>`__
+   * - zdrop-branch (tile)
+     - tile, RTL unchanged, from an empty build folder by the committed flow
+     - detailed route, ECO, final, GDS, views; sign-off run
+     - +8.4
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `zdrop-branch <zdrop-branch.rst>`__
+   * - zdrop-branch (engine)
+     - engine with the branch walk and the reset mends, from an empty build folder
+     - detailed route, two ECO rounds, final, GDS; no views, no sign-off run
+     - +6.6
+     - 0.0
+     - -0.4
+     - 0
+     - not counted
+     - 48,900
+     - 648.70 x 289.71
+     - `zdrop-branch <zdrop-branch.rst>`__

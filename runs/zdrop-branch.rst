@@ -50,3 +50,6 @@ wires. The final stage report:
 Not run: the engine's views, ``signoff run signoff/engine.toml``, the own
 checks on the routed engine and the hand-off. The hold miss of 0.4 ps at FF
 stays open for an ECO on the routed database.
+
+The routed engine is in ``doc/images/engine_routed_zdrop_branch.png``; the
+DRC count of its final route was not read this session.
