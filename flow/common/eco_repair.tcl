@@ -43,6 +43,42 @@ eco_figures "after slew buffers"
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 5
+
+# LEFTOVER HOLD ENDPOINTS
+# repair_timing -hold can leave endpoints short of its margin (RSZ-0064), and the setup repair
+# after it can take hold back. Run zdrop-branch's last round ended at -0.4 ps of hold at FF on
+# one endpoint once its new cells were routed. Each register or macro input still under
+# leftover_hold_target at FF after both repairs, with more than leftover_setup_reserve of setup
+# at SS, gets a buffer of its own just ahead of the pin (about 10 ps at FF). At most
+# leftover_hold_limit endpoints are taken, worst first; more than that is the repair's work,
+# and the count is printed.
+set leftover_hold_target [expr {$hold_margin / 2.0}] ;# ps at FF
+set leftover_setup_reserve 60 ;# ps at SS
+set leftover_hold_limit 50
+set leftover_hold_buffer BUFx2_ASAP7_75t_R
+set leftover_ends [find_timing_paths -path_delay min -scenes ff -slack_max $leftover_hold_target \
+  -group_path_count [expr {4 * $leftover_hold_limit}] -endpoint_path_count 1 -sort_by_slack]
+# The path ends go stale once a buffer changes the graph, so only their pins' names are kept.
+set leftover_pins {}
+foreach path_end $leftover_ends {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port]} continue
+  lappend leftover_pins [sta::get_full_name $pin]
+}
+set leftover_short [llength $leftover_pins]
+set leftover_delayed 0
+foreach pin_name $leftover_pins {
+  if {$leftover_delayed >= $leftover_hold_limit} break
+  set pin [sta::find_pin $pin_name]
+  if {[get_property $pin slack_max] <= $leftover_setup_reserve} continue
+  insert_buffer -net [sta::get_full_name [$pin net]] -load_pins [list $pin_name] -buffer_cell $leftover_hold_buffer \
+    -buffer_name ${eco_output}_hold_fix_${leftover_delayed}_ -net_name ${eco_output}_hold_fix_${leftover_delayed}_net
+  puts "eco: $pin_name: [format %.1f [get_property $pin slack_min]] ps of hold after its buffer"
+  incr leftover_delayed
+}
+puts [format "eco: %s%d register or macro inputs under %.1f ps of hold at FF after repair, %d given a buffer" \
+  [expr {[llength $leftover_ends] == 4 * $leftover_hold_limit ? "at least " : ""}] \
+  $leftover_short $leftover_hold_target $leftover_delayed]
 eco_figures "repaired, before legalization"
 
 # LEGALIZATION
