@@ -202,9 +202,11 @@ After a Z-drop the collector takes the chunk whose anti-diagonals hold the
 maximum's cell. The alignment is the CIGAR of the chunks before it, then that
 chunk's main path from its anchor to the cell where its branch stopped (the
 maximum's cell when the chunk sent no branch run), then the branch read
-forward. It ends at the maximum's cell with the maximum's score, as if the
-bases had fallen in one chunk. When the maximum lies in the Z-drop chunk,
-that chunk is walked from its chunk best, which is the maximum's cell.
+forward. It ends at the maximum's cell with the maximum's score. Each chunk
+starts in state H at its anchor (Chunk geometry), so the alignment is scored
+chunk by chunk, and a gap that crosses a cut is charged its open again in
+the next chunk. When the maximum lies in the Z-drop chunk, that chunk is
+walked from its chunk best, which is the maximum's cell.
 
 Traceback walk
 ~~~~~~~~~~~~~~

@@ -432,7 +432,8 @@ def check_vectors(model, paths, verbose, width=aln_model.BAND_WIDTH):
 def collect_alignment(words):
     """The collector's alignment of a Z-drop job from its result words (specification, Chunk end).
 
-    Returns the operations end to start and the maximum word's cell and score, or None for other jobs.
+    Returns the alignment as one list of operations a chunk, chunks in job order and each list end
+    to start, and the maximum word's cell and score, or None for other jobs.
     """
     chunks = []
     main = []
@@ -481,10 +482,9 @@ def collect_alignment(words):
     if stop not in path:
         raise ValueError("the branch stops at %s, off the main path of the chunk at %s"
                          % (stop, anchors[holder]))
-    operations = branch_operations + main_operations[path.index(stop):]
-    for number in range(holder - 1, -1, -1):
-        operations += expand(chunks[number][0])
-    return operations, maximum
+    segments = [expand(chunks[number][0]) for number in range(holder)]
+    segments.append(branch_operations + main_operations[path.index(stop):])
+    return segments, maximum
 
 
 def check_collector(model, paths, verbose, width=aln_model.BAND_WIDTH):
@@ -506,7 +506,7 @@ def check_collector(model, paths, verbose, width=aln_model.BAND_WIDTH):
             if collected is None:
                 continue
             jobs += 1
-            operations, maximum = collected
+            segments, maximum = collected
             descriptor = aln_model.decode_descriptor(feed[0])
             query = []
             reference = []
@@ -514,7 +514,11 @@ def check_collector(model, paths, verbose, width=aln_model.BAND_WIDTH):
                 query_codes, reference_codes = aln_model.decode_base_word(word)
                 query.extend(query_codes)
                 reference.extend(reference_codes)
-            rescored, end = rescore(scoring, query, reference, (0, 0), descriptor.start_score, operations)
+            # Every chunk starts in state H at its anchor, so a gap across a cut opens again.
+            rescored = descriptor.start_score
+            end = (0, 0)
+            for segment in segments:
+                rescored, end = rescore(scoring, query, reference, end, rescored, segment)
             if end != maximum[:2] or rescored != maximum[2]:
                 failures += 1
                 if verbose:

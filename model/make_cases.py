@@ -28,6 +28,7 @@ class Job:
         self.note = note
         self.record = None
         self.feed = None
+        self.classes = None
 
 
 class Case:
@@ -95,6 +96,7 @@ def run_job(scoring, job, tag):
         padding = table.__getitem__
     job.feed = model.encode_job(tag, job.query, job.reference, job.start_score, job.word_count, padding)
     job.record = model.run_job_words(job.feed, scoring)
+    job.classes = None
     return job.record
 
 
@@ -220,7 +222,7 @@ def zdrop_for_diagonal(profile, chunk_index, diagonal):
 
 
 class TracedBand(model.Band):
-    """A band that keeps its top and traceback bits for every anti-diagonal."""
+    """A band that keeps its top, traceback bits, valid cells and best cell for every anti-diagonal."""
 
     bands = []
 
@@ -228,12 +230,16 @@ class TracedBand(model.Band):
         super().__init__(*arguments, **keywords)
         self.tops = [0]
         self.bits = [None]
+        self.valid = [[True] + [False] * (self.width - 1)]
+        self.bests = [(0, self.start_score)]
         TracedBand.bands.append(self)
 
     def step(self, diagonal, move):
         result = super().step(diagonal, move)
         self.tops.append(self.top)
         self.bits.append(result[0])
+        self.valid.append(result[1])
+        self.bests.append((result[2], result[3]))
         return result
 
 
@@ -275,6 +281,161 @@ def ambiguous_matches(scoring, job):
 def cut_index(chunk):
     """PE of a cut chunk's end cell."""
     return chunk.end[0] - chunk.origin[0] - sum(chunk.moves)
+
+
+def zdrop_after_peak(scoring, job, chunk_index):
+    """Scoring whose Z ends the job in chunk chunk_index at the first anti-diagonal past that chunk's peak."""
+    profile, bests = drop_profile(scoring, job)
+    if chunk_index >= len(profile):
+        return None
+    peak = max(range(len(bests[chunk_index])), key=lambda diagonal: (bests[chunk_index][diagonal], -diagonal))
+    for diagonal in range(peak + 1, len(profile[chunk_index])):
+        zdrop = zdrop_for_diagonal(profile, chunk_index, diagonal)
+        if zdrop is not None:
+            return model.Scoring(scoring.match, scoring.mismatch, scoring.gap_open, scoring.gap_extend,
+                                 scoring.ambiguous, zdrop)
+    return None
+
+
+# Z-DROP CLASSES
+BACK_STEP = {model.OP_M: (1, 1), model.OP_I: (1, 0), model.OP_D: (0, 1)}
+ARRIVAL_STATE = {model.OP_M: "H", model.OP_I: "E", model.OP_D: "F"}
+ZDROP_CLASSES = (
+    "maximum at the anchor",
+    "maximum in the dropping chunk",
+    "maximum on the cut cell",
+    "maximum on the main walk",
+    "branch meets the main walk in H",
+    "branch meets the main walk in E",
+    "branch meets the main walk in F",
+    "branch reaches the anchor",
+    "branch in chunk 2 or later",
+    "gap across a cut before the maximum's chunk",
+)
+UNRAISED_CLASS = "cut chunk after a raise, best off its walk"
+
+
+def path_cells(cell, operations):
+    """Job cells of a walk from cell, one more than its operations."""
+    cells = [cell]
+    for operation in operations:
+        rows, columns = BACK_STEP[operation]
+        cells.append((cells[-1][0] - rows, cells[-1][1] - columns))
+    return cells
+
+
+def maximum_chunk(record):
+    """Chunk whose anti-diagonals hold the job's maximum, or None for the job's anchor."""
+    row, column, _ = record.maximum
+    holder = None
+    for index, chunk in enumerate(record.chunks):
+        if sum(chunk.origin) < row + column <= sum(chunk.origin) + model.CHUNK_DIAGONALS:
+            holder = index
+    return holder
+
+
+def zdrop_classes(record):
+    """Classes of ZDROP_CLASSES that a Z-drop job reaches, from the model's chunk records."""
+    chunks = record.chunks
+    found = set()
+    if chunks[-1].reason != model.REASON_ZDROP:
+        return found
+    holder = maximum_chunk(record)
+    if holder is None:
+        found.add("maximum at the anchor")
+        return found
+    chunk = chunks[holder]
+    maximum = record.maximum[:2]
+    if holder == len(chunks) - 1:
+        found.add("maximum in the dropping chunk")
+        collected = chunk.operations[::-1]
+    else:
+        stop = path_cells(maximum, chunk.branch)[-1]
+        if maximum == chunk.end:
+            found.add("maximum on the cut cell")
+        elif not chunk.branch:
+            found.add("maximum on the main walk")
+        elif stop == chunk.origin:
+            found.add("branch reaches the anchor")
+        else:
+            found.add("branch meets the main walk in " + ARRIVAL_STATE[chunk.branch[-1]])
+        if chunk.branch and holder > 0:
+            found.add("branch in chunk 2 or later")
+        cells = path_cells(chunk.end, chunk.operations)
+        expect(stop in cells, "zdrop: the branch stops at %s, off the main walk of the chunk at %s"
+               % (stop, chunk.origin))
+        passed = cells.index(stop)
+        collected = chunk.operations[passed:][::-1] + chunk.branch[::-1]
+
+    # Gap runs that meet at a cut, in the collector's order
+    pieces = [earlier.operations[::-1] for earlier in chunks[:holder]] + [collected]
+    for before, after in zip(pieces, pieces[1:]):
+        if before and after and before[-1] == after[0] != model.OP_M:
+            found.add("gap across a cut before the maximum's chunk")
+    return found
+
+
+def unraised_branches(scoring, job):
+    """Cut chunks that keep a maximum raised earlier in the job, where a branch from the chunk best would send runs.
+
+    Such a chunk must send no branch, so a raise flag that is not cleared between chunks shows as branch runs.
+    """
+    if not any(chunk.reason == model.REASON_CUT for chunk in job.record.chunks[1:]):
+        return []
+    TracedBand.bands = []
+    descriptor = model.Descriptor(0, len(job.query), len(job.reference), job.start_score,
+                                  (max(len(job.query), len(job.reference)) + 20) // 21)
+    runner = TracingRunner(scoring)
+    record = runner.run(descriptor, job.query, job.reference)
+    maximum = job.start_score
+    found = []
+    for number, (chunk, band) in enumerate(zip(record.chunks, TracedBand.bands)):
+        chunk_maximum = max(chunk.bests[1:], default=maximum)
+        if chunk.reason == model.REASON_CUT and number > 0 and maximum > record.chunks[0].start_score \
+                and chunk_maximum <= maximum:
+            best = (0, 0, chunk.start_score)
+            for diagonal in range(1, chunk.diagonals + 1):
+                index, score = band.bests[diagonal]
+                if score > best[2]:
+                    best = (diagonal, index, score)
+            if best[0] > 0:
+                end_index = chunk.end[0] - chunk.origin[0] - band.tops[chunk.diagonals]
+                _, branch, _ = runner.walk_heads(band.bits, band.valid, [model.RIGHT] + chunk.moves,
+                                                 chunk.diagonals, end_index, best[:2])
+                if branch:
+                    found.append(number)
+        maximum = max(maximum, chunk_maximum)
+    return found
+
+
+def job_classes(scoring, job):
+    if job.classes is None:
+        job.classes = zdrop_classes(job.record)
+        if unraised_branches(scoring, job):
+            job.classes.add(UNRAISED_CLASS)
+    return job.classes
+
+
+def class_counts(case):
+    counts = dict.fromkeys(ZDROP_CLASSES + (UNRAISED_CLASS,), 0)
+    for scoring, job in case.jobs():
+        for name in job_classes(scoring, job):
+            counts[name] += 1
+    return counts
+
+
+def directed_job(case, scoring, build, chunk_index, wanted, note, seeds=range(20)):
+    """First seed whose job, with Z set to drop past the peak of chunk chunk_index, reaches every class wanted."""
+    for seed in seeds:
+        query, reference = build(random.Random(seed))
+        chosen = zdrop_after_peak(scoring, Job(query, reference), chunk_index)
+        if chosen is None:
+            continue
+        job = Job(query, reference, note="%s (seed %d)" % (note, seed))
+        run_job(chosen, job, 0)
+        if set(wanted) <= job_classes(chosen, job):
+            return case.add(chosen, job)
+    raise AssertionError("zdrop: no seed reaches " + ", ".join(wanted))
 
 
 # CASES
@@ -531,6 +692,80 @@ def zdrop_case():
         query = stretch + random_bases(local, 273 - len(stretch) - local.randint(0, 4))
         reference = stretch + random_bases(local, 273 - len(stretch) - local.randint(0, 4))
         case.add(model.Scoring(zdrop=local.randint(30, 120)), Job(query, reference, note="peak then noise %d" % index))
+
+    # DIRECTED BRANCH CLASSES
+    # The query holds a head and a stretch S. The reference holds the head, a few skipped bases, the first bases
+    # of S, unrelated bases and the whole of S. The maximum lies at the end of the short copy, but the cut cell
+    # is reached through one long deletion and the whole copy, so the branch climbs the short copy back into
+    # that deletion. Swapping query and reference turns the deletion into an insertion.
+    def fork(generator, head_length, skipped, shared, stretch_length, tail_length):
+        head = random_bases(generator, head_length)
+        stretch = random_bases(generator, stretch_length)
+        query = head + stretch + random_bases(generator, tail_length)
+        reference = (head + random_bases(generator, skipped) + stretch[:shared] + random_bases(generator, 20)
+                     + stretch + random_bases(generator, tail_length))
+        return query, reference
+
+    def fork_swapped(generator):
+        query, reference = fork(generator, 60, 10, 40, 90, 200)
+        return reference, query
+
+    directed_job(case, DEFAULT, lambda generator: fork(generator, 60, 10, 40, 90, 200), 1,
+                 ["branch meets the main walk in F"], "branch joins the main walk's deletion")
+    directed_job(case, DEFAULT, fork_swapped, 1, ["branch meets the main walk in E"],
+                 "branch joins the main walk's insertion")
+
+    # A head of 256 bases makes chunk 1 exact, so chunk 2 starts at its end and holds the fork with no skip.
+    # Its main walk comes back along row 0 and the branch down the diagonal, and they share only the anchor.
+    directed_job(case, DEFAULT, lambda generator: fork(generator, 256, 0, 100, 190, 260), 2,
+                 ["branch in chunk 2 or later", "branch reaches the anchor"], "branch in chunk 2 back to its anchor")
+
+    # The insertion fork after an exact chunk 1, so that a branch of chunk 2 joins a gap
+    def exact_then_fork_swapped(generator):
+        stretch = random_bases(generator, 256)
+        query, reference = fork(generator, 60, 10, 40, 90, 200)
+        return stretch + reference, stretch + query
+
+    directed_job(case, DEFAULT, exact_then_fork_swapped, 2,
+                 ["branch in chunk 2 or later", "branch meets the main walk in E"],
+                 "branch in chunk 2 joins the main walk's insertion")
+
+    # An exact stretch of 256 bases puts the maximum on the cut cell, unless the tails raise it again
+    def exact_then_noise(generator):
+        stretch = random_bases(generator, 256)
+        return stretch + random_bases(generator, 150), stretch + random_bases(generator, 150)
+
+    directed_job(case, DEFAULT, exact_then_noise, 1, ["maximum on the cut cell"], "maximum on the cut cell")
+
+    # After the peak every second base differs, a slow fall that keeps the walk on the diagonal through it to
+    # the cut at (256, 256). Chunk 2 then climbs an exact stretch of 36 bases, which stays below the maximum, and
+    # must send no branch from that chunk best.
+    def peak_then_half_match(generator):
+        stretch = random_bases(generator, 150)
+        tail = random_bases(generator, 106)
+        changed = [(base + generator.randint(1, 3)) % 4 if index % 2 == 0 else base
+                   for index, base in enumerate(tail)]
+        second = random_bases(generator, 36)
+        return (stretch + tail + second + random_bases(generator, 400),
+                stretch + changed + second + random_bases(generator, 400))
+
+    directed_job(case, DEFAULT, peak_then_half_match, 2, ["maximum on the main walk", UNRAISED_CLASS],
+                 "maximum on the main walk, then a chunk below it")
+
+    # A deletion of 40 T from d = 493 crosses the cut, and the stretch after it raises the maximum in chunk 2.
+    # No base next to the deletion is a T, so it cannot slide, and e = 1 keeps it the best path over the
+    # mismatches beside it. On d = 512 the deletion ties the insertion of the same length and wins as the lower
+    # PE. Tails of A and C against G and T end the job soon after the peak. Chunk 2 opens the gap again from its
+    # anchor, so the maximum's score is q below that of the joined alignment scored with one gap of 40.
+    def deletion_across_cut(generator):
+        head = random_bases(generator, 245) + [generator.randint(0, 2)]
+        stretch = random_bases(generator, 60, (0, 1, 2))
+        return (head + stretch + random_bases(generator, 100, (0, 1)),
+                head + [3] * 40 + stretch + random_bases(generator, 100, (2, 3)))
+
+    cheap_gap = model.Scoring(match=2, mismatch=8, gap_open=4, gap_extend=1, ambiguous=1)
+    directed_job(case, cheap_gap, deletion_across_cut, 1, ["gap across a cut before the maximum's chunk"],
+                 "deletion across the cut")
     return case
 
 
@@ -647,6 +882,8 @@ def check_intent(case):
         target = records[4].descriptor.query_length + records[4].descriptor.reference_length
         expect(chunks[4][-1].reason == model.REASON_ZDROP and chunks[4][-1].diagonals == target,
                "zdrop: no drop on the target anti-diagonal")
+        missing = [name for name, count in class_counts(case).items() if count == 0]
+        expect(not missing, "zdrop: no job reaches " + ", ".join(missing))
     if name == "target512":
         expect([len(record.chunks) for record in records] == [1, 2], "target512: chunk count")
         expect(all(record.chunks[-1].reason == model.REASON_TARGET and record.chunks[-1].diagonals == 512
@@ -683,6 +920,9 @@ def main():
         if case.name not in TRACEBACK_SKIPPED:
             write_traceback(case, arguments.output)
         print(summary(case))
+        if case.name == "zdrop":
+            for name, count in class_counts(case).items():
+                print("  %-46s %d jobs" % (name, count))
         if arguments.verify:
             jobs, failures = model.check_vector_file(path)
             expect(failures == 0, "%s: %d jobs differ on reading back" % (path, failures))
