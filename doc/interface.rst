@@ -207,14 +207,22 @@ Arming
 
 After a ``clk`` reset the engine is disarmed: it takes nothing off the feed
 ring. A write of ``CONTROL`` with ``ARM`` set arms it once that write has
-reached the ``clk`` domain. The engine sends its reset word only once the
-``clk`` domain accepts ``ARM`` again, which waits for a status transfer to the
-register file and a configuration transfer back. An ``ARM`` written after the
-reset word therefore always counts, and one written before it may have no
-effect. Software arms the engine after every reset word (integration notes,
-Resets and configuration). Only a ``clk`` reset disarms the engine. Clearing
-``ENABLE`` does not, and neither does a ``cfg_clk`` reset. Power-up also sets
-``COMPUTE_RESET``.
+reached the ``clk`` domain. The register file sees the reset in the first
+status transfer after it, sets ``COMPUTE_RESET`` in that cycle and cancels
+every ``ARM`` written before. Such an ``ARM`` never counts, even when it
+reaches the ``clk`` domain after the reset has ended. An ``ARM`` written
+before or during the reset therefore has no effect, and when
+``COMPUTE_RESET`` was clear before the reset, neither has one written before
+a ``STATUS`` read that still shows it clear.
+
+The engine sends its reset word only once the ``clk`` domain accepts ``ARM``
+again, which waits for that status transfer and a configuration transfer
+back. ``COMPUTE_RESET`` is therefore set when the reset word arrives, unless a
+clear was written after the reset began, and an ``ARM`` written after the
+reset word always counts. Software arms the engine after every reset word
+(integration notes, Resets and configuration). Only a ``clk`` reset disarms
+the engine. Clearing ``ENABLE`` does not, and neither does a ``cfg_clk``
+reset. Power-up also sets ``COMPUTE_RESET``.
 
 Where requests meet
 -------------------

@@ -164,6 +164,20 @@ module aln_engine_tb;
   int            job_chunk_count[$];
   bit            traceback_check = 1;
 
+  // Z-drop jobs by the place of the maximum's cell, counted from the case files and from the RTL's words
+  localparam int CLASS_NONE   = -1;
+  localparam int CLASS_DROP   = 0;
+  localparam int CLASS_ANCHOR = 1;
+  localparam int CLASS_BRANCH = 2;
+  localparam int CLASS_PASSED = 3;
+  localparam int CLASSES      = 4;
+
+  string class_names[CLASSES] = '{"in the dropping chunk", "at the anchor", "in an earlier chunk, reached by branch runs",
+                                  "in an earlier chunk, on its main path"};
+  int    case_classes[string];          // jobs of each class in a case file, keyed by name and class
+  int    classes_required[CLASSES];     // held by the case files run whole
+  int    classes_checked[CLASSES];      // checked on the RTL's words
+
   task automatic load_case(input string name);
     string        path;
     string        line;
@@ -234,8 +248,27 @@ module aln_engine_tb;
     if (!ended || feed_left != 0 || result_left != 0) fail($sformatf("%s ends early", path));
     case_count[name] = jobs.size() - case_first[name];
     if (case_count[name] == 0) fail($sformatf("%s holds no job", path));
-    $display("case %s: %0d jobs", name, case_count[name]);
     if (traceback_check) load_traceback(name);
+    check_case_file(name);
+  endtask
+
+  // The collector check on the expected words of every job, so that the case file is judged apart from the RTL
+  task automatic check_case_file(input string name);
+    logic [63:0] words[$];
+    string       failure;
+    int          kind;
+    int          count[CLASSES];
+    foreach (count[index]) count[index] = 0;
+    for (int job = case_first[name]; job < case_first[name] + case_count[name]; job++) begin
+      words.delete();
+      for (int index = 0; index < jobs[job].result_count; index++) words.push_back(result_words[jobs[job].result_first + index]);
+      failure = check_alignment(job, $sformatf("job tag %02h", jobs[job].tag), words, kind);
+      if (failure != "") fail($sformatf("case file %s: %s", name, failure));
+      if (kind != CLASS_NONE) count[kind]++;
+    end
+    foreach (count[index]) case_classes[$sformatf("%s %0d", name, index)] = count[index];
+    $display("case %s: %0d jobs, Z-drop with the maximum %s %0d, %s %0d, %s %0d, %s %0d", name, case_count[name],
+             class_names[0], count[0], class_names[1], count[1], class_names[2], count[2], class_names[3], count[3]);
   endtask
 
   // Each job of the case gives its chunks, each chunk a line of TILES words per anti-diagonal from d = 1
@@ -345,6 +378,7 @@ module aln_engine_tb;
   int credits = 2;
   int last_result_cycle = 0;
   int jobs_completed = 0;
+  int jobs_since_base = 0;    // jobs ended since the JOBS_DONE base was read
   int words_checked = 0;
   int worst_chunk_cycles = 0;
   int previous_job_end_cycle = -1;
@@ -384,6 +418,17 @@ module aln_engine_tb;
     int           id;
   } feed_slot_t;
 
+  // DISARM WINDOW
+  // From each rst_n assertion until a CONTROL write with ARM, requested after the release, is acknowledged, the
+  // engine is disarmed (Interface, Arming). Descriptors for it are sent in the gaps and must pass untaken.
+  bit          disarm_window = 1;
+  int          reset_pulses = 0;
+  int          probe_percent = 3;
+  logic [4:0]  probe_engine = 5'd0;
+  int          probe_descriptors = 0;
+  bit          probe_hold = 0;
+  bit          early_arm = 0;     // a CONTROL write whose outcome a STATUS read decides
+
   feed_item_t  feed_items[$];
   int          feed_item_position = 0;
   feed_slot_t  feed_history[4];
@@ -412,6 +457,16 @@ module aln_engine_tb;
     feed_item_t item;
     int         job;
     bit         traffic;
+    if (disarm_window && !probe_hold && probe_percent != 0 && feed_items.size() == 0 && $urandom_range(99) < probe_percent) begin
+      slot.valid = 1;
+      slot.engine = probe_engine;
+      slot.data = descriptor(8'hD5, 10, 10, 1);
+      slot.expectation = 2'(PASS);
+      slot.last = 0;
+      slot.id = -2;    // a probe while disarmed
+      probe_descriptors++;
+      return slot;
+    end
     traffic = $urandom_range(99) < feed_traffic_percent;
     if (feed_items.size() != 0 && (feed_items[0].urgent || !traffic)) begin
       item = feed_items[0];
@@ -488,8 +543,13 @@ module aln_engine_tb;
     end
     taken = feed_out_valid !== 1'b1;
     case (int'(slot.expectation))
-      PASS: if (taken) fail($sformatf("feed word for engine %0d (%h) taken at cycle %0d, expected to pass",
-                                      slot.engine, slot.data, cycle - 1));
+      PASS: begin
+        if (taken && slot.id == -2)
+          fail($sformatf("descriptor for engine %0d taken at cycle %0d while disarmed: rst_n asserted at cycle %0d, and no CONTROL write with ARM requested after its release has been acknowledged",
+                         slot.engine, cycle - 1, reset_assert_cycle));
+        if (taken) fail($sformatf("feed word for engine %0d (%h) taken at cycle %0d, expected to pass", slot.engine, slot.data,
+                                  cycle - 1));
+      end
       TAKE: if (!taken) fail($sformatf("feed word for engine %0d (%h) passed at cycle %0d, expected to be taken",
                                        slot.engine, slot.data, cycle - 1));
       DECIDE: begin
@@ -508,16 +568,26 @@ module aln_engine_tb;
   endtask
 
   // ALIGNMENT COLLECTOR
-  // The words of each job are read back as a collector reads them. Each chunk's main runs must lead from its anchor
-  // to its status cell, and score its status score when re-scored from the bases. After a Z-drop the alignment is
-  // built by the collector's rule (specification, Chunk end) and must end at the maximum word's cell with its score.
+  // The words of each job are read back as a collector reads them, once from the case file when it is loaded and
+  // once from the RTL's words. Each chunk's main runs must lead from its anchor to its status cell, and score its
+  // status score when re-scored from the bases. After a Z-drop the alignment is built by the collector's rule
+  // (specification, Chunk end) and must end at the maximum word's cell with its score. Every cell of a main path
+  // scores no more than the running maximum, and a branch must reach a cell that raises it (Traceback walk).
   logic [63:0] job_words[$];
-  int          alignments_checked = 0;
-  int          alignments_branched = 0;
+  string       base_error = "";
 
   function automatic int base_code(input int job, input bit reference, input int position);
+    logic [127:0] descriptor;
     logic [127:0] word;
+    int           limit;
     int           slot;
+    descriptor = feed_words[jobs[job].feed_first];
+    limit = reference ? int'(descriptor[104:92]) : int'(descriptor[117:105]);
+    if (position < 1 || position > limit) begin
+      if (base_error == "")
+        base_error = $sformatf("a path pairs %s base %0d, outside 1 to %0d", reference ? "reference" : "query", position, limit);
+      return 7;
+    end
     word = feed_words[jobs[job].feed_first + 1 + (position - 1) / 21];
     slot = (position - 1) % 21;
     return reference ? int'(word[63 + 3 * slot +: 3]) : int'(word[3 * slot +: 3]);
@@ -529,28 +599,30 @@ module aln_engine_tb;
     return -int'(setting.score[12:8]);
   endfunction
 
-  // Runs in forward order from a chunk's anchor; a run of I or D is one gap
-  function automatic int score_runs(input int job, input int row, input int column, input int start, input int operations[$],
-                                    input int lengths[$]);
+  // Cells of a path from (row, column) in forward order, with the score on reaching each; a run of I or D is one gap
+  function automatic void trace_path(input int job, input int row, input int column, input int start, input int operations[$],
+                                     input int lengths[$], inout int rows[$], inout int columns[$], inout int scores[$]);
     config_t setting;
     int      score;
     setting = configs[jobs[job].config_index];
     score = start;
+    rows.delete();
+    columns.delete();
+    scores.delete();
+    rows.push_back(row);
+    columns.push_back(column);
+    scores.push_back(score);
     foreach (operations[run]) begin
-      if (operations[run] == 0) begin
-        for (int step = 0; step < lengths[run]; step++) begin
-          row++;
-          column++;
-          score += pair_score(setting, base_code(job, 0, row), base_code(job, 1, column));
-        end
-      end
-      else begin
-        score -= int'(setting.score[20:16]) + lengths[run] * int'(setting.score[28:24]);
-        if (operations[run] == 1) row += lengths[run];
-        else column += lengths[run];
+      for (int step = 0; step < lengths[run]; step++) begin
+        if (operations[run] != 2) row++;
+        if (operations[run] != 1) column++;
+        if (operations[run] == 0) score += pair_score(setting, base_code(job, 0, row), base_code(job, 1, column));
+        else score -= (step == 0 ? int'(setting.score[20:16]) : 0) + int'(setting.score[28:24]);
+        rows.push_back(row);
+        columns.push_back(column);
+        scores.push_back(score);
       end
     end
-    return score;
   endfunction
 
   function automatic void append_run(inout int operations[$], inout int lengths[$], input int operation, input int length);
@@ -562,16 +634,49 @@ module aln_engine_tb;
     end
   endfunction
 
-  // Returns a failure text, or an empty string
-  function automatic string check_alignment(input int id);
-    int     job;
-    string  name;
+  // Score at the end of a branch read forward from a cell of the main path, and the highest score on the way. A
+  // first gap of the kind that entered the cell continues that gap, as when the runs are joined.
+  function automatic int follow_branch(input int job, input int row, input int column, input int start, input int entry,
+                                       input int operations[$], input int lengths[$], output int highest);
+    config_t setting;
+    int      score;
+    setting = configs[jobs[job].config_index];
+    score = start;
+    highest = start;
+    foreach (operations[run]) begin
+      for (int step = 0; step < lengths[run]; step++) begin
+        if (operations[run] != 2) row++;
+        if (operations[run] != 1) column++;
+        if (operations[run] == 0) score += pair_score(setting, base_code(job, 0, row), base_code(job, 1, column));
+        else score -= (step == 0 && !(run == 0 && operations[run] == entry) ? int'(setting.score[20:16]) : 0) +
+                      int'(setting.score[28:24]);
+        if (score > highest) highest = score;
+      end
+    end
+    return score;
+  endfunction
+
+  function automatic int peak(input int scores[$]);
+    int highest;
+    highest = scores[0];
+    foreach (scores[index]) if (scores[index] > highest) highest = scores[index];
+    return highest;
+  endfunction
+
+  // Returns a failure text, or an empty string, and the job's class after a Z-drop
+  function automatic string check_alignment(input int job, input string name, input logic [63:0] words[$], output int kind);
+    logic [127:0] descriptor;
+    int     query_length;
+    int     reference_length;
     int     start_score;
     int     chunk;
     int     chunks;
+    bit     ended;
+    int     reason;
     int     chunk_row[$];
     int     chunk_column[$];
     int     chunk_start[$];
+    int     chunk_peak[$];
     int     end_row[$];
     int     end_column[$];
     int     end_score[$];
@@ -580,12 +685,21 @@ module aln_engine_tb;
     int     run_operation[$];
     int     run_length[$];
     bit     run_branch[$];
+    int     chunk_branch_runs[$];
     int     maximum_row;
     int     maximum_column;
     int     maximum_score;
     bit     maximum_seen;
     int     operations[$];
     int     lengths[$];
+    int     branch_operations[$];
+    int     branch_lengths[$];
+    int     rows[$];
+    int     columns[$];
+    int     scores[$];
+    int     entry[$];
+    int     highest;
+    int     branch_peak;
     int     row;
     int     column;
     int     score;
@@ -594,25 +708,32 @@ module aln_engine_tb;
     int     stop_column;
     int     branch_runs;
     int     diagonal;
+    int     origin;
     int     step;
+    int     bound;
     bit     reached;
     logic [63:0] word;
 
-    job = instance_job[id];
-    name = $sformatf("job tag %02h (instance %0d)", jobs[job].tag, id);
-    start_score = int'($signed(feed_words[jobs[job].feed_first][91:68]));
+    kind = CLASS_NONE;
+    base_error = "";
+    descriptor = feed_words[jobs[job].feed_first];
+    query_length = int'(descriptor[117:105]);
+    reference_length = int'(descriptor[104:92]);
+    start_score = int'($signed(descriptor[91:68]));
 
     // CHUNKS FROM THE WORDS
     chunk_row.push_back(0);
     chunk_column.push_back(0);
     chunk_start.push_back(start_score);
     chunk = 0;
+    ended = 0;
     maximum_seen = 0;
-    foreach (job_words[index]) begin
-      word = job_words[index];
+    foreach (words[index]) begin
+      word = words[index];
+      if (maximum_seen) return $sformatf("%s: word %h (%s) after the maximum word", name, word, describe(word));
       case (word[63:62])
         2'b01: begin
-          if (maximum_seen || chunk_row.size() == chunk) return $sformatf("%s: CIGAR run after the job's last status word", name);
+          if (ended) return $sformatf("%s: CIGAR run after the job's last status word", name);
           if (word[53:52] == 2'd3 || word[51:42] == 10'd0 || word[51:42] > 10'd512)
             return $sformatf("%s: run word %h has no legal operation and length", name, word);
           run_chunk.push_back(chunk);
@@ -621,18 +742,40 @@ module aln_engine_tb;
           run_branch.push_back(word[41]);
         end
         2'b10: begin
-          end_row.push_back(int'(word[50:38]));
-          end_column.push_back(int'(word[37:25]));
+          reason = int'(word[53:51]);
+          if (ended) return $sformatf("%s: status word %h after the job's last status word", name, word);
+          if (reason > 2)
+            return $sformatf("%s: status word %h of chunk %0d gives reason %0d, which no chunk of a job ends with", name, word,
+                             chunk + 1, reason);
+          if (word[24] != (reason != 0))
+            return $sformatf("%s: status word %h of chunk %0d gives reason %0d with last %0d", name, word, chunk + 1, reason,
+                             word[24]);
+          row = int'(word[50:38]);
+          column = int'(word[37:25]);
+          if (row > query_length || column > reference_length)
+            return $sformatf("%s: status word of chunk %0d ends at (%0d, %0d), outside the job's (%0d, %0d)", name, chunk + 1, row,
+                             column, query_length, reference_length);
+          if (reason == 1 && (row != query_length || column != reference_length))
+            return $sformatf("%s: target status word ends at (%0d, %0d), the target is (%0d, %0d)", name, row, column, query_length,
+                             reference_length);
+          if (reason == 0 && row + column != chunk_row[chunk] + chunk_column[chunk] + 512)
+            return $sformatf("%s: chunk %0d is cut at (%0d, %0d) on anti-diagonal %0d, 512 after its anchor's %0d expected", name,
+                             chunk + 1, row, column, row + column, chunk_row[chunk] + chunk_column[chunk]);
+          end_row.push_back(row);
+          end_column.push_back(column);
           end_score.push_back(int'($signed(word[23:0])));
-          end_reason.push_back(int'(word[53:51]));
+          end_reason.push_back(reason);
           chunk++;
-          if (word[53:51] == 3'd0) begin
-            chunk_row.push_back(int'(word[50:38]));
-            chunk_column.push_back(int'(word[37:25]));
+          if (reason == 0) begin
+            chunk_row.push_back(row);
+            chunk_column.push_back(column);
             chunk_start.push_back(int'($signed(word[23:0])));
           end
+          else ended = 1;
         end
         2'b11: begin
+          if (!ended || end_reason[end_reason.size() - 1] != 2)
+            return $sformatf("%s: maximum word %h not after a Z-drop status word", name, word);
           maximum_row = int'(word[50:38]);
           maximum_column = int'(word[37:25]);
           maximum_score = int'($signed(word[23:0]));
@@ -642,8 +785,8 @@ module aln_engine_tb;
       endcase
     end
     chunks = end_row.size();
-    if (chunks == 0 || chunk_row.size() != chunks || end_reason[chunks - 1] == 0)
-      return $sformatf("%s: its words hold %0d status words and no last one", name, chunks);
+    if (!ended) return $sformatf("%s: its words hold %0d status words and no last one", name, chunks);
+    if (end_reason[chunks - 1] == 2 && !maximum_seen) return $sformatf("%s: no maximum word after the Z-drop", name);
 
     // MAIN PATH OF EVERY CHUNK
     for (int index = 0; index < chunks; index++) begin
@@ -655,55 +798,107 @@ module aln_engine_tb;
           if (run_branch[run]) branch_runs++;
           else append_run(operations, lengths, run_operation[run], run_length[run]);
         end
+      chunk_branch_runs.push_back(branch_runs);
       if (branch_runs != 0 && end_reason[index] != 0)
         return $sformatf("%s: chunk %0d of %0d ends with reason %0d and sent %0d branch runs", name, index + 1, chunks,
                          end_reason[index], branch_runs);
-      row = chunk_row[index];
-      column = chunk_column[index];
-      foreach (operations[run]) begin
-        if (operations[run] != 2) row += lengths[run];
-        if (operations[run] != 1) column += lengths[run];
-      end
-      if (row != end_row[index] || column != end_column[index])
+      trace_path(job, chunk_row[index], chunk_column[index], chunk_start[index], operations, lengths, rows, columns, scores);
+      if (base_error != "") return $sformatf("%s: main runs of chunk %0d: %s", name, index + 1, base_error);
+      if (rows[rows.size() - 1] != end_row[index] || columns[columns.size() - 1] != end_column[index])
         return $sformatf("%s: the main runs of chunk %0d lead from (%0d, %0d) to (%0d, %0d), its status word gives (%0d, %0d)",
-                         name, index + 1, chunk_row[index], chunk_column[index], row, column, end_row[index], end_column[index]);
-      score = score_runs(job, chunk_row[index], chunk_column[index], chunk_start[index], operations, lengths);
-      if (score != end_score[index])
+                         name, index + 1, chunk_row[index], chunk_column[index], rows[rows.size() - 1],
+                         columns[columns.size() - 1], end_row[index], end_column[index]);
+      if (scores[scores.size() - 1] != end_score[index])
         return $sformatf("%s: the main runs of chunk %0d score %0d from (%0d, %0d), its status word gives %0d", name, index + 1,
-                         score, chunk_row[index], chunk_column[index], end_score[index]);
+                         scores[scores.size() - 1], chunk_row[index], chunk_column[index], end_score[index]);
+      chunk_peak.push_back(peak(scores));
     end
-    if (end_reason[chunks - 1] != 2) begin
-      if (maximum_seen) return $sformatf("%s: maximum word after a job that did not end by Z-drop", name);
-      return "";
+
+    // BRANCHES OF CUT CHUNKS
+    // A branch leads from a cell of its chunk's main path to the chunk best, which raised the running maximum above
+    // every score met before the chunk and is at least every score of the chunk's main path. No word gives the
+    // cell where the branch stopped, so every main path cell from which the branch ends inside the chunk is tried.
+    found = -2;    // no Z-drop; -1 when the maximum is the anchor
+    if (end_reason[chunks - 1] == 2) begin
+      diagonal = maximum_row + maximum_column;
+      found = -1;
+      for (int index = 0; index < chunks; index++)
+        if (diagonal > chunk_row[index] + chunk_column[index] && diagonal <= chunk_row[index] + chunk_column[index] + 512)
+          found = index;
     end
-    if (!maximum_seen) return $sformatf("%s: no maximum word after the Z-drop", name);
+    bound = start_score;
+    for (int index = 0; index < chunks; index++) begin
+      if (chunk_branch_runs[index] != 0 && found != -2 && index > found)
+        return $sformatf("%s: chunk %0d of %0d sent %0d branch runs, though the maximum (%0d, %0d) lies %s", name, index + 1,
+                         chunks, chunk_branch_runs[index], maximum_row, maximum_column,
+                         found < 0 ? "at the anchor" : $sformatf("in the earlier chunk %0d", found + 1));
+      if (chunk_branch_runs[index] != 0 && index != found) begin
+        operations.delete();
+        lengths.delete();
+        branch_operations.delete();
+        branch_lengths.delete();
+        for (int run = run_chunk.size() - 1; run >= 0; run--)
+          if (run_chunk[run] == index) begin
+            if (run_branch[run]) append_run(branch_operations, branch_lengths, run_operation[run], run_length[run]);
+            else append_run(operations, lengths, run_operation[run], run_length[run]);
+          end
+        trace_path(job, chunk_row[index], chunk_column[index], chunk_start[index], operations, lengths, rows, columns, scores);
+        origin = chunk_row[index] + chunk_column[index];
+        entry.delete();
+        entry.push_back(-1);
+        foreach (operations[run]) for (int count = 0; count < lengths[run]; count++) entry.push_back(operations[run]);
+        highest = scores[0];
+        reached = 0;
+        for (int position = 0; position < rows.size() && !reached; position++) begin
+          if (scores[position] > highest) highest = scores[position];
+          row = rows[position];
+          column = columns[position];
+          foreach (branch_operations[run]) begin
+            if (branch_operations[run] != 2) row += branch_lengths[run];
+            if (branch_operations[run] != 1) column += branch_lengths[run];
+          end
+          if (row > query_length || column > reference_length || row + column > origin + 512) continue;
+          score = follow_branch(job, rows[position], columns[position], scores[position], entry[position], branch_operations,
+                                branch_lengths, branch_peak);
+          reached = score > bound && score >= chunk_peak[index] && score >= highest && score >= branch_peak;
+        end
+        if (base_error != "") return $sformatf("%s: branch of chunk %0d: %s", name, index + 1, base_error);
+        if (!reached)
+          return $sformatf("%s: the %0d branch runs of chunk %0d of %0d lead from no cell of its main path to a cell of the chunk that scores above %0d, the running maximum before it, and at least %0d, the peak of its main path",
+                           name, chunk_branch_runs[index], index + 1, chunks, bound, chunk_peak[index]);
+      end
+      if (chunk_peak[index] > bound) bound = chunk_peak[index];
+    end
+    if (found == -2) return "";
 
     // ALIGNMENT AFTER THE Z-DROP
     // The chunk whose anti-diagonals hold the maximum's cell, from its anchor's exclusive to 512 more inclusive
-    diagonal = maximum_row + maximum_column;
-    found = -1;
-    for (int index = 0; index < chunks; index++)
-      if (diagonal > chunk_row[index] + chunk_column[index] && diagonal <= chunk_row[index] + chunk_column[index] + 512)
-        found = index;
+    if (maximum_row > query_length || maximum_column > reference_length)
+      return $sformatf("%s: the maximum word's cell (%0d, %0d) lies outside the job's (%0d, %0d)", name, maximum_row,
+                       maximum_column, query_length, reference_length);
+    if (diagonal != 0 && found < 0)
+      return $sformatf("%s: the maximum word's cell (%0d, %0d) lies in no chunk of the job", name, maximum_row, maximum_column);
+    if (maximum_score < bound)
+      return $sformatf("%s: the maximum word's score %0d is below %0d, met on a chunk's main path", name, maximum_score, bound);
     score = start_score;
     row = 0;
     column = 0;
-    if (diagonal != 0 && found < 0)
-      return $sformatf("%s: the maximum word's cell (%0d, %0d) lies in no chunk of the job", name, maximum_row, maximum_column);
     for (int index = 0; index < found; index++) begin
       operations.delete();
       lengths.delete();
       for (int run = run_chunk.size() - 1; run >= 0; run--)
         if (run_chunk[run] == index && !run_branch[run]) append_run(operations, lengths, run_operation[run], run_length[run]);
-      score = score_runs(job, row, column, score, operations, lengths);
+      trace_path(job, row, column, score, operations, lengths, rows, columns, scores);
+      score = scores[scores.size() - 1];
       row = end_row[index];
       column = end_column[index];
     end
-    if (found >= 0) begin
+    branch_runs = 0;
+    if (found < 0) kind = CLASS_ANCHOR;
+    else begin
       // Stop cell: the maximum's cell less the branch's displacement
       stop_row = maximum_row;
       stop_column = maximum_column;
-      branch_runs = 0;
       foreach (run_chunk[run])
         if (run_chunk[run] == found && run_branch[run]) begin
           branch_runs++;
@@ -714,7 +909,7 @@ module aln_engine_tb;
         stop_row = end_row[found];
         stop_column = end_column[found];
       end
-      if (branch_runs != 0) alignments_branched++;
+      kind = found == chunks - 1 ? CLASS_DROP : branch_runs != 0 ? CLASS_BRANCH : CLASS_PASSED;
 
       // Main path from the anchor, cut at the stop cell
       operations.delete();
@@ -744,12 +939,10 @@ module aln_engine_tb;
           if (run_operation[run] != 2) row += run_length[run];
           if (run_operation[run] != 1) column += run_length[run];
         end
-      score = score_runs(job, chunk_row[found], chunk_column[found], score, operations, lengths);
+      trace_path(job, chunk_row[found], chunk_column[found], score, operations, lengths, rows, columns, scores);
+      score = scores[scores.size() - 1];
     end
-    alignments_checked++;
-    if (found >= 0 && found < chunks - 1)
-      $display("note: %s: maximum (%0d, %0d) in chunk %0d of %0d, %0d branch runs", name, maximum_row, maximum_column, found + 1,
-               chunks, branch_runs);
+    if (base_error != "") return $sformatf("%s: alignment after the Z-drop: %s", name, base_error);
     if (row != maximum_row || column != maximum_column)
       return $sformatf("%s: the alignment after the Z-drop ends at (%0d, %0d), the maximum word gives (%0d, %0d)", name, row,
                        column, maximum_row, maximum_column);
@@ -775,10 +968,13 @@ module aln_engine_tb;
   bit           reset_word_due = 1;
   bit           reset_word_owed = 0;
   bit           reset_notes = 1;
-  realtime      last_reset_word_time = 0;
   int           reset_assert_cycle = 0;
   logic [4:0]   engine_id_value = 5'd0;
   int           reset_words_seen = 0;
+  int           owed_reset_words = 0;       // reset words of a reset that arrived in the next one
+  realtime      assert_time = 0;            // of the last rst_n assertion, power-up at 0
+  realtime      owed_assert_time = 0;       // of the reset before it while its word is owed
+  realtime      answered_assert_time = 0;   // of the reset whose reset word was seen last
 
   function automatic result_slot_t next_result_slot();
     result_slot_t slot;
@@ -807,10 +1003,16 @@ module aln_engine_tb;
     if ((!rst_n && !previous) || word != RESET_WORD || engine != engine_id_value)
       fail($sformatf("result word %h (%s) engine %0d at cycle %0d, expected the reset word %h with engine %0d after rst_n",
                      word, describe(word), engine, cycle, RESET_WORD, engine_id_value));
-    if (previous) reset_word_owed = 0;
-    else reset_word_due = 0;
+    if (previous) begin
+      reset_word_owed = 0;
+      owed_reset_words++;
+      answered_assert_time = owed_assert_time;
+    end
+    else begin
+      reset_word_due = 0;
+      answered_assert_time = assert_time;
+    end
     reset_words_seen++;
-    last_reset_word_time = $realtime;
     credits = 2;
     aborted_ids.delete();
     aborted_index = 0;
@@ -826,6 +1028,7 @@ module aln_engine_tb;
     logic [63:0] wanted;
     bit          chunk_end;
     string       failure;
+    int          kind;
 
     if (expected_words == 0)
       fail($sformatf("unexpected result word %h (%s) engine %0d at cycle %0d", word, describe(word), engine, cycle));
@@ -864,10 +1067,13 @@ module aln_engine_tb;
     if (word[63:62] == 2'b10) instance_chunks[id]++;
     if (word[63:62] == 2'b10 && word[24]) credits++;
     if (expected_index == jobs[instance_job[id]].result_count) begin
-      failure = check_alignment(id);
+      failure = check_alignment(instance_job[id], $sformatf("job tag %02h (instance %0d)", jobs[instance_job[id]].tag, id),
+                                job_words, kind);
       if (failure != "") fail(failure);
+      if (kind != CLASS_NONE) classes_checked[kind]++;
       job_words.delete();
       jobs_completed++;
+      jobs_since_base++;
       instance_done[id] = 1;
       previous_job_end_cycle = cycle;
       if (instance_chunks[id] > instance_bound[id])
@@ -1132,11 +1338,17 @@ module aln_engine_tb;
 
   // Four-phase access from a falling edge of cfg_clk; an access cut by cfg_rst_n holds its request until after
   // the reset and is reported as cut
-  int last_ack_cycles = 0;
+  int      last_ack_cycles = 0;
+  realtime control_ack_time = 0;      // of the last CONTROL write with ARM
+  realtime status_clear_time = -1.0;  // of the last STATUS write that clears COMPUTE_RESET
 
   task automatic register_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output bit cut);
     int wait_cycles;
+    bit arm_write;
+    int pulses;
+    arm_write = write && address == CONTROL && data[1];
+    pulses = rst_n === 1'b1 ? reset_pulses : -1;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -1161,6 +1373,9 @@ module aln_engine_tb;
     if (wait_cycles > ack_limit)
       fail($sformatf("reg_ack rose %0d cfg_clk cycles after reg_req for %s of %03h", wait_cycles, write ? "write" : "read", address));
     if (write && reg_rdata !== 32'd0) fail($sformatf("reg_rdata %h on a write of %03h", reg_rdata, address));
+    if (arm_write) control_ack_time = $realtime;
+    if (arm_write && pulses == reset_pulses && !early_arm) disarm_window = 0;
+    if (write && address == STATUS && data[6]) status_clear_time = $realtime;
     read_data = reg_rdata;
     reg_req = 1'b0;
     wait_cycles = 0;
@@ -1302,6 +1517,7 @@ module aln_engine_tb;
   endtask
 
   task automatic run_case(input string name);
+    for (int index = 0; index < CLASSES; index++) classes_required[index] += case_classes[$sformatf("%s %0d", name, index)];
     run_jobs(name, 0, case_count[name]);
   endtask
 
@@ -1312,7 +1528,7 @@ module aln_engine_tb;
     jobs_done_base = int'(data);
     register_read(WORDS_DROPPED, data);
     words_dropped_base = int'(data);
-    jobs_completed = 0;
+    jobs_since_base = 0;
     expected_drops = 0;
   endtask
 
@@ -1321,8 +1537,8 @@ module aln_engine_tb;
   task automatic check_counters(input string what, input bit idle);
     logic [31:0] data;
     register_read(JOBS_DONE, data);
-    if (idle && int'(data) - jobs_done_base != jobs_completed)
-      fail($sformatf("%s: JOBS_DONE moved by %0d, %0d jobs ended", what, int'(data) - jobs_done_base, jobs_completed));
+    if (idle && int'(data) - jobs_done_base != jobs_since_base)
+      fail($sformatf("%s: JOBS_DONE moved by %0d, %0d jobs ended", what, int'(data) - jobs_done_base, jobs_since_base));
     register_read(WORDS_DROPPED, data);
     if (int'(data) - words_dropped_base != expected_drops)
       fail($sformatf("%s: WORDS_DROPPED moved by %0d, expected %0d", what, int'(data) - words_dropped_base, expected_drops));
@@ -1339,35 +1555,60 @@ module aln_engine_tb;
   // SOFTWARE BRING-UP
   // After every reset word software writes CONTROL with ENABLE and ARM, waits until STATUS reads PENDING 0 and ARMED
   // 1, then clears the sticky flags, and starts again at step 1 when another reset word arrives in any step. It never
-  // waits for COMPUTE_RESET. The bring-up must end within 100 cfg_clk cycles of the last reset word: two accesses of at
-  // most 8 cycles, and 30 cycles for the status fields to follow the clk domain, with room for the polling reads.
-  localparam real BRING_UP_BOUND_NS = 1000.0;
+  // waits for COMPUTE_RESET, but the step 2 reads must show it unless a clear followed the reset's assertion. Before
+  // step 1 ARMED must read 0 while the engine is still disarmed and its reset word has arrived.
+  // Bench bound, not an interface figure: two status crossings of 30 cfg_clk cycles after the CONTROL write.
+  localparam int ARM_BOUND_CYCLES = 60;
 
   int      bring_up_answered = 0;   // reset words seen when the last bring-up began
   int      bring_up_step = 0;       // 0 when none is in progress
   int      bring_up_restarts = 0;
   realtime bring_up_done_time = 0;
-  real     bring_up_worst_ns = 0.0;
+  real     arm_worst_cycles = 0.0;
+  int      armed_zero_reads = 0;
+  int      compute_reset_shown = 0;
+  int      compute_reset_excused = 0;
   string   bring_up_context = "";
 
   task automatic bring_up();
     logic [31:0] data;
     int          seen;
+    int          pulses;
+    bit          bounded;
+    bit          required;
     real         elapsed;
     do begin
       seen = reset_words_seen;
       bring_up_answered = seen;
+      required = answered_assert_time > status_clear_time;
+      if (!required) compute_reset_excused++;
       bring_up_step = 1;
+      if (disarm_window && !reset_word_due && !early_arm) begin
+        register_read(STATUS, data);
+        if (data & ARMED)
+          fail($sformatf("STATUS reads %h before the arm, with ARMED set though no CONTROL write with ARM followed the release of rst_n%s",
+                         data, bring_up_context));
+        armed_zero_reads++;
+      end
+      pulses = reset_pulses;
+      bounded = !reset_word_due;
       register_write(CONTROL, 32'h0000_0003);
       bring_up_step = 2;
       data = '0;
       while (reset_words_seen == seen && (data & (PENDING | ARMED)) != ARMED) begin
-        if ($realtime - last_reset_word_time > BRING_UP_BOUND_NS)
-          fail($sformatf("bring-up timed out: STATUS reads %h at %0.0f ns, %0.0f ns after the reset word, and PENDING 0 with ARMED 1 is due within %0.0f ns%s",
-                         data, $realtime, $realtime - last_reset_word_time, BRING_UP_BOUND_NS, bring_up_context));
+        elapsed = ($realtime - control_ack_time) / cfg_period_ns;
+        if (bounded && pulses == reset_pulses && elapsed > ARM_BOUND_CYCLES)
+          fail($sformatf("bring-up timed out: STATUS reads %h %0.1f cfg_clk cycles after the CONTROL write was acknowledged, and PENDING 0 with ARMED 1 is due within %0d%s",
+                         data, elapsed, ARM_BOUND_CYCLES, bring_up_context));
         register_read(STATUS, data);
+        if (required && reset_words_seen == seen && (data & COMPUTE_RESET)) compute_reset_shown++;
+        if (required && reset_words_seen == seen && !(data & COMPUTE_RESET))
+          fail($sformatf("STATUS reads %h in step 2 of the bring-up, without COMPUTE_RESET, and no clear followed the assertion of rst_n%s",
+                         data, bring_up_context));
       end
       if (reset_words_seen == seen) begin
+        elapsed = ($realtime - control_ack_time) / cfg_period_ns;
+        if (bounded && pulses == reset_pulses && elapsed > arm_worst_cycles) arm_worst_cycles = elapsed;
         bring_up_step = 3;
         register_write(STATUS, STICKY_FLAGS);
       end
@@ -1375,15 +1616,11 @@ module aln_engine_tb;
     end while (reset_words_seen != seen);
     bring_up_step = 0;
     bring_up_done_time = $realtime;
-    elapsed = $realtime - last_reset_word_time;
-    if (elapsed > BRING_UP_BOUND_NS)
-      fail($sformatf("bring-up timed out: it ended %0.0f ns after the reset word, %0.0f ns allowed%s", elapsed, BRING_UP_BOUND_NS,
-                     bring_up_context));
-    if (elapsed > bring_up_worst_ns) bring_up_worst_ns = elapsed;
   endtask
 
   // Powers up with both resets, waits for the reset word, then configures, enables and arms the engine
   task automatic power_up(input logic [4:0] engine);
+    probe_engine = engine;
     reset_word_due = 1;
     reset_assert_cycle = 0;
     wait_cycles(10);
@@ -1398,6 +1635,7 @@ module aln_engine_tb;
     rst_n = 1'b1;
     fakeram_monitor::enabled = traceback_check;
     while (reset_word_due) @(negedge clk);
+    register_expect(STATUS, COMPUTE_RESET | ARMED, COMPUTE_RESET, "STATUS after the power-up reset word");
     avoided_engines[engine] = 1'b1;
     register_write(ENGINE_ID, {27'd0, engine});
     register_expect(ENGINE_ID, 32'h0000_001F, {27'd0, engine}, "ENGINE_ID read-back");
@@ -1415,7 +1653,16 @@ module aln_engine_tb;
                overrun_writes);
     else
       $display("traceback words not checked");
-    $display("%0d alignments after a Z-drop checked, %0d of them through a branch", alignments_checked, alignments_branched);
+    $display("Z-drop jobs checked with the maximum %s %0d, %s %0d, %s %0d, %s %0d", class_names[0], classes_checked[0],
+             class_names[1], classes_checked[1], class_names[2], classes_checked[2], class_names[3], classes_checked[3]);
+  endtask
+
+  // Every Z-drop job of the case files run whole must have been checked on the RTL's words
+  task automatic check_classes();
+    foreach (classes_required[index])
+      if (classes_checked[index] < classes_required[index])
+        fail($sformatf("%0d Z-drop jobs with the maximum %s checked on the RTL's words, the case files run hold %0d",
+                       classes_checked[index], class_names[index], classes_required[index]));
   endtask
 
   // Checks the flags and counters at the end of a run, once no word has arrived for 200 cycles
@@ -1671,6 +1918,10 @@ module aln_engine_tb;
     #(real'($urandom_range(1000)) / 1000.0);
     rst_n = 1'b0;
     reset_assert_cycle = cycle;
+    reset_pulses++;
+    disarm_window = 1;
+    if (reset_word_due) owed_assert_time = assert_time;
+    assert_time = $realtime;
     reset_word_owed = reset_word_due;
     reset_word_due = 1;
     aborted_ids = expected_ids;
@@ -1689,13 +1940,21 @@ module aln_engine_tb;
   endtask
 
   // Words for this engine pass until it is armed again after the reset word. No flag but COMPUTE_RESET is set,
-  // since nothing was dropped before the reset and a clear made in it holds.
+  // since nothing was dropped before the reset and a clear made in it holds. The counters start again from 0, and
+  // no word passed while disarmed counts as dropped.
   task automatic rearm(input int job, input logic [4:0] engine);
     while (reset_word_due) @(negedge clk);
     settle_status();
     register_expect(STATUS, ARMED | BUSY | STICKY_FLAGS | JOBS_HELD, COMPUTE_RESET, "STATUS after rst_n");
     push_feed(create_instance(job, engine), 0, jobs[job].feed_count, PASS, 0);
     wait_feed_drained();
+    settle_status();
+    register_expect(STATUS, STICKY_FLAGS, COMPUTE_RESET, "sticky flags while disarmed");
+    jobs_done_base = 0;
+    words_dropped_base = 0;
+    jobs_since_base = 0;
+    expected_drops = 0;
+    check_counters("while disarmed after rst_n", 1);
     bring_up();
     set_counter_base();
     register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after the bring-up");
@@ -1852,7 +2111,8 @@ module aln_engine_tb;
     register_expect(ZDROP, 32'h0000_FFFF, 32'h0000_1234, "ZDROP after a write raised in cfg_rst_n");
     settle_status();
     register_expect(STATUS, STICKY_FLAGS | ARMED | BUSY | JOBS_HELD, ARMED, "STATUS at the end of the resets");
-    $display("%0d reset words seen", reset_words_seen);
+    $display("%0d reset words seen, %0d of them owed from the reset before", reset_words_seen, owed_reset_words);
+    report_arming();
   endtask
 
   // CLK RESETS AGAINST THE BRING-UP
@@ -1876,12 +2136,41 @@ module aln_engine_tb;
     while (reset_word_due || bring_up_step != 0 || bring_up_answered != reset_words_seen) @(negedge clk);
   endtask
 
+  // WORDS_DROPPED restarts from 0 at each reset, and the descriptors sent while disarmed are not dropped
   task automatic check_rearmed(input int job, input logic [4:0] engine);
     send_job(job, engine);
     settle_status();
     register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after the bring-up");
+    words_dropped_base = 0;
+    expected_drops = 0;
+    check_counters("after the bring-up", 0);
     wait_all_done();
   endtask
+
+  // ARM BEFORE THE REGISTER FILE SEES THE RESET
+  // A CONTROL write with ARM soon after the release of rst_n, then a STATUS read. When the read still shows
+  // COMPUTE_RESET clear, the write came before the register file saw the reset, so it never counts (Interface,
+  // Arming) and the engine stays disarmed until the bring-up's own CONTROL write. Otherwise the outcome is free.
+  localparam int EARLY_ARM_POINTS = 10;
+  localparam int EARLY_ARM_STEP_NS = 9;
+
+  task automatic early_arm_trial(input real delay_ns, output bit cancelled);
+    logic [31:0] data;
+    pulse_compute_reset($urandom_range(REARM_LONGEST_PULSE));
+    #(delay_ns);
+    probe_hold = 1;
+    early_arm = 1;
+    register_write(CONTROL, 32'h0000_0003);
+    register_read(STATUS, data);
+    cancelled = !(data & COMPUTE_RESET);
+    if (!cancelled) disarm_window = 0;
+    early_arm = 0;
+    probe_hold = 0;
+  endtask
+
+  function automatic int bring_up_place();
+    return reset_word_due ? 0 : bring_up_answered != reset_words_seen ? 1 : bring_up_step == 0 ? 4 : bring_up_step;
+  endfunction
 
   function automatic int job_size(input int job);
     logic [127:0] word;
@@ -1892,6 +2181,10 @@ module aln_engine_tb;
   task automatic test_rearm();
     int          job;
     int          met[5];
+    int          third[5];
+    int          early_cancelled;
+    string       early_places;
+    bit          cancelled;
     int          step;
     int          length;
     realtime     release_time;
@@ -1905,6 +2198,9 @@ module aln_engine_tb;
       if (job_size(other) < job_size(job)) job = other;
     apply_config(configs[jobs[job].config_index]);
     foreach (met[index]) met[index] = 0;
+    foreach (third[index]) third[index] = 0;
+    early_cancelled = 0;
+    early_places = "";
     reset_notes = 0;
     software_stop = 0;
     fork
@@ -1928,7 +2224,7 @@ module aln_engine_tb;
       pulse_compute_reset(length);
       release_time = $realtime;
       #(span_ns * point / REARM_POINTS);
-      step = reset_word_due ? 0 : bring_up_answered != reset_words_seen ? 1 : bring_up_step == 0 ? 4 : bring_up_step;
+      step = bring_up_place();
       met[step]++;
       length = $urandom_range(REARM_LONGEST_PULSE);
       bring_up_context = $sformatf("%s, second %0d cycles asserted %0.1f ns after the first release %s", bring_up_context, length,
@@ -1936,8 +2232,10 @@ module aln_engine_tb;
       pulse_compute_reset(length);
       if (point % 3 == 2) begin
         #(real'($urandom_range(int'(span_ns))));
+        step = bring_up_place();
+        third[step]++;
         length = $urandom_range(REARM_LONGEST_PULSE);
-        bring_up_context = $sformatf("%s, third %0d cycles", bring_up_context, length);
+        bring_up_context = $sformatf("%s, third %0d cycles %s", bring_up_context, length, steps[step]);
         pulse_compute_reset(length);
       end
       wait_brought_up();
@@ -1949,15 +2247,43 @@ module aln_engine_tb;
       end
       check_rearmed(job, engine);
     end
+    for (int point = 0; point < EARLY_ARM_POINTS; point++) begin
+      bring_up_context = $sformatf(", early ARM %0d ns after the release of rst_n", point * EARLY_ARM_STEP_NS);
+      early_arm_trial(real'(point * EARLY_ARM_STEP_NS), cancelled);
+      if (cancelled) early_cancelled++;
+      early_places = {early_places, $sformatf(" %0d", point * EARLY_ARM_STEP_NS), cancelled ? "" : " (free)"};
+      wait_brought_up();
+      settle_status();
+      register_expect(STATUS, STICKY_FLAGS | PENDING | ARMED, ARMED, "STATUS after the bring-up");
+      jobs_done_base = 0;
+      words_dropped_base = 0;
+      jobs_since_base = 0;
+      expected_drops = 0;
+      check_counters("after an early ARM", 1);
+    end
+    check_rearmed(job, engine);
     software_stop = 1;
     reset_notes = 1;
     bring_up_context = "";
     $display("note: second resets %s %0d, %s %0d, %s %0d, %s %0d, %s %0d", steps[0], met[0], steps[1], met[1], steps[2],
              met[2], steps[3], met[3], steps[4], met[4]);
-    $display("note: %0d reset words, %0d bring-ups started again, the longest %0.0f ns after its reset word (%0.0f ns allowed)",
-             reset_words_seen, bring_up_restarts, bring_up_worst_ns, BRING_UP_BOUND_NS);
+    $display("note: third resets %s %0d, %s %0d, %s %0d, %s %0d, %s %0d", steps[0], third[0], steps[1], third[1], steps[2],
+             third[2], steps[3], third[3], steps[4], third[4]);
+    $display("note: %0d reset words, %0d of them owed from the reset before, %0d bring-ups started again",
+             reset_words_seen, owed_reset_words, bring_up_restarts);
+    report_arming();
+    $display("note: %0d of %0d early ARM writes came before the register file saw the reset, at ns after the release:%s",
+             early_cancelled, EARLY_ARM_POINTS, early_places);
     foreach (met[index])
       if (met[index] < 3) fail($sformatf("the sweep met the bring-up %s only %0d times", steps[index], met[index]));
+    if (early_cancelled < 3) fail($sformatf("only %0d early ARM writes came before the register file saw the reset", early_cancelled));
+  endtask
+
+  task automatic report_arming();
+    $display("note: ARMED read 0 before %0d arms; PENDING 0 with ARMED 1 at most %0.1f cfg_clk cycles after the CONTROL write (%0d allowed)",
+             armed_zero_reads, arm_worst_cycles, ARM_BOUND_CYCLES);
+    $display("note: COMPUTE_RESET shown in %0d step 2 reads, not required in %0d bring-ups after a clear; %0d descriptors passed while disarmed",
+             compute_reset_shown, compute_reset_excused, probe_descriptors);
   endtask
 
   // MAIN SEQUENCE
@@ -1965,9 +2291,14 @@ module aln_engine_tb;
     string      text;
     string      names[$];
     logic [4:0] engine;
+    int         seed;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("cases=%s", text)) case_folder = text;
     if ($value$plusargs("period_ns=%s", text)) clk_period_ns = text.atoreal();
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+      $display("note: seed %0d", seed);
+    end
 
     // Ring traffic for other engines, and the cases each run reads
     feed_traffic_percent = 10;
@@ -1976,6 +2307,7 @@ module aln_engine_tb;
     case (test_name)
       "workload": begin
         traceback_check = 0;
+        probe_percent = 0;
         feed_traffic_percent = 0;
         result_traffic_percent = 0;
         empty_slot_junk = 0;
@@ -2043,6 +2375,7 @@ module aln_engine_tb;
     endcase
     if (test_name != "resets") finish_run();
     if (traceback_check) check_sweeps_done();
+    check_classes();
     print_summary();
     if (!failed) $display("BENCH PASS");
     $finish;
