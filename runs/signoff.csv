@@ -21,7 +21,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.009479
 tile,period_ns,1.111
-tile,power_mw,4.0751
+tile,power_mw,4.07222
 tile,setup_slack_ns,0.007322
 tile,synth_cells,33559
 tile,timed_endpoints,7910
