@@ -16,24 +16,25 @@ band, the base buffers and control in the west region. The routed tile of
 the same run is in `doc/images/tile_routed.png`, the placed engine in
 `doc/images/engine_placed.png`.
 
-**Status at commit `074d240`.** Three design faults were mended in the RTL
-(commit `ff37ff9`): a Z-drop maximum that lay off the walk of an earlier cut
-chunk (the walker now also sends the branch from the maximum), a bring-up
-that two close `clk` resets could hang (the reset word waits until `ARM`
-counts again), and a ring slot that an `rst_n` assertion between edges could
-tear (the `clk` domain's reset passes a third synchronizer register). The
-changes are in the engine's top only; the tile's RTL is unchanged.
+**Status.** Three design faults were mended in the RTL (commit `ff37ff9`):
+a Z-drop maximum that lay off the walk of an earlier cut chunk (the walker
+now also sends the branch from the maximum), a bring-up that two close
+`clk` resets could hang (the reset word waits until `ARM` counts again), and
+a ring slot that an `rst_n` assertion between edges could tear (the `clk`
+domain's reset passes a third synchronizer register). The changes are in
+the engine's top only; the tile's RTL is unchanged.
 
-- Tile: rebuilt from an empty build folder by the committed flow in run
-  `zdrop-branch`; `signoff run signoff/tile.toml --record` gives **SIGNOFF
-  PASS** (27 checks), figure for figure as `closure-rebuild`.
-- Engine: the mended RTL passes the bench (12 runs, including the new
-  `+test=rearm`), the model check and `make ring-reset-timing`. Its layout in
-  run `zdrop-branch` reached the final stage: setup +6.6 ps at SS, hold
-  -0.4 ps at FF on one endpoint (TNS -0.4 ps), final stage report. With a
-  hold miss and no sign-off run yet, the engine of the current RTL is **not
-  signed off**; the next work is a hold ECO on the routed database, then the
-  views, the sign-off command and the own checks (`runs/zdrop-branch.rst`).
+- Tile: rebuilt twice from an empty build folder by the committed flow (run
+  `zdrop-branch`); `signoff run signoff/tile.toml --record` gives **SIGNOFF
+  PASS** (27 checks) at commit `b0f33e5`, figure for figure as
+  `closure-rebuild` (setup +7.3 ps, hold +9.5 ps).
+- Engine: the mended RTL passes the bench (12 runs), the model check and
+  `make ring-reset-timing`. Its first layout reached the final stage with
+  hold -0.4 ps at FF on one endpoint; the ECO now buffers any input left
+  under half the hold margin (commit `c281cd4`), and the engine is being
+  laid out again from an empty build folder. Until that layout passes the
+  sign-off command, the engine of the current RTL is **not signed off**
+  (`signoff/pending`, `runs/zdrop-branch.rst`).
 
 The engine figures in the table below come from run `closure-rebuild`, the
 engine before these mends, and stand until the new layout replaces them.
@@ -185,19 +186,30 @@ figures.
 
 ## Open
 
-`signoff/pending` is empty, but the engine of the current RTL misses hold by
-0.4 ps at FF in its final stage report and has not been through the sign-off
-command, so its sign-off is open (see Status at the top). What stays
+`signoff/pending` holds the engine's sign-off, open until the engine of the
+current RTL passes the sign-off command (see Status at the top). What stays
 open, and the weaknesses that the runs showed:
 
-- Branch walk coverage. Every branch in the cases is a single M run: a
-  branch that reaches the anchor, holds a gap or stops in state E or F, and a
-  cut chunk that raised the maximum but sends no branch, are not exercised
-  on the RTL. The bench's collector check compares words only after they
-  match the model, so it catches only faults that the model shares.
+- Branch walk coverage. The zdrop case reaches every branch class that the
+  model can build: a branch meeting the main walk in H, E or F, one walking
+  back to its anchor, one in chunk 2 of a three-chunk job, the maximum on the
+  cut cell, and a raised maximum on the main walk with a later chunk below
+  it. A deletion across a cut is reached; an insertion across a cut cannot
+  be built, since on anti-diagonal 512 the deletion of the same length ties
+  it and wins as the lower PE. The bench's collector check runs on the case
+  files and on the RTL's words, and requires the RTL's words to cover every
+  class count that the case files hold.
+- A gap across a cut is charged its open again in the next chunk, since
+  every chunk starts in state H at its anchor (specification, Chunk end).
+  Such an alignment scores one gap open below the single-gap path over the
+  whole matrix (564 against 568 in the zdrop case's deletion-across-the-cut
+  job). The engine does not carry the gap state across a cut.
 - Bring-up sweep. `+test=rearm` places the second reset densely over about
-  380 ns after the first release, reaches step 3 of the bring-up about 9
-  times a run, and uses one `cfg_clk` phase a run.
+  380 ns after the first release and uses one `cfg_clk` phase a run
+  (`+seed=N` draws others; 78 seeds passed on the current RTL, outside the
+  sign-off run). It checks the disarm window with descriptors that must
+  pass untaken and ten early-ARM trials; an arm accepted while locked and
+  an ARM kept across the epoch flip both fail it, and pass `+test=resets`.
 - The `cfg_clk` domain keeps the two-register synchronizer, whose assertion
   reaches the register port with the pin (interface, Register port).
 - The third synchronizer register alone resolves the assertion of `rst_n`;
@@ -229,19 +241,24 @@ open, and the weaknesses that the runs showed:
   early-register rounds beside `delay_early_registers` in
   `flow/common/stages.tcl` (SS only, used by the tile); one procedure taking
   the corners would serve both, at the cost of a tile rebuild.
-- Known test gaps: tile mutants 12 and 101 and engine mutants 3, 7, 92, 104
-  and 110 survive; 12 needs a difference beyond the reach of in-band scores,
-  101 and 7 are overridden by the edge rules, 110 changes no value after the
-  sweep, and 3, 92 and 104 changed no run by hand. The gate-level runs use
-  own behavioural models of the eight sequential cells, whose start state the
-  kit's UDPs cannot take. The workload run's traceback words are not
-  compared.
+- Known test gaps: tile mutants 12 and 101 survive (12 needs a difference
+  beyond the reach of in-band scores, 101 is overridden by the edge rules).
+  The engine's mutants were drawn again for the mended RTL. At commit
+  `3c3d917` 4, 91 and 103 survived; with the bench of commit `9f15f9b` only 4
+  and 91 survive (CI at `b0f33e5`). 4 sets bit 4 of the overflow count's
+  adder input, whose only reader is the change test behind the `OVERFLOW`
+  flag, which every increment still passes; 91 holds the best reduction's
+  valid high, which the band's move rules already keep high on every swept
+  anti-diagonal.
+  No port test was found for them. The gate-level runs use own behavioural
+  models of the eight sequential cells, whose start state the kit's UDPs
+  cannot take. The workload run's traceback words are not compared.
 - The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
   corners) and no layout: the GDS holds them as empty cells, and every figure
   on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
-- CI took 17.3 minutes with four threads at commit `52c803a` (19.0 at
-  `e9f603c` beside a sign-off run, 25.9 at `15f0ca9`); the mutants take most
-  of it, so the aim of about 20 minutes has little room.
+- CI took 15.9 minutes with four threads from a clean clone at commit
+  `b0f33e5` (15.9 also at `3c3d917`); the mutants take most of it, so the
+  aim of about 20 minutes has little room.
 
 ## RTL freeze
 
@@ -287,6 +304,7 @@ does not measure; each has a target that shows it failing on a bad input.
 | abstracts of two abutted engines (and tiles) meet at every ring pin | `make abstract-abutment` | `make abstract-abutment-bad` |
 | pin order of each level from its final database | `make handoff` | `make pin-order-bad` |
 | integration SDC insertion against the final engine's mean clock arrivals (`make clock-figures`) | `make integration-insertion` | `make integration-insertion-bad` |
+| `rst_n` reaches only the `clk` reset synchronizer's first registers (review F2) | `make ring-reset-timing` | `make ring-reset-timing-bad` |
 | gate-level reset simulation of both final netlists | `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown` | `make gate-sim-bad` |
 | traceback words in the engine bench | sign-off `bench` | `make traceback-bad` |
 
