@@ -49,11 +49,11 @@ repair_timing -setup -setup_margin 5
 # after it can take hold back. Run zdrop-branch's last round ended at -0.4 ps of hold at FF on
 # one endpoint once its new cells were routed. Each register or macro input still under
 # leftover_hold_target at FF after both repairs, with more than leftover_setup_reserve of setup
-# at SS, gets a buffer of its own just ahead of the pin (about 10 ps at FF). At most
-# leftover_hold_limit endpoints are taken, worst first; more than that is the repair's work,
-# and the count is printed.
+# at SS, gets a buffer of its own just ahead of the pin, which gave 12 to 15 ps of hold at FF for
+# 25 to 31 ps of setup at SS on the placed tile. At most leftover_hold_limit endpoints are
+# taken, worst first; more than that is the repair's work, and the count is printed.
 set leftover_hold_target [expr {$hold_margin / 2.0}] ;# ps at FF
-set leftover_setup_reserve 60 ;# ps at SS
+set leftover_setup_reserve 40 ;# ps at SS
 set leftover_hold_limit 50
 set leftover_hold_buffer BUFx2_ASAP7_75t_R
 set leftover_ends [find_timing_paths -path_delay min -scenes ff -slack_max $leftover_hold_target \
@@ -70,7 +70,11 @@ set leftover_delayed 0
 foreach pin_name $leftover_pins {
   if {$leftover_delayed >= $leftover_hold_limit} break
   set pin [sta::find_pin $pin_name]
-  if {[get_property $pin slack_max] <= $leftover_setup_reserve} continue
+  if {[get_property $pin slack_max] <= $leftover_setup_reserve} {
+    puts [format "eco: %s: hold %.1f ps, setup %.1f ps, too little setup for a buffer" \
+      $pin_name [get_property $pin slack_min] [get_property $pin slack_max]]
+    continue
+  }
   insert_buffer -net [sta::get_full_name [$pin net]] -load_pins [list $pin_name] -buffer_cell $leftover_hold_buffer \
     -buffer_name ${eco_output}_hold_fix_${leftover_delayed}_ -net_name ${eco_output}_hold_fix_${leftover_delayed}_net
   puts "eco: $pin_name: [format %.1f [get_property $pin slack_min]] ps of hold after its buffer"
