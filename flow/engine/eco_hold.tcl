@@ -1,0 +1,94 @@
+set eco_input [expr {[info exists ::env(ECO_HOLD_INPUT)] ? $::env(ECO_HOLD_INPUT) : "eco_retime"}]
+set eco_output eco_hold
+source flow/engine/eco_session.tcl
+
+# HOLD BY THRESHOLD VOLTAGE
+# The ring input registers hold setup and hold in one window of about 30 ps: the port's
+# delay is fixed, and a buffer ahead of the pin costs twice at SS what it gives at FF (run
+# zdrop-branch, second build: feed_station/in_data[127] left at -3.2 ps of hold with 30.5 ps of
+# setup after repair). A cell of a slower threshold voltage has the footprint and pins of the
+# faster one, so swapping it needs no placement and no routing. Each endpoint under
+# hold_vt_target at FF has the cells of its worst hold path tried one at a time, endpoint
+# first, in the next slower flavour (SLVT to LVT, LVT to RVT). A swap is kept when it raises
+# that endpoint's hold, keeps the worst setup at SS above hold_vt_setup_floor (or no worse,
+# where it was below), and leaves the worst hold at FF and the slew and capacitance violation
+# counts no worse than before it.
+set hold_vt_target 5.0 ;# ps at FF
+set hold_vt_setup_floor 3.0 ;# ps at SS
+set hold_vt_endpoints 50
+
+proc slower_flavour {master} {
+  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$faster $master]} {
+      return [string range $master 0 end-[string length $faster]]$slower
+    }
+  }
+  return ""
+}
+
+# Cells of the clock trees keep their flavour: the port registers' arrivals and the skew were
+# set by the tree stages.
+proc on_clock_net {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc timing_state {} {
+  return [list [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc state_no_worse {after before} {
+  global hold_vt_setup_floor
+  lassign $after setup hold slews caps
+  lassign $before setup_before hold_before slews_before caps_before
+  return [expr {$setup >= min($setup_before, $hold_vt_setup_floor) - 1e-3 && $hold >= $hold_before - 1e-3 \
+    && $slews <= $slews_before && $caps <= $caps_before}]
+}
+
+set ends [find_timing_paths -path_delay min -scenes ff -slack_max $hold_vt_target \
+  -group_path_count $hold_vt_endpoints -endpoint_path_count 1 -sort_by_slack]
+set endpoints [lrange [lmap path_end $ends {sta::get_full_name [$path_end pin]}] 0 [expr {$hold_vt_endpoints - 1}]]
+set swapped 0
+set tried 0
+foreach endpoint $endpoints {
+  set paths [find_timing_paths -path_delay min -scenes ff -to [sta::find_pin $endpoint] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} continue
+  set cells {}
+  foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
+    set name [sta::get_full_name $inst]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+  }
+  foreach name $cells {
+    set master [[[sta::find_instance $name] liberty_cell] name]
+    set slower [slower_flavour $master]
+    if {$slower eq "" || [get_lib_cells */$slower] eq ""} continue
+    set hold_before [get_property [sta::find_pin $endpoint] slack_min]
+    if {$hold_before >= $hold_vt_target} break
+    set before [timing_state]
+    replace_cell $name $slower
+    incr tried
+    set hold_after [get_property [sta::find_pin $endpoint] slack_min]
+    if {$hold_after > $hold_before && [state_no_worse [timing_state] $before]} {
+      puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower $endpoint $hold_before $hold_after]
+      incr swapped
+    } else {
+      replace_cell $name $master
+    }
+  }
+}
+source flow/common/supplies.tcl
+puts [format "eco: %d endpoints under %.1f ps of hold at FF, %d cells swapped to a slower flavour of %d tried" \
+  [llength $endpoints] $hold_vt_target $swapped $tried]
+eco_figures "after the flavour swaps"
+write_db $build_dir/$eco_output.odb
