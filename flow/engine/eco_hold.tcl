@@ -51,44 +51,50 @@ proc state_no_worse {after before} {
     && $slews <= $slews_before && $caps <= $caps_before}]
 }
 
-set ends [find_timing_paths -path_delay min -scenes ff -slack_max $hold_vt_target \
-  -group_path_count $hold_vt_endpoints -endpoint_path_count 1 -sort_by_slack]
-set endpoints [lrange [lmap path_end $ends {sta::get_full_name [$path_end pin]}] 0 [expr {$hold_vt_endpoints - 1}]]
+# Two passes, so that a cell can go from SLVT to LVT and then to RVT.
 set swapped 0
 set tried 0
-foreach endpoint $endpoints {
-  set paths [find_timing_paths -path_delay min -scenes ff -to [sta::find_pin $endpoint] \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $paths]} continue
-  set cells {}
-  foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
-    set name [sta::get_full_name $inst]
-    if {$name ni $cells} {
-      lappend cells $name
+foreach pass {1 2} {
+  set ends [find_timing_paths -path_delay min -scenes ff -slack_max $hold_vt_target \
+    -group_path_count $hold_vt_endpoints -endpoint_path_count 1 -sort_by_slack]
+  set endpoints [lrange [lmap path_end $ends {sta::get_full_name [$path_end pin]}] 0 [expr {$hold_vt_endpoints - 1}]]
+  foreach endpoint $endpoints {
+    set paths [find_timing_paths -path_delay min -scenes ff -to [sta::find_pin $endpoint] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} continue
+    set cells {}
+    foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
+      set name [sta::get_full_name $inst]
+      if {$name ni $cells} {
+        lappend cells $name
+      }
     }
-  }
-  foreach name $cells {
-    set master [[[sta::find_instance $name] liberty_cell] name]
-    set slower [slower_flavour $master]
-    if {$slower eq "" || [get_lib_cells */$slower] eq ""} continue
-    set hold_before [get_property [sta::find_pin $endpoint] slack_min]
-    if {$hold_before >= $hold_vt_target} break
-    set before [timing_state]
-    replace_cell $name $slower
-    incr tried
-    set hold_after [get_property [sta::find_pin $endpoint] slack_min]
-    if {$hold_after > $hold_before && [state_no_worse [timing_state] $before]} {
-      puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower $endpoint $hold_before $hold_after]
-      incr swapped
-    } else {
-      replace_cell $name $master
+    foreach name $cells {
+      set master [[[sta::find_instance $name] liberty_cell] name]
+      set slower [slower_flavour $master]
+      if {$slower eq "" || [get_lib_cells */$slower] eq ""} continue
+      set hold_before [get_property [sta::find_pin $endpoint] slack_min]
+      if {$hold_before >= $hold_vt_target} break
+      set before [timing_state]
+      replace_cell $name $slower
+      incr tried
+      set hold_after [get_property [sta::find_pin $endpoint] slack_min]
+      if {$hold_after > $hold_before && [state_no_worse [timing_state] $before]} {
+        puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower $endpoint $hold_before $hold_after]
+        incr swapped
+      } else {
+        lassign [timing_state] setup_after hold_worst_after
+        puts [format "eco: %s %s to %s not kept, hold at %s %.1f to %.1f ps, setup at SS %.1f ps" \
+          $name $master $slower $endpoint $hold_before $hold_after $setup_after]
+        replace_cell $name $master
+      }
     }
   }
 }
 source flow/common/supplies.tcl
-puts [format "eco: %d endpoints under %.1f ps of hold at FF, %d cells swapped to a slower flavour of %d tried" \
+puts [format "eco: %d endpoints under %.1f ps of hold at FF in the last pass, %d cells swapped to a slower flavour of %d tried" \
   [llength $endpoints] $hold_vt_target $swapped $tried]
 eco_figures "after the flavour swaps"
 write_db $build_dir/$eco_output.odb
