@@ -2247,6 +2247,32 @@ module aln_engine_tb;
       end
       check_rearmed(job, engine);
     end
+
+    // DIRECTED POINTS
+    // The even sweep's share of each step follows the software's random waits, which a reseed
+    // changes. A step met fewer than three times gets points of its own, each placed when the
+    // software is seen in that step.
+    foreach (met[index]) begin
+      for (int extra = 0; met[index] < 3 && extra < 20; extra++) begin
+        length = $urandom_range(REARM_LONGEST_PULSE);
+        bring_up_context = $sformatf(", directed point %0d for %s, first rst_n pulse %0d cycles", extra, steps[index], length);
+        pulse_compute_reset(length);
+        release_time = $realtime;
+        while (bring_up_place() != index && $realtime - release_time < span_ns) #0.5;
+        step = bring_up_place();
+        if (step == index) met[step]++;
+        length = $urandom_range(REARM_LONGEST_PULSE);
+        bring_up_context = $sformatf("%s, second %0d cycles asserted %0.1f ns after the first release %s", bring_up_context, length,
+                                     $realtime - release_time, steps[step]);
+        pulse_compute_reset(length);
+        wait_brought_up();
+        settle_status();
+        register_expect(JOBS_DONE, 32'hFFFF_FFFF, 32'd0, "JOBS_DONE after rst_n");
+        register_expect(WORDS_DROPPED, 32'hFFFF_FFFF, 32'd0, "WORDS_DROPPED after rst_n");
+        set_counter_base();
+        check_rearmed(job, engine);
+      end
+    end
     for (int point = 0; point < EARLY_ARM_POINTS; point++) begin
       bring_up_context = $sformatf(", early ARM %0d ns after the release of rst_n", point * EARLY_ARM_STEP_NS);
       early_arm_trial(real'(point * EARLY_ARM_STEP_NS), cancelled);
