@@ -230,3 +230,25 @@ routing.
      - 48,900
      - 648.70 x 289.71
      - `zdrop-branch <zdrop-branch.rst>`__
+   * - zdrop-rebuild (tile)
+     - tile, RTL unchanged, from an empty build folder by the committed flow
+     - detailed route, ECO, final, GDS, views; sign-off run (PASS)
+     - +8.4
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `zdrop-rebuild <zdrop-rebuild.rst>`__
+   * - zdrop-rebuild (engine)
+     - engine of the mended RTL, from an empty build folder, with the flavour-swap hold step
+     - detailed route, three ECO steps, final, GDS, views; flat timing misses setup and insertion
+     - +3.3
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 48,902
+     - 648.70 x 289.71
+     - `zdrop-rebuild <zdrop-rebuild.rst>`__

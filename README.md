@@ -29,12 +29,18 @@ the engine's top only; the tile's RTL is unchanged.
   PASS** (27 checks) at commit `b0f33e5`, figure for figure as
   `closure-rebuild` (setup +7.3 ps, hold +9.5 ps).
 - Engine: the mended RTL passes the bench (12 runs), the model check and
-  `make ring-reset-timing`. Its first layout reached the final stage with
-  hold -0.4 ps at FF on one endpoint; the ECO now buffers any input left
-  under half the hold margin (commit `c281cd4`), and the engine is being
-  laid out again from an empty build folder. Until that layout passes the
-  sign-off command, the engine of the current RTL is **not signed off**
-  (`signoff/pending`, `runs/zdrop-branch.rst`).
+  `make ring-reset-timing`. It was laid out again from an empty build folder
+  in run `zdrop-rebuild` (`runs/zdrop-rebuild.rst`), with a third ECO step
+  that swaps cells of the worst hold paths to a slower flavour on the routed
+  database: final stage report setup +3.3 ps at SS, hold +0.5 ps at FF, 0
+  overflow and 0 routing violations. The engine is **not signed off**.
+  Flat timing of both netlists misses setup at SS by 189.9 ps (TNS -6,178
+  ps) on the tile inputs of the boundary scores, which the timing on the
+  tile views does not show, and the clock insertion is 680.3 ps at SS
+  against 595 ps: the register tree of the larger top ends 60 ps later than
+  before, and the later stages raise every register towards it. Both stand
+  in `signoff/pending`, with the sign-off command's run, which had not
+  finished when this was written.
 
 The engine figures in the table below come from run `closure-rebuild`, the
 engine before these mends, and stand until the new layout replaces them.
