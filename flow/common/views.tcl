@@ -4,7 +4,9 @@
 # them the tile's model clocked 14.6 ps faster at SS than the routed tile. OpenSTA has no command
 # to take a driving cell off again, so its cell is set to none, since a driving cell would be
 # counted into every arc of the model.
+set input_slew_limit 320 ;# ps, default_max_transition of the kit's libraries
 proc write_views {design corner build_dir port_driver} {
+  global input_slew_limit
   set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
   set slews {}
   foreach port [all_inputs] {
@@ -51,9 +53,23 @@ proc write_views {design corner build_dir port_driver} {
     }
   }
 
+  # INPUT SLEW LIMIT
+  # write_timing_model gives input pins no slew limit, and its tables stop at the characterized
+  # slews, so a level above saw no violation and no extra delay where a long net reached a tile
+  # input with 1,344 ps of slew (run zdrop-rebuild, flat timing 189.9 ps short). Every input pin
+  # takes the kit's limit, the default_max_transition of its libraries.
   set channel [open $model.partial]
   set text [read $channel]
   close $channel
+  set limited [regsub -all -line {^(\s*)direction : input;$} $text "\\0\n\\1max_transition : $input_slew_limit;" text]
+  if {$limited == 0} {
+    error "views: no input pin in $model.partial"
+  }
+  set channel [open $model.partial w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: $limited input pins limited to $input_slew_limit ps of slew"
+
   if {![regsub "library \\(${design}_$corner\\)" $text "library (${design}_${corner}_early)" text]} {
     error "views: no library group in $model.partial"
   }
