@@ -102,21 +102,59 @@ The worst setup path runs from ``band_ctrl/band_boundary_score[17]`` to
 ``tiles[5].tile/boundary_score[17]``; its top-level net (BUFx5, 83.9 fF, four
 loads) arrives at the tile, where the first input buffer
 (``tiles[5].tile/hold1413``) takes 657.5 ps. The engine's own timing on the
-tile's views passes the same path, so the flat read of this net or of the
-tile's input differs from the views; the cause was not found in this
-session. ``make views-agree``, ``make abutment`` and ``make
+tile's views passes the same path. The cause is the slew at the tile
+inputs. The net's route has 12.2 kOhm of segment resistance (the same in the
+sign-off command's own extraction) and reaches ``tiles[5]`` 306 um east of
+its driver with a slew of 1,344 ps, against the 320 ps limit of the tile's
+first cells. Flat timing counts 250 such slew violations at tile input
+cells, the worst on tiles 4 and 5 of the lower row, and 137 setup endpoints
+that fail (83 in ``tiles[5]``, 52 in ``tiles[4]``, 2 in ``tiles[3]``). The
+tile's Liberty views carry no slew limit on their input pins and clamp the
+input slew at the table's edge, so the engine's repair stages never buffered
+these nets, and the engine's timing on the views shows about 200 ps less
+delay at the first cell. The next build needs a slew limit on the tile
+input pins in the engine's flow (and in the views), so that repair buffers
+the broadcast nets along the tile row. ``make views-agree``, ``make abutment`` and ``make
 abstract-abutment`` pass. The scan shift, integration insertion and
 gate-level reset simulations were running at the time of writing.
 
 Sign-off
 --------
 
-``signoff run signoff/engine.toml -j 10 --record`` was still running at the
-time of writing. Its ``gatesim`` check failed on ``+test=rearm`` on both
-netlists: with ``$urandom`` reseeded, the sweep met step 3 of the bring-up
-only twice against the three it requires. The sweep now adds points placed
-when the software is seen in a step that it met fewer than three times
-(commit after ``9e0155d``); ``+test=rearm`` passes with the default seed and
-with ``+seed=1`` to ``6``. The rest of the checks read so far (lock, size,
-design, structure, equiv, bench, coverage, crossings, placement, mutants,
-parasitics, electrical, slack, corners, rtl) passed.
+``signoff run signoff/engine.toml -j 10 --record`` on this database (commit
+``9e0155d``, 43 minutes) gave SIGNOFF FAIL: 27 checks passed, two failed.
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed
+         fail synth/test=rearm: fails from seed3: BENCH FAIL rearm: the sweep met the bring-up in step 3 only 2 times
+         fail final/test=rearm: (the same)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 61.572 ps (at most 60), walker/gen_heads[1].select_bank1[16]$_DFF_P_/CLK; 3 of 4746 pins over
+   PASS  slack        42 of 42 items passed
+   figures: setup_slack_ns=0.003147 hold_slack_ns=0.00145 power_mw=170.33 synth_cells=35158 wire_length_um=9.1748e+05
+
+The gate-level runs reseed ``$urandom``, and with one seed the rearm sweep
+met step 3 of the bring-up only twice against the three it requires. The
+sweep now adds points placed when the software is seen in a step that it
+met fewer than three times (commit ``54a9829``); ``+test=rearm`` passes with
+the default seed and with ``+seed=1`` to ``6``, but the gate-level runs were
+not repeated. Three clock pins of the walker's second head see 61.6 ps of
+clock slew at TT against 60 ps. The sign-off's ``slack`` passes (+3.1 ps
+setup, +1.5 ps hold), but it times the tiles by their views, which hid the
+input slews that flat timing finds (above). ``--record`` wrote this failed
+run's figures to ``runs/signoff.csv``; that change was not kept, and the
+file still holds the signed-off engine of ``closure-rebuild``.
+
+Fix for the next build
+----------------------
+
+- Every input pin of the timing views now carries the kit's 320 ps slew
+  limit (commit ``4c2141d``). With limited copies of the tile's SS and FF
+  views, the engine's timer finds 170 slew violations at tile pins on this
+  database, where it found none, so the repair stages will buffer the
+  broadcast nets along the tile row.
+- The register tree has to come out earlier in the west region, so that
+  insertion returns under 595 ps.
+- Both need a build of both levels from the views on; neither was started
+  in this session.

@@ -34,13 +34,17 @@ the engine's top only; the tile's RTL is unchanged.
   that swaps cells of the worst hold paths to a slower flavour on the routed
   database: final stage report setup +3.3 ps at SS, hold +0.5 ps at FF, 0
   overflow and 0 routing violations. The engine is **not signed off**.
-  Flat timing of both netlists misses setup at SS by 189.9 ps (TNS -6,178
-  ps) on the tile inputs of the boundary scores, which the timing on the
-  tile views does not show, and the clock insertion is 680.3 ps at SS
+  `signoff run signoff/engine.toml` gives SIGNOFF FAIL (27 checks pass):
+  the gate-level `+test=rearm` runs met one bring-up step too seldom under a
+  reseed (the bench has since gained directed points), and three clock pins
+  see 61.6 ps of slew at TT against 60 ps. Flat timing of both netlists
+  misses setup at SS by 189.9 ps on tiles 3 to 5: broadcast nets reach the
+  tiles' first cells with up to 1,344 ps of slew, which the tile views,
+  without an input slew limit, hid from the engine's repair and sign-off
+  (the views now carry the limit). The clock insertion is 680.3 ps at SS
   against 595 ps: the register tree of the larger top ends 60 ps later than
-  before, and the later stages raise every register towards it. Both stand
-  in `signoff/pending`, with the sign-off command's run, which had not
-  finished when this was written.
+  before, and the later stages raise every register towards it. Each miss
+  stands in `signoff/pending`; the fixes need a new build of both levels.
 
 The engine figures in the table below come from run `closure-rebuild`, the
 engine before these mends, and stand until the new layout replaces them.
