@@ -114,9 +114,14 @@ input slew at the table's edge, so the engine's repair stages never buffered
 these nets, and the engine's timing on the views shows about 200 ps less
 delay at the first cell. The next build needs a slew limit on the tile
 input pins in the engine's flow (and in the views), so that repair buffers
-the broadcast nets along the tile row. ``make views-agree``, ``make abutment`` and ``make
-abstract-abutment`` pass. The scan shift, integration insertion and
-gate-level reset simulations were running at the time of writing.
+the broadcast nets along the tile row. ``make views-agree``, ``make abutment``, ``make abstract-abutment`` and ``make
+scan-shift-engine`` (17 chains) pass on this database. ``make
+integration-insertion`` was stopped: once the view script had changed
+(commit ``4c2141d``) its clock-figure prerequisite began to rebuild both
+levels, and the engine's first four stage databases in the build folder
+were overwritten before it was stopped (the later stages and the final
+database are this run's). The SLVT share is taken from the final stage
+report (8.2%); ``make own-checks`` was not run, for the same reason.
 
 Sign-off
 --------
@@ -138,8 +143,8 @@ The gate-level runs reseed ``$urandom``, and with one seed the rearm sweep
 met step 3 of the bring-up only twice against the three it requires. The
 sweep now adds points placed when the software is seen in a step that it
 met fewer than three times (commit ``54a9829``); ``+test=rearm`` passes with
-the default seed and with ``+seed=1`` to ``6``, but the gate-level runs were
-not repeated. Three clock pins of the walker's second head see 61.6 ps of
+the default seed and with ``+seed=1`` to ``6``, and ``signoff run --only
+lock,design,gatesim`` on the same netlists then passed, 24 of 24 items. Three clock pins of the walker's second head see 61.6 ps of
 clock slew at TT against 60 ps. The sign-off's ``slack`` passes (+3.1 ps
 setup, +1.5 ps hold), but it times the tiles by their views, which hid the
 input slews that flat timing finds (above). ``--record`` wrote this failed

@@ -35,9 +35,9 @@ the engine's top only; the tile's RTL is unchanged.
   database: final stage report setup +3.3 ps at SS, hold +0.5 ps at FF, 0
   overflow and 0 routing violations. The engine is **not signed off**.
   `signoff run signoff/engine.toml` gives SIGNOFF FAIL (27 checks pass):
-  the gate-level `+test=rearm` runs met one bring-up step too seldom under a
-  reseed (the bench has since gained directed points), and three clock pins
-  see 61.6 ps of slew at TT against 60 ps. Flat timing of both netlists
+  three clock pins see 61.6 ps of slew at TT against 60 ps, and the
+  gate-level `+test=rearm` runs met one bring-up step too seldom under a
+  reseed (with the bench's new directed points, `gatesim` alone passes). Flat timing of both netlists
   misses setup at SS by 189.9 ps on tiles 3 to 5: broadcast nets reach the
   tiles' first cells with up to 1,344 ps of slew, which the tile views,
   without an input slew limit, hid from the engine's repair and sign-off
