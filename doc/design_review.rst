@@ -208,3 +208,24 @@ Design faults
        Its paths to the ring output registers are timed.
      - ``make ring-reset-timing``: no path from ``rst_n`` reaches a ring
        output register.
+   * - F3
+     - A gap that crosses a cut. Each chunk starts in state H at its anchor,
+       so the engine charges the gap open again in the next chunk, while
+       Chunk end said the alignment scored as if the bases had fallen in
+       one chunk (564 against 568 for a deletion of 40 across the cut).
+     - medium
+     - Chunk end states that the alignment is scored chunk by chunk; the
+       model check's collector rescoring follows it. The engine keeps the
+       per-chunk open.
+     - ``make model-check``: the zdrop case's deletion-across-the-cut job.
+   * - F4
+     - Tile timing views without an input slew limit. Broadcast nets reached
+       tiles 3 to 5 with up to 1,344 ps of slew against the 320 ps of the
+       tiles' first cells; the engine's repair and sign-off, which read the
+       views, saw neither the violation nor the extra delay (flat setup
+       -189.9 ps at SS).
+     - high
+     - Every input pin of a timing view carries the kit's 320 ps limit, so
+       the engine's repair stages buffer such nets.
+     - ``make flat-timing``, which reads both netlists with their own
+       parasitics; open until the next build of both levels.
