@@ -123,6 +123,23 @@ were overwritten before it was stopped (the later stages and the final
 database are this run's). The SLVT share is taken from the final stage
 report (8.2%); ``make own-checks`` was not run, for the same reason.
 
+``make gate-sim-random`` and ``make gate-sim-ones`` pass on the final
+netlists. ``make gate-sim-unknown`` fails:
+
+.. code-block:: text
+
+   GATE FAIL result_out_engine or result_out_data unknown (first job of the case, clk cycle 1741, 1934.251 ns)
+   result word 01 00000001 00 xxxxx01110 0 ...   (kind, tag, operation, run length, branch)
+
+The first CIGAR word carries a run length whose upper five bits are
+unknown. The same bench on the RTL, from unknown registers, gives
+``4040380000000000`` in that cycle, the equivalence check passes, and the
+random and all-ones starts pass, so the unknown comes from the synthesized
+logic of the walker's run counters, which have no reset: the first run
+loads 1 only because ``run_open`` is low, and the gates do not resolve that
+from an unknown count. Not mended; a reset on the run counters would
+remove it.
+
 Sign-off
 --------
 

@@ -43,8 +43,10 @@ the engine's top only; the tile's RTL is unchanged.
   without an input slew limit, hid from the engine's repair and sign-off
   (the views now carry the limit). The clock insertion is 680.3 ps at SS
   against 595 ps: the register tree of the larger top ends 60 ps later than
-  before, and the later stages raise every register towards it. Each miss
-  stands in `signoff/pending`; the fixes need a new build of both levels.
+  before, and the later stages raise every register towards it. The
+  gate-level reset simulation from unknown flops fails on the walker's
+  unreset run counters. Each miss stands in `signoff/pending`; the fixes
+  need a new build of both levels.
 
 The engine figures in the table below come from run `closure-rebuild`, the
 engine before these mends, and stand until the new layout replaces them.
@@ -266,8 +268,8 @@ open, and the weaknesses that the runs showed:
 - The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
   corners) and no layout: the GDS holds them as empty cells, and every figure
   on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
-- CI took 15.9 minutes with four threads from a clean clone at commit
-  `b0f33e5` (15.9 also at `3c3d917`); the mutants take most of it, so the
+- CI took 16.0 minutes with four threads from a clean clone at commit
+  `2bdd699` (15.9 at `b0f33e5` and `3c3d917`); the mutants take most of it, so the
   aim of about 20 minutes has little room.
 
 ## RTL freeze
