@@ -471,8 +471,13 @@ module aln_tb_walker #(
       end
     end
 
+    // Reset so that gate-level simulation from unknown flops resolves the
+    // first run's length, which only run_open decides.
     always_ff @(posedge clk) begin
-      if (take_cell[h]) begin
+      if (!reset_n) begin
+        run_op[h] <= '0;
+        run_count[h] <= '0;
+      end else if (take_cell[h]) begin
         if (extend_run) begin
           run_count[h] <= run_count[h] + 10'd1;
         end else begin

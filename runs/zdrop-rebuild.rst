@@ -137,8 +137,11 @@ unknown. The same bench on the RTL, from unknown registers, gives
 random and all-ones starts pass, so the unknown comes from the synthesized
 logic of the walker's run counters, which have no reset: the first run
 loads 1 only because ``run_open`` is low, and the gates do not resolve that
-from an unknown count. Not mended; a reset on the run counters would
-remove it.
+from an unknown count. The RTL now resets the run counters and run
+operations; ``gate_sim.sh unknown`` on the synthesized netlist of that RTL
+passes, and on the synthesized netlist of this run fails in the same
+cycle. The bench passes 12 of 12 runs on it (``signoff run --only
+lock,design,bench``) and ``make xcheck`` passes. No layout of it exists yet.
 
 Sign-off
 --------

@@ -45,7 +45,7 @@ the engine's top only; the tile's RTL is unchanged.
   against 595 ps: the register tree of the larger top ends 60 ps later than
   before, and the later stages raise every register towards it. The
   gate-level reset simulation from unknown flops fails on the walker's
-  unreset run counters. Each miss stands in `signoff/pending`; the fixes
+  unreset run counters (mended in the RTL since, not yet laid out). Each miss stands in `signoff/pending`; the fixes
   need a new build of both levels.
 
 The engine figures in the table below come from run `closure-rebuild`, the
@@ -296,6 +296,10 @@ test, and is named in the commit that makes it. Changes since the freeze:
 - A third register in the `clk` reset synchronizer. Reason: the stations'
   insert and take decisions saw the asynchronous assertion of `rst_n`
   (`make ring-reset-timing`, 71 paths on the design before, review F2).
+- A reset on the walker's run counters and run operations. Reason: `make
+  gate-sim-unknown` failed on the final netlists of run `zdrop-rebuild`
+  (five unknown run-length bits in the first CIGAR word); on the
+  synthesized netlist it fails without the reset and passes with it.
 
 ## Own checks
 
