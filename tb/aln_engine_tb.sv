@@ -1521,6 +1521,14 @@ module aln_engine_tb;
     run_jobs(name, 0, case_count[name]);
   endtask
 
+  // Both counters restart from 0 at a clk reset
+  task automatic expect_counters_cleared();
+    settle_status();
+    register_expect(JOBS_DONE, 32'hFFFF_FFFF, 32'd0, "JOBS_DONE after rst_n");
+    register_expect(WORDS_DROPPED, 32'hFFFF_FFFF, 32'd0, "WORDS_DROPPED after rst_n");
+    set_counter_base();
+  endtask
+
   task automatic set_counter_base();
     logic [31:0] data;
     settle_status();
@@ -2240,10 +2248,7 @@ module aln_engine_tb;
       end
       wait_brought_up();
       if (point == REARM_POINTS - 1) begin
-        settle_status();
-        register_expect(JOBS_DONE, 32'hFFFF_FFFF, 32'd0, "JOBS_DONE after rst_n");
-        register_expect(WORDS_DROPPED, 32'hFFFF_FFFF, 32'd0, "WORDS_DROPPED after rst_n");
-        set_counter_base();
+        expect_counters_cleared();
       end
       check_rearmed(job, engine);
     end
@@ -2266,10 +2271,7 @@ module aln_engine_tb;
                                      $realtime - release_time, steps[step]);
         pulse_compute_reset(length);
         wait_brought_up();
-        settle_status();
-        register_expect(JOBS_DONE, 32'hFFFF_FFFF, 32'd0, "JOBS_DONE after rst_n");
-        register_expect(WORDS_DROPPED, 32'hFFFF_FFFF, 32'd0, "WORDS_DROPPED after rst_n");
-        set_counter_base();
+        expect_counters_cleared();
         check_rearmed(job, engine);
       end
     end
