@@ -1,4 +1,4 @@
-set eco_input [expr {[info exists ::env(ECO_HOLD_INPUT)] ? $::env(ECO_HOLD_INPUT) : "eco_retime"}]
+set eco_input eco_retime
 set eco_output eco_hold
 source flow/engine/eco_session.tcl
 
@@ -85,7 +85,7 @@ foreach pass {1 2} {
         puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower $endpoint $hold_before $hold_after]
         incr swapped
       } else {
-        lassign [timing_state] setup_after hold_worst_after
+        set setup_after [lindex [timing_state] 0]
         puts [format "eco: %s %s to %s not kept, hold at %s %.1f to %.1f ps, setup at SS %.1f ps" \
           $name $master $slower $endpoint $hold_before $hold_after $setup_after]
         replace_cell $name $master
