@@ -277,8 +277,8 @@ open, and the weaknesses that the runs showed:
 - The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
   corners) and no layout: the GDS holds them as empty cells, and every figure
   on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
-- CI passed from a clean clone at commit `f89ece7` in 12.8 minutes with
-  eight threads (16.0 with four at `2bdd699`, 15.9 at `b0f33e5`); the mutants take most of it, so the
+- CI passed from a clean clone at commit `35cdf7d` in 12.5 minutes with
+  eight threads (12.8 at `f89ece7`; 16.0 with four at `2bdd699`); the mutants take most of it, so the
   aim of about 20 minutes has little room.
 
 ## RTL freeze
