@@ -429,8 +429,13 @@ module aln_tb_walker #(
       end
     end
 
+    // The reset gives the position a known value before the first start: the
+    // netlist's next-state logic feeds its own output back, and a four-state
+    // simulation keeps an unknown position through the load otherwise.
     always_ff @(posedge clk) begin
-      if (walk_state == IDLE && start) begin
+      if (!reset_n) begin
+        position[h] <= '0;
+      end else if (walk_state == IDLE && start) begin
         position[h] <= h == 0 ? start_index : branch_index;
       end else begin
         case (step[h])
