@@ -64,12 +64,27 @@ report_engine_clock
 # input and result FIFO leaves came from a level-4 branch 370 um east, through three long-wire
 # buffers, about 170 ps after the median leaf (run zdrop-rebuild). Each leaf buffer that starts
 # later than the median leaf by more than leaf_parent_gain is tried on the nearest earlier
-# branch nets, straight or through a new repeater halfway, and takes the one that brings its
-# start nearest the median without pushing its input slew (or the repeater's) over
-# leaf_parent_slew. Buffers left driving nothing are taken out.
+# branch nets, straight or through a new repeater, and takes the one that brings its start
+# nearest the median without pushing its input slew (or the repeater's) over leaf_parent_slew.
+# Buffers left driving nothing are taken out.
+#
+# A leaf hung straight on a distant branch puts its wire on that branch net and delays every
+# other load of it: clknet_3_1_1_clk_regs, which reached 110 um west to a moved leaf, cost 96 ps
+# on global-route wires (run leaf-parents). A straight hang is therefore tried only within
+# leaf_parent_direct of the branch driver, and the repeater stands beside that driver, so that
+# the branch net takes one buffer input and the long wire is the repeater's own. A move that
+# delays any other load of the branch net by more than leaf_parent_harm is refused.
+#
+# The estimate runs a wire straight across a tile, whose blockages the router must go round:
+# clock_leaf_repeater_10, in the channel between tiles[0] and tiles[1], drove a leaf 114 um west
+# across tiles[0] and came 83 ps later on global-route wires than estimated (probe on run
+# leaf-parents' placement). A branch is not tried for a leaf when both L-shaped paths between
+# the branch driver and the leaf cross a tile.
 set leaf_parent_reach 12 ;# nearest earlier branch nets tried for each late leaf
 set leaf_parent_gain 10 ;# ps, least gain for a move
 set leaf_parent_slew 100 ;# ps at SS, about the worst leaf input slew that the tree builder left (97 ps)
+set leaf_parent_direct 30 ;# um from the branch driver, the cluster diameter
+set leaf_parent_harm 3 ;# ps at SS, on the other loads of the branch net
 proc tree_buffers {} {
   set found {}
   set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -102,6 +117,49 @@ proc estimate_nets {args} {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
 }
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aln_tile"} continue
+  set box [$inst getBBox]
+  lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {![llength $tile_boxes]} {
+  error "clock_registers: no aln_tile instance found"
+}
+proc segment_crosses_tile {x0 y0 x1 y1} {
+  foreach box $::tile_boxes {
+    lassign $box left bottom right top
+    if {$y0 == $y1} {
+      if {$y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+        return 1
+      }
+    } elseif {$x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+proc path_crosses_tile {x0 y0 x1 y1} {
+  set across_first [expr {[segment_crosses_tile $x0 $y0 $x1 $y0] || [segment_crosses_tile $x1 $y0 $x1 $y1]}]
+  set up_first [expr {[segment_crosses_tile $x0 $y0 $x0 $y1] || [segment_crosses_tile $x0 $y1 $x1 $y1]}]
+  return [expr {$across_first && $up_first}]
+}
+proc load_arrivals {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    dict set result $name [pin_arrival $name]
+  }
+  return $result
+}
+proc worst_harm {before} {
+  set worst 0.0
+  dict for {name time} $before {
+    set worst [expr {max($worst, [pin_arrival $name] - $time)}]
+  }
+  return $worst
+}
 set leaves {}
 set branches {}
 foreach inst [tree_buffers] {
@@ -117,8 +175,11 @@ set starts [lsort -real [lmap leaf $leaves {leaf_start $leaf}]]
 set median [lindex $starts [expr {[llength $starts] / 2}]]
 set ordered [lsort -real -decreasing -index 1 [lmap leaf $leaves {list $leaf [leaf_start $leaf]}]]
 set repeater_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set dbu [$block getDbUnitsPerMicron]
 set moved 0
 set repeaters 0
+set refused 0
+set across 0
 foreach entry $ordered {
   lassign $entry leaf start
   if {$start < $median + $leaf_parent_gain} break
@@ -130,6 +191,10 @@ foreach entry $ordered {
     lassign $branch net time driver
     if {$net eq $original || $time > $start - 2 * $leaf_parent_gain} continue
     lassign [$driver getLocation] x y
+    if {[path_crosses_tile $x $y $leaf_x $leaf_y]} {
+      incr across
+      continue
+    }
     lappend candidates [list $net [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
   }
   set candidates [lsort -integer -index 1 $candidates]
@@ -141,10 +206,12 @@ foreach entry $ordered {
   set best [list $original 0 $start]
   foreach candidate [lrange $candidates 0 [expr {$leaf_parent_reach - 1}]] {
     lassign $candidate net distance x y
+    set before [load_arrivals $net]
     foreach through {0 1} {
+      if {!$through && $distance > $leaf_parent_direct * $dbu} continue
       $input disconnect
       if {$through} {
-        $repeater setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
+        $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $net
         $input connect $repeater_net
@@ -156,7 +223,11 @@ foreach entry $ordered {
         set slew [input_slew $leaf]
       }
       set time [leaf_start $leaf]
-      if {$time < $start - $leaf_parent_gain && $slew <= $slew_cap
+      set harm [worst_harm $before]
+      if {$time < $start - $leaf_parent_gain && $slew <= $slew_cap && $harm > $leaf_parent_harm} {
+        incr refused
+      }
+      if {$time < $start - $leaf_parent_gain && $slew <= $slew_cap && $harm <= $leaf_parent_harm
           && abs($time - $median) < abs([lindex $best 2] - $median)} {
         set best [list $net $through $time]
       }
@@ -166,7 +237,7 @@ foreach entry $ordered {
       }
       $input connect $original
       estimate_nets $original $net
-      if {!$through && $slew <= $slew_cap} break
+      if {!$through && $slew <= $slew_cap && $harm <= $leaf_parent_harm} break
     }
   }
   lassign $best net through time
@@ -178,7 +249,7 @@ foreach entry $ordered {
   $input disconnect
   if {$through} {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    $repeater setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
+    $repeater setLocation $x $y
     [$repeater findITerm A] connect $net
     $input connect $repeater_net
     incr repeaters
@@ -192,6 +263,8 @@ foreach entry $ordered {
   puts [format "cts: %s moved from %s to %s%s, %.1f to %.1f ps" [$leaf getName] [$original getName] \
     [$net getName] [expr {$through ? " through a repeater" : ""}] $start $time]
 }
+puts [format "cts: %d hangs refused for delaying another load of the branch net by more than %d ps, %d branches not tried across a tile" \
+  $refused $leaf_parent_harm $across]
 
 # BUFFERS LEFT IDLE
 # A buffer whose loads are all gone, or are only the tree builder's dummy loads, is removed with
