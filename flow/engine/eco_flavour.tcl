@@ -1,22 +1,14 @@
 set eco_input eco_retime
-set eco_output eco_hold
+set eco_output eco_flavour
 source flow/engine/eco_session.tcl
 
-# HOLD BY THRESHOLD VOLTAGE
-# The ring input registers hold setup and hold in one window of about 30 ps: the port's
-# delay is fixed, and a buffer ahead of the pin costs twice at SS what it gives at FF (run
-# zdrop-branch, second build: feed_station/in_data[127] left at -3.2 ps of hold with 30.5 ps of
-# setup after repair). A cell of a slower threshold voltage has the footprint and pins of the
-# faster one, so swapping it needs no placement and no routing. Each endpoint under
-# hold_vt_target at FF has the cells of its worst hold path tried one at a time, endpoint
-# first, in the next slower flavour (SLVT to LVT, LVT to RVT). A swap is kept when it raises
-# that endpoint's hold, keeps the worst setup at SS above hold_vt_setup_floor (or no worse,
-# where it was below), and leaves the worst hold at FF and the slew and capacitance violation
-# counts no worse than before it.
-set hold_vt_target 5.0 ;# ps at FF
-set hold_vt_setup_floor 3.0 ;# ps at SS
-set hold_vt_endpoints 50
-
+# THRESHOLD-VOLTAGE SWAPS
+# A cell of another threshold voltage has the footprint and pins of the one it replaces, so a
+# swap needs no placement and no routing. Three steps, in this order: the clock buffers of early
+# port register groups go to a slower flavour, cells of setup paths and drivers of pins over
+# their slew limit to a faster one, cells of hold paths to a slower one. Each swap is kept only
+# when it leaves the timing state (worst setup at SS, worst hold at FF, slew and capacitance
+# violation counts) no worse than before it, or setup or hold above the step's floor.
 proc slower_flavour {master} {
   foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$faster $master]} {
@@ -43,11 +35,11 @@ proc timing_state {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-proc state_no_worse {after before} {
-  global hold_vt_setup_floor
+# A floor of Inf holds that figure to no worse than before.
+proc state_no_worse {after before setup_floor hold_floor} {
   lassign $after setup hold slews caps
   lassign $before setup_before hold_before slews_before caps_before
-  return [expr {$setup >= min($setup_before, $hold_vt_setup_floor) - 1e-3 && $hold >= $hold_before - 1e-3 \
+  return [expr {$setup >= min($setup_before, $setup_floor) - 1e-3 && $hold >= min($hold_before, $hold_floor) - 1e-3 \
     && $slews <= $slews_before && $caps <= $caps_before}]
 }
 
@@ -62,6 +54,7 @@ proc state_no_worse {after before} {
 # stay under the ECO's register clock slew bound at SS, and the worst setup at SS, the worst
 # hold at FF and the violation counts are no worse than before it, or above their floors.
 set port_clock_aim 45.0 ;# ps from the mean, at SS and at FF
+set port_clock_setup_floor 3.0 ;# ps at SS
 
 proc mean_arrival {corner} {
   set times [lmap {pin value} [register_arrivals $corner] {lindex $value 0}]
@@ -123,7 +116,7 @@ foreach net_name [dict keys $early_nets] {
     replace_cell $name $slower
     lassign [group_offsets $net $means] early_ss_after late_ss_after early_ff_after late_ff_after slew_after
     if {$early_ss_after > $early_ss && $early_ff_after > $early_ff && $late_ss_after <= $port_clock_aim \
-        && $late_ff_after <= $port_clock_aim && $slew_after <= $clock_slew_fix && [state_no_worse [timing_state] $before]} {
+        && $late_ff_after <= $port_clock_aim && $slew_after <= $clock_slew_fix && [state_no_worse [timing_state] $before $port_clock_setup_floor Inf]} {
       puts [format "eco: %s %s to %s, port registers on %s from %.1f to %.1f ps of the mean at SS, %.1f to %.1f at FF" \
         $name $master $slower $net_name $early_ss $early_ss_after $early_ff $early_ff_after]
       incr port_swapped
@@ -171,14 +164,6 @@ proc faster_flavour {master} {
   return ""
 }
 
-proc faster_state_no_worse {after before} {
-  global setup_vt_hold_floor
-  lassign $after setup hold slews caps
-  lassign $before setup_before hold_before slews_before caps_before
-  return [expr {$hold >= min($hold_before, $setup_vt_hold_floor) - 1e-3 && $setup >= $setup_before - 1e-3 \
-    && $slews <= $slews_before && $caps <= $caps_before}]
-}
-
 # Pins over their slew limit, read from the timer's violator report.
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -208,7 +193,7 @@ proc try_faster {name measure better} {
   replace_cell $name $faster
   incr tried
   set value_after [uplevel 1 $measure]
-  if {[expr $better] && [faster_state_no_worse [timing_state] $before]} {
+  if {[expr $better] && [state_no_worse [timing_state] $before Inf $setup_vt_hold_floor]} {
     puts [format "eco: %s %s to %s, %.1f to %.1f ps" $name $master $faster $value_before $value_after]
     incr swapped
     return 1
@@ -253,6 +238,19 @@ puts [format "eco: %d cells swapped to a faster flavour of %d tried, %d pins ove
   $setup_swapped $setup_tried [llength [slew_violators]]]
 eco_figures "after the faster swaps"
 
+# HOLD BY THRESHOLD VOLTAGE
+# The ring input registers hold setup and hold in one window of about 30 ps: the port's
+# delay is fixed, and a buffer ahead of the pin costs twice at SS what it gives at FF (run
+# zdrop-branch, second build: feed_station/in_data[127] left at -3.2 ps of hold with 30.5 ps of
+# setup after repair). Each endpoint under hold_vt_target at FF has the cells of its worst
+# hold path tried one at a time, endpoint first, in the next slower flavour (SLVT to LVT, LVT
+# to RVT). A swap is kept when it raises that endpoint's hold, keeps the worst setup at SS
+# above hold_vt_setup_floor (or no worse, where it was below), and leaves the worst hold at FF
+# and the slew and capacitance violation counts no worse than before it.
+set hold_vt_target 5.0 ;# ps at FF
+set hold_vt_setup_floor 3.0 ;# ps at SS
+set hold_vt_endpoints 50
+
 # Two passes, so that a cell can go from SLVT to LVT and then to RVT.
 set swapped 0
 set tried 0
@@ -283,7 +281,7 @@ foreach pass {1 2} {
       replace_cell $name $slower
       incr tried
       set hold_after [get_property [sta::find_pin $endpoint] slack_min]
-      if {$hold_after > $hold_before && [state_no_worse [timing_state] $before]} {
+      if {$hold_after > $hold_before && [state_no_worse [timing_state] $before $hold_vt_setup_floor Inf]} {
         puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower $endpoint $hold_before $hold_after]
         incr swapped
       } else {

@@ -248,13 +248,12 @@ weaknesses that the runs showed:
   branches, and the global-route rounds delaying registers towards a late
   outlier (run record `walker-pace`, Clock). The trial changes were not
   routed in detail and are not in the flow.
-- The engine's third ECO step (`flow/engine/eco_hold.tcl`) now swaps
-  flavours for port register clocks, setup and slew as well as hold; its
-  name still says hold. Its port clock swaps mend on the routed database
-  what the global-route rounds cause (port registers behind late-round
-  delay buffers), so they are a fix at the wrong depth until those rounds
-  aim lower; its two timing-state comparisons (`state_no_worse`,
-  `faster_state_no_worse`) are near twins, not merged.
+- The engine's third ECO step (`flow/engine/eco_flavour.tcl`, named
+  `eco_hold.tcl` up to run walker-pace) swaps flavours for port register
+  clocks, setup and slew as well as hold. Its port clock swaps mend on the
+  routed database what the global-route rounds cause (port registers behind
+  late-round delay buffers), so they are a fix at the wrong depth until
+  those rounds aim lower.
 
 - Branch walk coverage. The zdrop case reaches every branch class that the
   model can build: a branch meeting the main walk in H, E or F, one walking
