@@ -52,20 +52,69 @@ if {$overflow > 0} {
   exit
 }
 
-# CLOCK ON GLOBAL-ROUTE WIRES
-# The tree stage balanced the registers on placement estimates. Routed and extracted, most of
-# the engine's register clock pins came 37 ps earlier than estimated and the latest 3 ps later,
-# which spread the engine's registers from 49.9 to 98.3 ps at SS (run clean-rebuild). They are
-# judged again here on global-route wires, at both corners: the tree stage's rounds look at SS
-# alone, and left the engine's registers spread over 56.7 ps at SS but 68.5 ps at FF (run
-# slvt-rebuild). A register more than the early window ahead of the early percentile's arrival
-# at either corner gets a delay buffer in front of it, where at both corners it stays at least
-# one buffer's delay (gr_buffer_delay) ahead of the latest register; up to gr_early_rounds
-# rounds. The two levels are then balanced again. Each change is legalized and its nets routed
-# again incrementally.
-set gr_early_rounds 4
-set gr_early_window {ss 30 ff 20} ;# ps
-set gr_buffer_delay {ss 25 ff 15} ;# ps, a delay buffer at a leaf, with its wire
+# CLOCK TRUNKS ROUTED AGAIN
+# Routed with the signals, the clock trunks in the band between the lower tile row and the SRAM
+# row left it over the SRAMs and came back (clknet_0_clk_regs: 70 um apart, 231 um routed, up
+# to y = 169 um), and on run leaf-parents' tree the registers came 102 ps later on average
+# than the tree stage estimated. Each clock net longer than clock_trunk_length whose loads are
+# only buffers and macro clock pins is made anew and routed again after the rest, which took
+# the registers' mean 62 ps earlier on that tree. The incremental router keeps the main
+# route's layer ranges; the new routes used M2 to M5.
+set clock_trunk_length 30 ;# um, half-perimeter
+set clock_trunks {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend nets [$output getNet]
+    if {[$inst findITerm Y] eq "NULL"} continue
+    set trunk [$output getNet]
+    set xs {}
+    set ys {}
+    set buffers_only 1
+    foreach load [$trunk getITerms] {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {![$master isBlock] && ([$master isSequential] || ![string match BUF* [$master getName]])} {
+        set buffers_only 0
+      }
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$buffers_only && $length >= $clock_trunk_length} {
+      lappend clock_trunks [$trunk getName]
+    }
+  }
+}
+report_engine_clock
+global_route -start_incremental
+foreach name $clock_trunks {
+  set old [[ord::get_db_block] findNet $name]
+  set new [odb::dbNet_create [ord::get_db_block] ${name}_trunk]
+  $new setSigType CLOCK
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  odb::dbNet_destroy $old
+  $new rename $name
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_clock_trunks.rpt
+estimate_parasitics -global_routing
+puts "global_route: [llength $clock_trunks] clock trunks longer than $clock_trunk_length um routed again"
+
+# INCREMENTAL ROUNDS
 # insert_buffer legalizes the new buffer with the detailed placer, which must have run in the
 # session: without it the first insert_buffer stopped on a division by zero (pointOffMacro, run
 # slvt-rebuild). The placement is legal already, so the first legalization moves nothing.
@@ -97,6 +146,150 @@ proc gr_end {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# TILE CLOCK PINS ON GLOBAL-ROUTE WIRES
+# The tree stage sizes the tile trims on placement estimates, on which the lower row's paths
+# are the shorter. On global-route wires the lower row's branches detour round the band, and
+# tiles[0]'s pin came 100 ps later than estimated while tiles[6]'s came 6 ps earlier, with chain
+# neighbours 41.9 ps apart (probe on run leaf-parents' placement, trunks routed again). The
+# ECO can only take trims out. So the trims are taken out here and chosen again on these
+# wires: each pin more than tile_clock_tolerance before the latest untrimmed pin gets a trim
+# beside it, of the size whose delay measured in the rounds so far comes nearest its gap,
+# in up to gr_trim_rounds rounds. The smallest size starts at gr_trim_first_delay; a size is
+# tried only after the one below it has been measured, at gr_trim_step times that delay. A trim
+# that takes its pin more than tile_clock_tolerance past the target is taken out again.
+set gr_trim_rounds 8
+set gr_trim_first_delay 15.0 ;# ps at SS, BUFx2 SLVT with a short wire
+set gr_trim_step 1.3
+proc tile_pin_trims {tile} {
+  set trims {}
+  set net [[[[ord::get_db_block] findInst $tile] findITerm clk] getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match *_trim_* [$inst getName]]} break
+    lappend trims $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $trims
+}
+gr_begin
+set trims_out 0
+foreach tile [tile_instances] {
+  foreach inst [tile_pin_trims $tile] {
+    remove_buffer $inst
+    incr trims_out
+  }
+}
+gr_end
+# Buffers taken out through the database leave the estimator with stale nets (EST-0104 at the
+# next insert_buffer); estimating from placement and then from the routes again clears that.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set untrimmed [lmap tile [tile_instances] {pin_arrival $tile/clk}]
+set trim_target [tcl::mathfunc::max {*}$untrimmed]
+puts [format "global_route: %d tile trims taken out, untrimmed pins %s ps at SS, target %.1f ps" \
+  $trims_out [join [lmap time $untrimmed {format %.1f $time}] " "] $trim_target]
+set trim_delays {}
+for {set round 0} {$round < $gr_trim_rounds} {incr round} {
+  # sizes to choose from: those measured, and the next one up
+  set choices {}
+  set last_delay $gr_trim_first_delay
+  foreach master $tile_clock_trims {
+    if {[dict exists $trim_delays $master]} {
+      set last_delay [lindex [dict get $trim_delays $master] 0]
+      dict set choices $master $last_delay
+    } else {
+      dict set choices $master [expr {[dict size $choices] ? $last_delay * $gr_trim_step : $gr_trim_first_delay}]
+      break
+    }
+  }
+  set added {}
+  gr_begin
+  foreach tile [tile_instances] {
+    set before [pin_arrival $tile/clk]
+    set gap [expr {$trim_target - $before}]
+    if {$gap <= $tile_clock_tolerance} continue
+    set chosen {}
+    set best_miss $gap
+    dict for {master delay} $choices {
+      if {abs($gap - $delay) < $best_miss} {
+        set best_miss [expr {abs($gap - $delay)}]
+        set chosen $master
+      }
+    }
+    if {$chosen eq ""} continue
+    set name [string map {\\ {} [ _ ] _ . _} $tile]_trim_gr_$round
+    set net [[[[ord::get_db_block] findInst $tile] findITerm clk] getNet]
+    insert_buffer -net [$net getName] -load_pins [list [sta::get_full_name [sta::find_pin $tile/clk]]] \
+      -buffer_cell $chosen -buffer_name ${name}_ -net_name ${name}_net
+    lappend added [list $tile $chosen $before $name]
+  }
+  if {![llength $added]} {
+    global_route -end_incremental
+    break
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match *_trim_gr_${round}_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  gr_end
+  set measured {}
+  set over {}
+  foreach entry $added {
+    lassign $entry tile master before name
+    set after [pin_arrival $tile/clk]
+    dict lappend measured $master [expr {$after - $before}]
+    if {$after > $trim_target + $tile_clock_tolerance} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${name}_* [$inst getName]]} {
+          lappend over $inst
+        }
+      }
+    }
+  }
+  dict for {master delays} $measured {
+    set all $delays
+    if {[dict exists $trim_delays $master]} {
+      set all [concat [lrange [dict get $trim_delays $master] 1 end] $all]
+    }
+    dict set trim_delays $master [concat [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $all]
+  }
+  if {[llength $over]} {
+    gr_begin
+    foreach inst $over {
+      gr_remove $inst
+    }
+    gr_end
+  }
+  puts [format "global_route: trim round %d, %d trims towards %.1f ps, %d taken out again past it; measured %s" \
+    $round [llength $added] $trim_target [llength $over] \
+    [join [lmap {master delays} $trim_delays {format "%s %.1f ps" $master [lindex $delays 0]}] ", "]]
+}
+puts [format "global_route: tile pins %s ps at SS after the trim rounds" \
+  [join [lmap tile [tile_instances] {format %.1f [pin_arrival $tile/clk]}] " "]]
+report_engine_clock
+
+# CLOCK ON GLOBAL-ROUTE WIRES
+# The tree stage balanced the registers on placement estimates. Routed and extracted, most of
+# the engine's register clock pins came 37 ps earlier than estimated and the latest 3 ps later,
+# which spread the engine's registers from 49.9 to 98.3 ps at SS (run clean-rebuild). They are
+# judged again here on global-route wires, at both corners: the tree stage's rounds look at SS
+# alone, and left the engine's registers spread over 56.7 ps at SS but 68.5 ps at FF (run
+# slvt-rebuild). A register more than the early window ahead of the early percentile's arrival
+# at either corner gets a delay buffer in front of it, where at both corners it stays at least
+# one buffer's delay (gr_buffer_delay) ahead of the latest register; up to gr_early_rounds
+# rounds. The two levels are then balanced again. Each change is legalized and its nets routed
+# again incrementally.
+#
+# The rounds aim at the 90th percentile, not at the tree stage's 99th: on global-route wires the
+# 99th percentile stood 36 ps after the 90th (probe on run leaf-parents' placement, with the
+# trunks routed again), so an aim there delayed more than nine registers in ten by a buffer or
+# more, and on run leaf-parents four rounds took the registers' mean from 558.0 to 631.4 ps.
+set gr_early_rounds 4
+set gr_early_percentile 90
+set gr_early_window {ss 30 ff 20} ;# ps
+set gr_buffer_delay {ss 25 ff 15} ;# ps, a delay buffer at a leaf, with its wire
 report_engine_clock
 report_sram_advances ss
 for {set round 0} {$round < $gr_early_rounds} {incr round} {
@@ -106,7 +299,7 @@ for {set round 0} {$round < $gr_early_rounds} {incr round} {
   foreach corner {ss ff} {
     dict set at $corner [register_arrivals $corner]
     set times [lsort -real [lmap {pin entry} [dict get $at $corner] {lindex $entry 0}]]
-    dict set aim $corner [lindex $times [expr {int($clock_early_percentile / 100.0 * ([llength $times] - 1))}]]
+    dict set aim $corner [lindex $times [expr {int($gr_early_percentile / 100.0 * ([llength $times] - 1))}]]
     dict set latest $corner [lindex $times end]
   }
   set early {}
