@@ -133,9 +133,18 @@ proc worst_skew {} {
   return $worst
 }
 # The cell on the port net through which the clock reaches the tiles' tree.
+# The net that the clock roots hang on: behind the port buffer once the tree stage has placed it.
+proc clock_port_net {} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clock_port_buffer]
+  if {$buffer ne "NULL"} {
+    return [[$buffer findITerm Y] getNet]
+  }
+  return [[$block findBTerm clk] getNet]
+}
 proc tile_tree_head {} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
+  set port_net [clock_port_net]
   set inst [$block findInst tile_clock_root]
   while {[set net [[$inst findITerm A] getNet]] ne $port_net} {
     set inst [[$net getFirstOutput] getInst]
@@ -157,7 +166,7 @@ proc remove_buffer {inst} {
 }
 proc balance_levels {buffer begin end {prefix clock_balance} {limit 16} {remove remove_buffer}} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm clk] getNet]
+  set port_net [clock_port_net]
   set root [$block findInst tile_clock_root]
   set gaps [corner_gaps]
   set skew [worst_skew]

@@ -118,7 +118,7 @@ proc hang_clock {inst target} {
 # tree and the tiles' tree. The tiles and the SRAMs take the free-running clock, so nets behind
 # a clock gate are left out. So are the nets from each tile's leaf buffer to its clock pin,
 # since the ECO stage may take out the trims there: that moved an SRAM joined behind one by
-# 14 ps (run engine-24pe-eco).
+# 14 ps (run engine-24pe-eco), and the port buffer's net, where the roots hang.
 proc clock_net_arrivals {} {
   global block
   set result {}
@@ -132,7 +132,7 @@ proc clock_net_arrivals {} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
       lappend nets $output
-      if {[string match *_clock_join_net [$output getName]]} continue
+      if {[string match *_clock_join_net [$output getName]] || [$inst getName] eq "clock_port_buffer"} continue
       if {[string match *_tile_clock [$inst getName]] || [string match *_tile_trim_* [$inst getName]]} continue
       set drives_tile 0
       foreach load [$output getITerms] {
@@ -176,7 +176,26 @@ proc drive {driver loads name} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set port_net [[$block findBTerm clk] getNet]
+
+# CLOCK PORT BUFFER
+# The port drives one buffer beside it, and that buffer drives the roots. With the roots on the
+# port net, the 93 um of wire from the south edge to the band hung on the chip's driver, and the
+# engine's models, which can only give that load as one pin capacitance (20.4 fF), clocked about
+# 10 ps later at SS than the routed engine under the same driver (run walker-pace, views agree).
+# Behind the buffer the wire belongs to the engine and the models carry it.
+set port_bterm [$block findBTerm clk]
+set port_loads [lmap iterm [[$port_bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [$port_bterm getFirstPinLocation] found port_x port_y
+if {!$found} {
+  error "cts: the clk port has no pin"
+}
+set port_buffer [place_buffer clock_port_buffer $tile_clock_buffer $port_x $port_y]
+foreach load $port_loads {
+  $load disconnect
+}
+[$port_buffer findITerm A] connect [$port_bterm getNet]
+set port_net [drive $port_buffer $port_loads clock_port_buffer]
+puts "cts: clock_port_buffer at ([format %.1f [expr {double($port_x) / $dbu}]], [format %.1f [expr {double($port_y) / $dbu}]]) um drives [llength $port_loads] loads of the clk port"
 set pins {}
 foreach tile $tiles {
   lassign [[$tile findITerm clk] getAvgXY] found x y
