@@ -610,14 +610,18 @@ keeps every register of the tile within 100 ps of them.
 
 Each tile carries its own tree, about 180 ps from its clock pin to its
 registers at SS, so the engine clocks the tiles' pins that much ahead of its
-own registers. The engine's clock is built in three parts:
+own registers. The clock port drives one buffer beside it, so that the
+chip's driver sees one buffer input and the wire to the band belongs to the
+engine and its models. Behind that buffer the engine's clock is built in
+three parts:
 
 * a register tree for the engine's own flops and clock gates, built with the
   tiles and the SRAMs off the clock, with SLVT buffers;
 * a tree of its own for the twelve tile clock pins, which face the central
   band in six columns: a root in the band's lower rows, a branch for each
-  half of each tile row and a buffer at each pin, with repeaters every 60 um,
-  trimmed until the pins are within a few ps of each other;
+  half of each tile row and a buffer at each pin, with repeaters every 60 um;
+  trimming buffers at the pins, chosen on global-route wires and thinned on
+  the extracted wires, bring the pins within a few ps of each other;
 * each SRAM clock pin driven by a join buffer of its own, which stands
   beside the driver of the clock net it joins (a net of the register tree or
   of the tiles' tree) so that the joined net takes one buffer input and no
