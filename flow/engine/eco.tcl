@@ -1,6 +1,7 @@
 set eco_input detail_route
 set eco_output eco
 source flow/engine/eco_session.tcl
+source flow/engine/clock_nets.tcl
 
 # ECO ON THE ROUTED ENGINE
 # The tree and the repairs before routing were judged on estimated wires. This stage judges them
@@ -113,22 +114,12 @@ dict for {name flag} $trunks {
     }
   }
 }
-# In an incremental round the global router routed a new net again, but kept the old route of
-# an existing net whose pins were taken off and put back (trials on engine-24pe-ports): each
-# trunk is made anew under its own name, in a round of its own with only the upper layers.
+# Each trunk is made anew (remake_net), in a round of its own with only the upper layers.
 set_routing_layers -signal $trunk_layers -clock $trunk_layers
 global_route -start_incremental
 dict for {name flag} $trunks {
-  set old [$block findNet $name]
-  dict set trunk_old $name [route_rc $old]
-  set new [odb::dbNet_create $block ${name}_trunk]
-  $new setSigType CLOCK
-  foreach iterm [$old getITerms] {
-    $iterm disconnect
-    $iterm connect $new
-  }
-  odb::dbNet_destroy $old
-  $new rename $name
+  dict set trunk_old $name [route_rc [$block findNet $name]]
+  remake_net $name
 }
 global_route -end_incremental
 source flow/common/optimization.tcl

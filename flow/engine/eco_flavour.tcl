@@ -30,6 +30,25 @@ proc on_clock_net {inst} {
   return 0
 }
 
+# Cells of the worst path to an endpoint, endpoint first, clock tree cells left out.
+proc path_cells {endpoint delay corner} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -to [sta::find_pin $endpoint] \
+    -group_path_count 1 -endpoint_path_count 1]
+  set cells {}
+  if {![llength $paths]} {
+    return $cells
+  }
+  foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
+    set name [sta::get_full_name $inst]
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
 proc timing_state {} {
   return [list [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -208,18 +227,7 @@ foreach pass {1 2} {
   set ends [find_timing_paths -path_delay max -scenes ss -slack_max $setup_vt_target \
     -group_path_count $setup_vt_endpoints -endpoint_path_count 1 -sort_by_slack]
   foreach endpoint [lrange [lmap path_end $ends {sta::get_full_name [$path_end pin]}] 0 [expr {$setup_vt_endpoints - 1}]] {
-    set paths [find_timing_paths -path_delay max -scenes ss -to [sta::find_pin $endpoint] \
-      -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} continue
-    set cells {}
-    foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
-      set name [sta::get_full_name $inst]
-      if {$name ni $cells} {
-        lappend cells $name
-      }
-    }
+    set cells [path_cells $endpoint max ss]
     foreach name $cells {
       if {[get_property [sta::find_pin $endpoint] slack_max] >= $setup_vt_target} break
       try_faster $name {get_property [sta::find_pin $endpoint] slack_max} {$value_after > $value_before}
@@ -259,18 +267,7 @@ foreach pass {1 2} {
     -group_path_count $hold_vt_endpoints -endpoint_path_count 1 -sort_by_slack]
   set endpoints [lrange [lmap path_end $ends {sta::get_full_name [$path_end pin]}] 0 [expr {$hold_vt_endpoints - 1}]]
   foreach endpoint $endpoints {
-    set paths [find_timing_paths -path_delay min -scenes ff -to [sta::find_pin $endpoint] \
-      -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} continue
-    set cells {}
-    foreach pin [lreverse [[[lindex $paths 0] path] pins]] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL" || [on_clock_net $inst]} continue
-      set name [sta::get_full_name $inst]
-      if {$name ni $cells} {
-        lappend cells $name
-      }
-    }
+    set cells [path_cells $endpoint min ff]
     foreach name $cells {
       set master [[[sta::find_instance $name] liberty_cell] name]
       set slower [slower_flavour $master]

@@ -50,13 +50,15 @@ $(ENGINE_BUILD)/resize.odb: $(ENGINE_BUILD)/stitch.odb
 $(ENGINE_BUILD)/detail_place.odb: $(ENGINE_BUILD)/resize.odb
 $(ENGINE_BUILD)/clock_registers.odb: $(ENGINE_BUILD)/detail_place.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/clock_registers.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
-$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/clock_arrivals.tcl $(TILE_BUILD)/reports/final/timing.rpt
+$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/clock_arrivals.tcl flow/engine/clock_nets.tcl \
+	$(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/detail_route.odb: $(ENGINE_BUILD)/global_route.odb
 # The ECO judges the routed engine on its extracted wires, which extract.tcl writes in a
 # session of its own (see flow/engine/eco.tcl).
 $(ENGINE_BUILD)/detail_route.spef: $(ENGINE_BUILD)/detail_route.odb flow/engine/extract.tcl
 	EXTRACT_STAGE=detail_route $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_detail_route.log
 ENGINE_ECO = flow/engine/eco_opens.tcl flow/engine/eco_session.tcl flow/common/eco.tcl flow/common/eco_repair.tcl flow/engine/clock_arrivals.tcl \
+	flow/engine/clock_nets.tcl \
 	$(TILE_BUILD)/reports/final/timing.rpt
 $(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/detail_route.odb $(ENGINE_BUILD)/detail_route.spef $(ENGINE_ECO)
 # A second round times the first one's routes on their own extracted wires and repairs what

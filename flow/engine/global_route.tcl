@@ -5,6 +5,7 @@ source flow/engine/macros.tcl
 source flow/common/constraints.tcl
 source flow/engine/query.tcl
 source flow/engine/clock_arrivals.tcl
+source flow/engine/clock_nets.tcl
 source flow/common/stages.tcl
 read_db $build_dir/cts.odb
 file mkdir $build_dir/reports
@@ -100,15 +101,7 @@ while {[llength $nets]} {
 report_engine_clock
 global_route -start_incremental
 foreach name $clock_trunks {
-  set old [[ord::get_db_block] findNet $name]
-  set new [odb::dbNet_create [ord::get_db_block] ${name}_trunk]
-  $new setSigType CLOCK
-  foreach iterm [$old getITerms] {
-    $iterm disconnect
-    $iterm connect $new
-  }
-  odb::dbNet_destroy $old
-  $new rename $name
+  remake_net $name
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_clock_trunks.rpt
 estimate_parasitics -global_routing
