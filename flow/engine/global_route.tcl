@@ -147,12 +147,16 @@ proc gr_end {} {
 # neighbours 41.9 ps apart (probe on run leaf-parents' placement, trunks routed again). The
 # ECO can only take trims out. So the trims are taken out here and chosen again on these
 # wires: each pin more than tile_clock_tolerance before the latest untrimmed pin gets a trim
-# beside it, of the size whose delay measured in the rounds so far comes nearest its gap,
-# in up to gr_trim_rounds rounds. The smallest size starts at gr_trim_first_delay; a size is
-# tried only after the one below it has been measured, at gr_trim_step times that delay. A trim
-# that takes its pin more than tile_clock_tolerance past the target is taken out again.
+# beside it, of the size whose delay measured in the rounds so far comes nearest its gap
+# without passing it by more than tile_clock_tolerance, in up to gr_trim_rounds rounds. A
+# larger buffer drives the tile's pin faster (on run walker-pace's tree BUFx2, BUFx4 and BUFx6f
+# SLVT gave 30, 23 and 10 ps), so until a size is measured it is taken at gr_trim_first_delay
+# for the smallest and at the next smaller size's delay over gr_trim_step for the others. A trim
+# that still takes its pin more than tile_clock_tolerance past the target is taken out again.
+# Chosen by nearest gap alone, a 30 ps BUFx2 went to pins 20 ps early and was taken out again in
+# every round, and five pins stayed 20 ps early (first build of run clock-trunks).
 set gr_trim_rounds 8
-set gr_trim_first_delay 15.0 ;# ps at SS, BUFx2 SLVT with a short wire
+set gr_trim_first_delay 30.0 ;# ps at SS, BUFx2 SLVT at a tile's clock pin
 set gr_trim_step 1.3
 proc tile_pin_trims {tile} {
   set trims {}
@@ -184,17 +188,16 @@ puts [format "global_route: %d tile trims taken out, untrimmed pins %s ps at SS,
   $trims_out [join [lmap time $untrimmed {format %.1f $time}] " "] $trim_target]
 set trim_delays {}
 for {set round 0} {$round < $gr_trim_rounds} {incr round} {
-  # sizes to choose from: those measured, and the next one up
+  # each size at its measured delay, or at its smaller neighbour's over gr_trim_step
   set choices {}
-  set last_delay $gr_trim_first_delay
+  set delay [expr {$gr_trim_first_delay * $gr_trim_step}]
   foreach master $tile_clock_trims {
     if {[dict exists $trim_delays $master]} {
-      set last_delay [lindex [dict get $trim_delays $master] 0]
-      dict set choices $master $last_delay
+      set delay [lindex [dict get $trim_delays $master] 0]
     } else {
-      dict set choices $master [expr {[dict size $choices] ? $last_delay * $gr_trim_step : $gr_trim_first_delay}]
-      break
+      set delay [expr {$delay / $gr_trim_step}]
     }
+    dict set choices $master $delay
   }
   set added {}
   gr_begin
@@ -205,7 +208,7 @@ for {set round 0} {$round < $gr_trim_rounds} {incr round} {
     set chosen {}
     set best_miss $gap
     dict for {master delay} $choices {
-      if {abs($gap - $delay) < $best_miss} {
+      if {$delay <= $gap + $tile_clock_tolerance && abs($gap - $delay) < $best_miss} {
         set best_miss [expr {abs($gap - $delay)}]
         set chosen $master
       }
