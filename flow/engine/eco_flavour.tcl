@@ -212,7 +212,7 @@ proc try_faster {name measure better} {
   replace_cell $name $faster
   incr tried
   set value_after [uplevel 1 $measure]
-  if {[expr $better] && [state_no_worse [timing_state] $before Inf $setup_vt_hold_floor]} {
+  if {[expr $better] && [state_no_worse [timing_state] $before Inf $::setup_vt_hold_floor]} {
     puts [format "eco: %s %s to %s, %.1f to %.1f ps" $name $master $faster $value_before $value_after]
     incr swapped
     return 1
