@@ -2,15 +2,15 @@
 # The port budgets count from the engine's registers, whose clock arrives a corner's insertion
 # after the pin. The session names its corner (ss, tt or ff) in integration_corner before it
 # reads this file. Insertion in ps, clk and cfg_clk: the mean over the engine's
-# registers, run walker-pace, as scripts/clock_figures.tcl measures it (make clock-figures;
+# registers, run clock-trunks, as scripts/clock_figures.tcl measures it (make clock-figures;
 # make integration-insertion compares).
 if {![info exists integration_corner] || $integration_corner ni {ss tt ff}} {
   error "aln_engine functional constraints: set integration_corner to ss, tt or ff first"
 }
 set insertion [dict get {
-  ss {clk 609.5 cfg_clk 103.4}
-  tt {clk 490.7 cfg_clk 78.3}
-  ff {clk 430.3 cfg_clk 65.9}
+  ss {clk 460.6 cfg_clk 103.1}
+  tt {clk 372.0 cfg_clk 78.7}
+  ff {clk 326.6 cfg_clk 66.6}
 } $integration_corner]
 
 # CLOCKS

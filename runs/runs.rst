@@ -285,3 +285,25 @@ routing.
      - 46,814
      - 648.70 x 289.71
      - `walker-pace <walker-pace.rst>`__
+   * - clock-trunks (tile)
+     - tile rebuilt from an empty build folder, flow and RTL of leaf-parents
+     - detailed route, ECO, final, GDS, views; sign-off run (PASS)
+     - +7.3
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `clock-trunks <clock-trunks.rst>`__
+   * - clock-trunks (engine)
+     - engine from an empty build folder; clock trunks routed after the signals, tile trims on global-route wires, port buffer
+     - detailed route, three ECO steps, final, GDS, views; sign-off run (FAIL: routing, drc, one M3 marker); flat timing misses setup
+     - +8.5
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 43,901
+     - 648.70 x 289.71
+     - `clock-trunks <clock-trunks.rst>`__

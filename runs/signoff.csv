@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_chunk_cycles,1497
-engine,cell_area_um2,6054.53
+engine,cell_area_um2,5836.81
 engine,core_area_um2,187935
 engine,die_area_um2,189967
-engine,excepted_endpoints,4744
+engine,excepted_endpoints,4780
 engine,exceptions,13
-engine,hold_slack_ns,0.006429
+engine,hold_slack_ns,0.004658
 engine,max_delays_ns,11.111
 engine,period_ns,1.111
-engine,power_mw,167.745
-engine,setup_slack_ns,0.002358
-engine,synth_cells,35201
+engine,power_mw,165.129
+engine,setup_slack_ns,0.008504
+engine,synth_cells,35321
 engine,timed_endpoints,27246
-engine,wire_length_um,910243
+engine,wire_length_um,922595
 tile,bench_chunk_cycles,1497
 tile,cell_area_um2,4388.94
 tile,core_area_um2,7558.56

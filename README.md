@@ -22,31 +22,35 @@ now also sends the branch from the maximum), a bring-up that two close
 `clk` resets could hang (the reset word waits until `ARM` counts again), and
 a ring slot that an `rst_n` assertion between edges could tear (the `clk`
 domain's reset passes a third synchronizer register). The walker's run
-counters are reset too (commit `f89ece7`), so the gate-level netlist gives
-known result words from unknown flops. The walker's run queue now paces the
-walk at one run a cycle (commit `7e26c75`): a cut chunk whose two walks both
-close short runs took 1,731 cycles against the 1,700 allowed and takes
-1,497 (review F5).
+counters and position registers are reset too (commits `f89ece7`,
+`23aed18`), so the gate-level netlist gives known result words from unknown
+flops. The walker's run queue paces the walk at one run a cycle (commit
+`7e26c75`): a cut chunk whose two walks both close short runs took 1,731
+cycles against the 1,700 allowed and takes 1,497 (review F5).
 
-- Tile: RTL and flow unchanged since run `leaf-parents`, whose tile stands;
-  `signoff run signoff/tile.toml -j 12 --record` at commit `d81be05`, on
-  the current bench, gives **SIGNOFF PASS** (27 checks; setup +7.3 ps,
-  hold +9.5 ps).
-- Engine: laid out again for the paced queue in run `walker-pace`
-  (`runs/walker-pace.rst`), from synthesis by the flow of commit `d98b78f`,
-  with the third ECO step of commits `e9cab74` and `d81be05` swapping seven
-  cells to a faster flavour and eleven port register clock buffers to a
-  slower one. Final stage report: setup +2.4 ps at SS, hold +6.4 ps at
-  FF, 0 overflow, 0 routing violations. `signoff run signoff/engine.toml -j 12 --record`, on the design and flow of commit `d81be05` after the tile's sign-off passed again, gives **SIGNOFF PASS** (29 checks; setup +2.4 ps, hold +6.4 ps), recorded in `runs/signoff.csv`; two earlier runs failed `clocks` (port registers up to 69.5 ps before the mean arrival, mended by the port clock swaps) and `levels` (the tile's report from before the walker change). The gate-level reset simulations from random and all-ones flops pass; from unknown flops it fails on a walker position bit (listed). Own targets
-  that miss: clock insertion 671.7 ps at SS against 595 ps, skew over both
-  levels 127.1 ps at SS against 100 ps, flat setup -51.0 ps at SS (all
-  three skew-driven, from the global-route stage's clock rounds), the
-  chain-neighbour tile clock pins 20.3 ps apart against 20 ps (review R2),
-  and the engine views 10.4 ps from the routed engine at SS against 10 ps.
-  Each stands in `signoff/pending`, with its cause in the run record.
+Both levels were built again from an empty build folder in run
+`clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
+whose engine clock flow routes the clock trunks again after the signals,
+chooses the tile trims on global-route wires and puts a buffer at the `clk`
+port; the third ECO step ran with the fix of commit `ed796cf`.
+
+- Tile: `make tile tile-views NUM_CORES=8` (49 minutes) gave every figure
+  of run `leaf-parents` again; `signoff run signoff/tile.toml -j 3
+  --record` at commit `4da0149` gives **SIGNOFF PASS** (27 checks; setup
+  +7.3 ps, hold +9.5 ps).
+- Engine: final stage report setup +8.5 ps at SS, hold +4.7 ps at FF,
+  0 overflow, 0 routing violations; clock insertion 512.7 ps at SS
+  (671.7 in `walker-pace`), skew over both levels 81.8 ps (127.1), tile
+  clock pins within 17.0 ps of their chain neighbours (20.3), views
+  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` gives **SIGNOFF FAIL** on `routing` and `drc`, 27 checks passed: one M3 corner-to-corner spacing marker between the line ends of `band_ctrl/_0360_` and `net18277` at (61.08, 129.66) um, found by both checks. The ECO stage `flow/engine/eco_drc.tcl` routes those two nets again around the marker; it was started on this database and had not ended when this README was written.
+  Own target that misses: flat setup -51.9 ps at SS, where the engine's
+  sign-off, reading the tiles by their views, gives +8.5 ps; the tile
+  views' setup constraints do not follow the input slew, and two
+  band-controller nets reach `tiles[5]` at 173 and 286 ps of slew. It
+  stands in `signoff/pending`, with its cause in the run record.
 
 The first table below holds run `closure-rebuild`, the engine before these
-mends (release 1.0); the second holds run `walker-pace`, the current
+mends (release 1.0); the second holds run `clock-trunks`, the current
 engine.
 
 ## Targets and measured results
@@ -90,32 +94,34 @@ RTL freeze).
 | cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized; tile 35,369 routed, top 37,863 final; 462,291 over the engine | sign-off `size`, stage reports |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 29 of 30 / 19 of 20, engine 28 of 30 / 17 of 20 with the traceback-word check | sign-off runs |
 
-### Current engine, run walker-pace
+### Current engine, run clock-trunks
 
-The engine of the current RTL, laid out by the flow of commit `d98b78f`
-with the third ECO step of `d81be05` (record in `runs/walker-pace.rst`),
-sign-off at commit `d81be05`, own checks on the same database. The tile of
-run `leaf-parents` gives the tile figures above again. Targets not listed
-here were not measured again on this engine.
+The engine of the current RTL, laid out from an empty build folder by the
+flow of commit `4da0149` with the third ECO step's fix of `ed796cf` (record
+in `runs/clock-trunks.rst`), sign-off at commit `ed796cf`, own checks
+on the same database. The tile of the same build gives the tile figures
+above again, figure for figure. The routed engine is in
+`doc/images/engine_routed_clock_trunks.png`. Targets not listed here were
+not measured again on this engine.
 
 | target (specification) | limit | measured | status | source |
 |---|---|---|---|---|
-| sign-off of the engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closed | sign-off run |
-| compute clock, setup at SS | slack >= 0 | engine +2.4 ps (tiles by their views); flat on both extracted netlists -51.0 ps, TNS -1492.1 ps | sign-off `slack` passes; flat open | sign-off `slack`; `make flat-timing` |
-| hold at FF | slack >= 0 | engine +6.4 ps; flat +6.4 ps, TNS 0 | closed | same |
-| port registers against the mean clock arrival | 55.6 ps | within 55.6 at SS, TT and FF after the port clock swaps (69.5 ps at SS before) | closed | sign-off `clocks` |
-| clock insertion from the engine pin | 595 ps | 671.7 ps at SS, flat over the registers of both levels | open | `make flat-timing` |
-| clock skew across the engine | 100 ps | 127.1 ps at SS, 129.3 ps at FF, flat | open | `make flat-timing` |
-| chain-neighbour tiles (review R2) | 20 ps | tile clock pins within 20.3 ps at SS, 20.7 ps at FF | open | final stage report |
-| SRAM clock window | input and read hold at FF, input setup at SS >= 0 | input hold +7.6 ps, read hold +85.9 ps, input setup +59.6 ps | closed | `make flat-timing` |
-| engine routing | M1 to M7, clean | 0 overflow, 0 violations; sign-off routing, drc, lvs pass | closed | run record, sign-off |
-| SLVT share | 25% | engine 6.3% | closed | `make slvt-share` |
-| clock slew at TT | 60 ps | within the limit (sign-off `clocks` passes) | closed | sign-off `clocks` |
-| static IR drop | engine 2.0%, sum 3% | engine 1.69% on VDD, 0.90% on VSS; sum 1.922% | closed | sign-off `ir`, `make ir-drop-sum` |
-| Liberty views agree with the routed engine | 10 ps | 10.4 / 7.9 / 6.1 ps at SS / TT / FF over 487 port bits | open | `make views-agree` |
-| two abutted engines close the ring | every corner | ring setup +541.9 ps at SS, hold +80.7 ps at FF | closed | `make abutment` |
-| ring ports at the chip's budget | slack >= 0 | setup +89.5 ps at SS, hold +29.8 ps at FF | closed | `make integration-ports` |
-| gate-level reset from unknown, random, all-ones flops | pass | random and all-ones pass; unknown fails (walker position bit) | open | `make gate-sim-unknown`, `-random`, `-ones` |
+| sign-off of the engine | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; `routing` and `drc` fail on one M3 corner-to-corner marker | open | sign-off run |
+| compute clock, setup at SS | slack >= 0 | engine +8.5 ps (tiles by their views); flat on both extracted netlists -51.9 ps, TNS -1176.4 ps | sign-off `slack` passes; flat open | sign-off `slack`; `make flat-timing` |
+| hold at FF | slack >= 0 | engine +4.7 ps; flat +4.7 ps, TNS 0 | closed | same |
+| clock insertion from the engine pin | 595 ps | 512.7 ps at SS, 374.2 ps at FF, flat over the registers of both levels | closed | `make flat-timing` |
+| clock skew across the engine | 100 ps | 81.8 ps at SS, 76.3 ps at FF, flat, gated registers in | closed | `make flat-timing` |
+| chain-neighbour tiles (review R2) | 20 ps | tile clock pins within 17.0 ps at SS, 18.8 ps at FF | closed | final stage report |
+| SRAM clock window | input and read hold at FF, input setup at SS >= 0 | input hold +9.7 ps, read hold +142.6 ps, input setup +120.0 ps | closed | `make flat-timing` |
+| engine routing | M1 to M7, clean | 0 overflow, 0 violations after detailed routing and both ECO reroutes | closed | run record, sign-off |
+| SLVT share | 25% | engine 4.2% | closed | `make slvt-share` |
+| static IR drop | engine 2.0%, sum 3% | engine 1.16% on VDD, 1.39% on VSS; sum with the tile 1.619% | closed | sign-off `ir`, `make ir-drop-sum` |
+| Liberty views agree with the routed engine | 10 ps | 3.1 / 2.8 / 2.5 ps at SS / TT / FF over 487 port bits | closed | `make views-agree` |
+| two abutted engines close the ring | every corner | ring setup +538.0 ps at SS, hold +128.2 ps at FF | closed | `make abutment` |
+| ring ports at the chip's budget | slack >= 0 | setup +77.6 ps at SS, hold +62.1 ps at FF, with the integration SDCs carrying this run's mean insertion (460.6 / 372.0 / 326.6 ps for `clk`) | closed | `make integration-ports`, `make integration-insertion` |
+| hold buffers at the SRAM inputs (review R8) | about one an input | 1,313 on 3,608 inputs (0.36 an input) | closed | `make sram-hold-buffers` |
+| gate-level reset from unknown, random, all-ones flops | pass | all three pass on the final netlists | closed | `make gate-sim-unknown`, `-random`, `-ones` |
+| scan shift | every chain end to end | 17 engine chains (27,211 flops) and 4 tile chains (1,872) shift end to end | closed | `make scan-shift-engine`, `make scan-shift-tile` |
 | chunk, start to last result word | 1,700 cycles | 1,497 (`bench_chunk_cycles`), shown for chunks of at most 710 runs | closed on the bench | sign-off `bench`; specification, Throughput |
 | bench, coverage, mutants | all pass | pass; engine mutant survivors 4 and 91 | closed | sign-off run, CI |
 
@@ -228,32 +234,57 @@ figures.
 
 ## Open
 
-Both levels of the current RTL pass the sign-off command (the tile of run
-`leaf-parents`, the engine of run `walker-pace`). `signoff/pending` holds
-the own targets that the engine misses: clock insertion,
-skew, flat setup, the chain-neighbour tile clock pins, the views' agreement
-at SS and the gate-level start from unknown flops. What stays open, and the
-weaknesses that the runs showed:
+Both levels of the current RTL were laid out in run `clock-trunks`; the
+tile passes the sign-off command, and the engine fails `routing` and `drc` on one M3 corner-to-corner marker (see Status).
+`signoff/pending` holds the own target that the engine misses, flat setup.
+What stays open, and the weaknesses that the runs showed:
 
+- Flat setup and the tile views. The tile's Liberty views, written by
+  OpenSTA's timing-model writer, give each input pin a scalar setup and hold
+  constraint, the same at any input slew. The engine's flow keeps its nets
+  under the kit's 320 ps slew limit only, and the two band-controller nets
+  to the far tile of the lower row are buffered by chains of BUFx2 that
+  reach the pins at 286.2 ps (`band_mode[1]`) and 173.1 ps (`band_move`),
+  so flat timing, which times the tile's own input buffers at that slew,
+  finds -51.9 ps where the engine's sign-off finds +8.5 (run record
+  `clock-trunks`, Own checks). A transition limit on the tile input pins
+  in the engine flow is the mend; it needs the engine laid out again and
+  was not run.
 - Chunk time. Specification, Throughput bounds a chunk of `R` runs by about
   1,345 + R/2 cycles, so the 1,700-cycle limit is shown for chunks of at
   most 710 runs; a chunk can close up to 1,023 in principle, and no walker
   holds the limit beyond 884, since the result ring takes one word a
   cycle. The most found is 655 (`model/search_runs.py`, run record
   `walker-pace`).
-- Clock tree on routed wires. A probe on `leaf-parents`' placement traced
-  the growth of the insertion from the tree's estimate to global-route
-  wires to clock trunks detouring over the SRAMs from the band between the
-  lower tile row and the SRAM row, leaves hung straight on distant
-  branches, and the global-route rounds delaying registers towards a late
-  outlier (run record `walker-pace`, Clock). The trial changes were not
-  routed in detail and are not in the flow.
-- The engine's third ECO step (`flow/engine/eco_flavour.tcl`, named
-  `eco_hold.tcl` up to run walker-pace) swaps flavours for port register
-  clocks, setup and slew as well as hold. Its port clock swaps mend on the
-  routed database what the global-route rounds cause (port registers behind
-  late-round delay buffers), so they are a fix at the wrong depth until
-  those rounds aim lower.
+- Clock tree on routed wires. Run `clock-trunks` took the insertion from
+  671.7 to 512.7 ps at SS and the skew over both levels from 127.1 to 81.8
+  ps, but the two ECO rounds' reroutes each lost 30 to 48 ps of setup that
+  their repair had shown met before legalization (run record
+  `clock-trunks`), and the third step's flavour swaps had to recover 38.5
+  ps on one fan-out tree; the margin of the final database (+8.5 ps) rests
+  on four SLVT swaps.
+- The engine's third ECO step (`flow/engine/eco_flavour.tcl`) swaps flavours
+  for port register clocks, setup and slew as well as hold. Its port clock
+  swaps mend on the routed database what the global-route rounds cause
+  (port registers behind late-round delay buffers), so they are a fix at
+  the wrong depth; in run `clock-trunks` no port register clock net was
+  early and the step swapped no clock buffer.
+- The step was renamed and restructured (commit `9e29714`) without a run,
+  and stopped on its first setup swap in `clock-trunks` (a global read as a
+  local); commit `ed796cf` mends it. No test runs the step outside a full
+  engine build.
+- Written twice: the global-route stage's trunk round walks the clock tree
+  for trunk nets as `tree_buffers` in `flow/engine/clock_registers.tcl`
+  does; one procedure would serve both, at the cost of an engine rebuild
+  from the register tree.
+- SRAM clock aim at the west. The global-route stage's SRAM rounds leave
+  six SRAMs (three base buffers, `traceback[4]` both banks,
+  `traceback[8].even_bank`) under the 60 ps aim; flat timing gives the
+  advance over their writers from 15.0 ps at SS, and the SRAMs' input hold
+  (+9.7 ps at FF) passes.
+- `doc/integration.rst`, Measured figures, still holds run
+  `closure-rebuild`; the integration SDCs carry run `clock-trunks`' mean
+  insertion.
 
 - Branch walk coverage. The zdrop case reaches every branch class that the
   model can build: a branch meeting the main walk in H, E or F, one walking
