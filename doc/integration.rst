@@ -105,9 +105,10 @@ The chip balances its tree on the mean insertion of the corner: the registers
 at the far end of the row-end ring paths are clocked at the engine's ``clk``
 pin arrival plus that figure, and those at the far end of the register port at
 the ``cfg_clk`` pin arrival plus the ``cfg_clk`` figure. The engine's port
-registers stand within 31.6, 41.4 and 49.5 ps of the mean at SS, TT and FF.
-The engine's tree is built of SLVT buffers and its mean falls from 585.2 ps
-at SS to 414.0 ps at FF (0.71 times, run ``leaf-parents``), so a chip tree of another threshold
+registers stand within 55.6 ps of the mean at SS, TT and FF (sign-off
+``clocks``; 31.6, 41.4 and 49.5 ps in run ``closure-rebuild``).
+The engine's tree is built of SLVT buffers and its mean falls from 460.6 ps
+at SS to 326.6 ps at FF (0.71 times, run ``clock-trunks``), so a chip tree of another threshold
 voltage must be balanced at both corners, not at SS alone.
 Between abutted engines the chip keeps the ``clk`` pins at one arrival, within
 the margins of Ring connection.
@@ -288,23 +289,23 @@ The following rest on a model and are estimates:
 * The kit's SRAMs have an abstract and no layout. The engine's GDS holds 28
   empty SRAM cells, which the chip must fill before DRC and LVS of the chip.
 * The engine's models and its own sign-off take the tiles by their views,
-  with the tiles' early models for hold. Timed flat on both netlists, the
-  engine meets setup (+9.6 ps at SS) and hold (+7.9 ps at FF) and the skew
-  limit over every register of both levels (62.5 / 71.1 ps at SS / FF).
+  with the tiles' early models for hold. The tile views' setup and hold
+  constraints are scalars, the same at any input slew. Timed flat on both
+  netlists, the engine of run ``clock-trunks`` meets hold (+4.7 ps at FF)
+  and the skew limit over every register of both levels (81.8 / 76.3 ps at
+  SS / FF) but misses setup by 51.9 ps at SS on two band-controller nets
+  that reach the far tile of the lower row at 173 to 286 ps of slew, where
+  its sign-off, by the views, gives +8.5 ps.
 
 Measured figures
 ----------------
 
-Run ``closure-rebuild``, both levels. Times in ps. The engine of run
-``leaf-parents`` is signed off too, but its figures have not yet replaced this
-table: its mean ``clk`` insertion, which the integration SDCs now carry, is
-585.2 / 471.6 / 414.0 ps at SS / TT / FF (``cfg_clk`` 103.8 / 78.4 / 65.7),
-and its flat timing misses setup and the 595 ps insertion limit (see the
-README). The clock figures come
-from OpenSTA on the engine's ``final.v`` and ``final.spef`` as described
-under Clocks (``make clock-figures``), the ring-port figures with the chip at
-its budget from the engine's models under the integration SDC, without OCV
-(``make integration-ports``).
+Run ``clock-trunks``, both levels. Times in ps. Release 1.0 holds run
+``closure-rebuild``, whose figures this table held before. The clock figures
+come from OpenSTA on the engine's ``final.v`` and ``final.spef`` as
+described under Clocks (``make clock-figures``), the ring-port figures with
+the chip at its budget from the engine's models under the integration SDC,
+without OCV (``make integration-ports``).
 
 .. list-table::
    :header-rows: 1
@@ -315,56 +316,51 @@ its budget from the engine's models under the integration SDC, without OCV
      - TT
      - FF
      - source
-   * - ``clk`` insertion to the engine's 4,166 registers, earliest / mean /
+   * - ``clk`` insertion to the engine's 4,532 registers, earliest / mean /
        latest
-     - 451.8 / 483.4 / 513.0
-     - 362.4 / 383.4 / 424.8
-     - 312.3 / 332.3 / 381.8
+     - 430.8 / 460.6 / 512.7
+     - 344.9 / 372.0 / 419.9
+     - 300.8 / 326.6 / 374.2
      - OpenSTA
    * - ``clk`` at the tiles' clock pins
-     - 339.4 to 351.8
-     - 261.3 to 273.9
-     - 220.9 to 235.0
+     - 305.5 to 328.2
+     - 242.2 to 264.4
+     - 208.7 to 234.8
      - OpenSTA
    * - ``clk`` at the 28 SRAM clock pins
-     - 401.8 to 446.0
-     - 307.1 to 347.3
-     - 257.0 to 297.1
+     - 370.5 to 440.4
+     - 297.3 to 348.7
+     - 253.0 to 299.8
      - OpenSTA
    * - ``clk`` at the ring input registers
-     - 451.8 to 491.8
-     - 362.4 to 391.9
-     - 317.6 to 341.3
+     - 435.4 to 470.8
+     - 349.6 to 378.0
+     - 305.9 to 330.1
      - OpenSTA
    * - ``cfg_clk`` insertion to its 228 registers, earliest / mean / latest
-     - 100.8 / 110.2 / 119.0
-     - 74.8 / 84.2 / 93.7
-     - 61.8 / 71.6 / 82.2
+     - 95.0 / 103.1 / 111.0
+     - 71.3 / 78.7 / 84.8
+     - 59.4 / 66.6 / 73.4
      - OpenSTA
    * - latest register of either level (flat)
-     - 514.3
+     - 512.7
      -
-     - 381.8
+     - 374.2
      - ``make flat-timing``
-   * - port registers against the mean (55.6 allowed)
-     - 31.6
-     - 41.4
-     - 49.5
-     - sign-off ``clocks``
    * - two abutted engines, ring setup / hold
-     - +511.1 / +268.2
-     - +673.9 / +181.1
-     - +755.8 / +131.0
+     - +538.0 / +276.8
+     - +708.8 / +184.2
+     - +798.0 / +128.2
      - ``make abutment``
    * - ring ports with the chip at its budget, worst setup / hold, without OCV
-     - +50.5 / +122.2
-     - +124.8 / +81.5
-     - +165.0 / +50.8
+     - +77.6 / +136.4
+     - +167.8 / +89.4
+     - +216.4 / +62.1
      - ``make integration-ports``
    * - engine models against the routed engine, largest difference
-     - 8.0
-     - 6.3
-     - 5.0
+     - 3.1
+     - 2.8
+     - 2.5
      - ``make views-agree``
    * - tile models against the routed tile, largest difference
      - 3.5
@@ -374,7 +370,7 @@ its budget from the engine's models under the integration SDC, without OCV
    * - static IR drop, tile / engine VDD / engine VSS, against 1.0 / 2.0 /
        2.0%
      - 
-     - 0.23 / 0.96 / 0.89%, sum 1.19%
+     - 0.23 / 1.16 / 1.39%, sum 1.619%
      -
      - sign-off ``ir``
 
@@ -424,7 +420,7 @@ The pin order files are written from the final databases by
 
 Beyond their insertion table, the integration SDCs are read without a
 warning on each corner's model pair in the functional mode by ``make
-integration-ports`` (run ``closure-rebuild``). A comparison of their ring-port
+integration-ports`` (run ``clock-trunks``). A comparison of their ring-port
 slacks with the engine's own constraints on the routed netlist was made on
 run ``engine-24pe-eco`` (within 7.6 ps without OCV, up to 32 ps with OCV,
 because the virtual clocks' latency takes no derate while the engine's

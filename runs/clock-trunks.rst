@@ -205,3 +205,37 @@ net) on the track at x = 61.065 um starts at y = 129.681 um. The ECO stage
 ``flow/engine/eco_drc.tcl`` takes both nets' wires off, puts a temporary
 M3 obstruction over the marker, routes them again and removes the
 obstruction; the final stage then reads its database.
+
+``make build/engine/eco_drc.odb NUM_CORES=10`` at commit ``d4fc2b3`` (22
+minutes, most of it the detailed router's passes over the die):
+
+.. code-block:: text
+
+   eco: marker M3 at 61.074 129.658 61.092 129.668, nets band_ctrl/_0360_ net18277 routed again around an obstruction
+   detailed route      8 violations after the first pass, 0 after the optimization passes
+   antenna             0 net and 0 pin violations
+
+``make engine`` then ran the final stage, its extraction, report, GDS and
+picture, and ``make engine-views`` the views. The final stage report gives
+the same figures as before the stage (setup +8.5 ps at SS, hold +4.7 ps at
+FF, insertion 512.7 ps at SS), and ``make flat-timing``, ``make
+views-agree``, ``make abutment``, ``make clock-figures``, ``make
+integration-insertion``, ``make integration-ports`` and ``make slvt-share``
+on the new database give every figure above again.
+
+``signoff run signoff/engine.toml -j 11 --record --out build/signoff/engine``
+at commit ``d4fc2b3`` (49 minutes):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   figures: bench_chunk_cycles=1497 synth_cells=35321 power_mw=165.13 setup_slack_ns=0.008504 hold_slack_ns=0.004658
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures replace the failed run's in ``runs/signoff.csv``. The deck ran
+on the same 396 of 1980 windows as before; the other windows were not
+checked by this run.

@@ -298,7 +298,7 @@ routing.
      - `clock-trunks <clock-trunks.rst>`__
    * - clock-trunks (engine)
      - engine from an empty build folder; clock trunks routed after the signals, tile trims on global-route wires, port buffer
-     - detailed route, three ECO steps, final, GDS, views; sign-off run (FAIL: routing, drc, one M3 marker); flat timing misses setup
+     - detailed route, three ECO steps, final, GDS, views; DRC stage; sign-off run (FAIL on one M3 marker, then PASS); flat timing misses setup
      - +8.5
      - 0.0
      - +4.7

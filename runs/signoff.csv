@@ -12,7 +12,7 @@ engine,power_mw,165.129
 engine,setup_slack_ns,0.008504
 engine,synth_cells,35321
 engine,timed_endpoints,27246
-engine,wire_length_um,922595
+engine,wire_length_um,922594
 tile,bench_chunk_cycles,1497
 tile,cell_area_um2,4388.94
 tile,core_area_um2,7558.56

@@ -42,7 +42,7 @@ port; the third ECO step ran with the fix of commit `ed796cf`.
   0 overflow, 0 routing violations; clock insertion 512.7 ps at SS
   (671.7 in `walker-pace`), skew over both levels 81.8 ps (127.1), tile
   clock pins within 17.0 ps of their chain neighbours (20.3), views
-  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` gives **SIGNOFF FAIL** on `routing` and `drc`, 27 checks passed: one M3 corner-to-corner spacing marker between the line ends of `band_ctrl/_0360_` and `net18277` at (61.08, 129.66) um, found by both checks. The ECO stage `flow/engine/eco_drc.tcl` routes those two nets again around the marker; it was started on this database and had not ended when this README was written.
+  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` failed `routing` and `drc` on one M3 corner-to-corner marker between the line ends of `band_ctrl/_0360_` and `net18277`; the ECO stage `flow/engine/eco_drc.tcl` (commit `d4fc2b3`) routes those two nets again around it, and the same command at commit `d4fc2b3` gives **SIGNOFF PASS** (29 checks; setup +8.5 ps, hold +4.7 ps), recorded in `runs/signoff.csv`.
   Own target that misses: flat setup -51.9 ps at SS, where the engine's
   sign-off, reading the tiles by their views, gives +8.5 ps; the tile
   views' setup constraints do not follow the input slew, and two
@@ -97,8 +97,8 @@ RTL freeze).
 ### Current engine, run clock-trunks
 
 The engine of the current RTL, laid out from an empty build folder by the
-flow of commit `4da0149` with the third ECO step's fix of `ed796cf` (record
-in `runs/clock-trunks.rst`), sign-off at commit `ed796cf`, own checks
+flow of commit `4da0149` with the third ECO step's fix of `ed796cf` and the DRC stage of `d4fc2b3` (record
+in `runs/clock-trunks.rst`), sign-off at commit `d4fc2b3` (after the DRC stage), own checks
 on the same database. The tile of the same build gives the tile figures
 above again, figure for figure. The routed engine is in
 `doc/images/engine_routed_clock_trunks.png`. Targets not listed here were
@@ -106,14 +106,14 @@ not measured again on this engine.
 
 | target (specification) | limit | measured | status | source |
 |---|---|---|---|---|
-| sign-off of the engine | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; `routing` and `drc` fail on one M3 corner-to-corner marker | open | sign-off run |
+| sign-off of the engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the run before the DRC stage failed `routing` and `drc` on one M3 marker) | closed | sign-off run |
 | compute clock, setup at SS | slack >= 0 | engine +8.5 ps (tiles by their views); flat on both extracted netlists -51.9 ps, TNS -1176.4 ps | sign-off `slack` passes; flat open | sign-off `slack`; `make flat-timing` |
 | hold at FF | slack >= 0 | engine +4.7 ps; flat +4.7 ps, TNS 0 | closed | same |
 | clock insertion from the engine pin | 595 ps | 512.7 ps at SS, 374.2 ps at FF, flat over the registers of both levels | closed | `make flat-timing` |
 | clock skew across the engine | 100 ps | 81.8 ps at SS, 76.3 ps at FF, flat, gated registers in | closed | `make flat-timing` |
 | chain-neighbour tiles (review R2) | 20 ps | tile clock pins within 17.0 ps at SS, 18.8 ps at FF | closed | final stage report |
 | SRAM clock window | input and read hold at FF, input setup at SS >= 0 | input hold +9.7 ps, read hold +142.6 ps, input setup +120.0 ps | closed | `make flat-timing` |
-| engine routing | M1 to M7, clean | 0 overflow, 0 violations after detailed routing and both ECO reroutes | closed | run record, sign-off |
+| engine routing | M1 to M7, clean | 0 overflow, 0 violations after detailed routing, both ECO reroutes and the DRC stage; sign-off `routing`, `drc`, `lvs` pass | closed | run record, sign-off |
 | SLVT share | 25% | engine 4.2% | closed | `make slvt-share` |
 | static IR drop | engine 2.0%, sum 3% | engine 1.16% on VDD, 1.39% on VSS; sum with the tile 1.619% | closed | sign-off `ir`, `make ir-drop-sum` |
 | Liberty views agree with the routed engine | 10 ps | 3.1 / 2.8 / 2.5 ps at SS / TT / FF over 487 port bits | closed | `make views-agree` |
@@ -139,7 +139,7 @@ figures.
 
 - Sign-off: `signoff run --record` gives SIGNOFF PASS on both levels (tile 27
   checks, engine 29), recorded then in `runs/signoff.csv` (its engine rows
-  now hold run `walker-pace`); `signoff run --release` gave SIGNOFF PASS on
+  now hold run `clock-trunks`); `signoff run --release` gave SIGNOFF PASS on
   the tile (28 checks, its `record` check within 2% of the file) and on the
   engine (30 checks, likewise).
 - Own checks, all passing on the same databases: tile clock, scan shift of
@@ -235,7 +235,7 @@ figures.
 ## Open
 
 Both levels of the current RTL were laid out in run `clock-trunks`; the
-tile passes the sign-off command, and the engine fails `routing` and `drc` on one M3 corner-to-corner marker (see Status).
+tile and the engine pass the sign-off command.
 `signoff/pending` holds the own target that the engine misses, flat setup.
 What stays open, and the weaknesses that the runs showed:
 
@@ -282,9 +282,6 @@ What stays open, and the weaknesses that the runs showed:
   `traceback[8].even_bank`) under the 60 ps aim; flat timing gives the
   advance over their writers from 15.0 ps at SS, and the SRAMs' input hold
   (+9.7 ps at FF) passes.
-- `doc/integration.rst`, Measured figures, still holds run
-  `closure-rebuild`; the integration SDCs carry run `clock-trunks`' mean
-  insertion.
 
 - Branch walk coverage. The zdrop case reaches every branch class that the
   model can build: a branch meeting the main walk in H, E or F, one walking
@@ -359,11 +356,16 @@ What stays open, and the weaknesses that the runs showed:
   the Z-drop case's traceback file (`tests/cases/zdrop.tbw`) is 4.1 MB, the
   largest file in the repository, since it holds every SRAM word of 43
   jobs.
-- Run `walker-pace` built the engine from synthesis by the committed flow
-  of commit `d98b78f`, in a build folder whose tile came from run
-  `leaf-parents` (tile inputs unchanged, dated back); the third ECO step
-  was changed twice after the run (commits `e9cab74`, `d81be05`) and run
-  again with the final stage, from the routed database of the run.
+- Run `clock-trunks` built both levels from an empty build folder by the
+  flow of commit `4da0149`. The third ECO step was mended (commit
+  `ed796cf`) and the DRC stage added (commit `d4fc2b3`) after the run had
+  reached them; each ran, with the stages after it, on the run's own
+  databases. The DRC stage names the one marker and the two nets of this
+  layout: on another layout it must be given that layout's markers or
+  none, since it would reroute the two named nets wherever they exist.
+- The sign-off `drc` check runs the deck on 396 of the engine's 1,980
+  windows; the `routing` check, over the whole die, found the same single
+  marker before the DRC stage and none after it.
 - The kit's SRAMs have a typical-only Liberty (a 10% derate serves the other
   corners) and no layout: the GDS holds them as empty cells, and every figure
   on an SRAM path is an estimate (`doc/integration.rst`, Estimates).
@@ -470,7 +472,7 @@ sign-off run on that netlist (`make engine-early`); both early runs must end
 in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `52c803a` in 17.3 minutes with
+clean clone with an empty HOME at commit `d4fc2b3` in 15.1 minutes with
 `NUM_CORES=4`.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
@@ -495,6 +497,8 @@ abstracts abutted, integration SDC insertion) and collects the hand-off in
 `build/handoff` with its manifest (`doc/integration.rst`, Hand-off). `make
 clock-figures` writes the final engine's clock arrivals at SS, TT and FF
 (`build/engine/clock_figures`), from which the integration SDC's insertion
-table is taken. `make signoff` takes about 4 hours on 15 cores: tile 53
-minutes (8 threads), engine 2 hours (14 threads), the tile's sign-off 21
-minutes and the engine's 41 minutes, besides the own checks.
+table is taken. The steps of `make signoff`, run one by one in run `clock-trunks`, took about 6 hours on 15 cores:
+tile 49 minutes (8 threads), engine 3 hours 20 minutes to the third ECO
+step and 30 more for the DRC stage and the final stage (12 threads), the
+tile's sign-off 24 minutes (3 threads) and the engine's 48 (11 threads),
+besides the own checks.
