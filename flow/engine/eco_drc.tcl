@@ -1,7 +1,8 @@
 # SIGN-OFF DRC MARKERS
-# The detailed router does not know every rule of the sign-off deck. On the engine of run
-# clock-trunks the deck found one marker, M3.S.6 (corner-to-corner spacing of two M3 shapes,
-# 20 nm) at (61.074, 129.658)-(61.092, 129.668): the line end of band_ctrl/_0360_ on the M3
+# The detailed router ended with no violation of its own, yet on the engine of run
+# clock-trunks sign-off's drc check (deck rule M3.S.6, corner-to-corner spacing of two M3
+# shapes, 20 nm) and its routing check (Corner_Spacing on M3) both found one marker at
+# (61.074, 129.658)-(61.092, 129.668): the line end of band_ctrl/_0360_ on the M3
 # track at x = 61.101 um (ending at y = 129.645) stands diagonally beside the line end of
 # net18277 on the track at x = 61.065 um (starting at y = 129.681), both read from the final
 # DEF. The stage takes the wires of the nets named at each marker off, puts a temporary
