@@ -221,7 +221,11 @@ the same figures as before the stage (setup +8.5 ps at SS, hold +4.7 ps at
 FF, insertion 512.7 ps at SS), and ``make flat-timing``, ``make
 views-agree``, ``make abutment``, ``make clock-figures``, ``make
 integration-insertion``, ``make integration-ports`` and ``make slvt-share``
-on the new database give every figure above again.
+on the new database give every figure above again. Scan shift, the
+gate-level runs, ``make sram-hold-buffers`` and ``make utilization`` were
+not run again: they read the database before the stage, which moves no
+cell. ``make ir-drop-sum`` on the passing sign-off's report gives 1.619%
+again.
 
 ``signoff run signoff/engine.toml -j 11 --record --out build/signoff/engine``
 at commit ``d4fc2b3`` (49 minutes):

@@ -99,7 +99,9 @@ RTL freeze).
 The engine of the current RTL, laid out from an empty build folder by the
 flow of commit `4da0149` with the third ECO step's fix of `ed796cf` and the DRC stage of `d4fc2b3` (record
 in `runs/clock-trunks.rst`), sign-off at commit `d4fc2b3` (after the DRC stage), own checks
-on the same database. The tile of the same build gives the tile figures
+on the same database, except scan shift, the gate-level runs, the SRAM
+hold-buffer count and the utilization, which read the database before the
+DRC stage (the stage reroutes two nets and moves no cell). The tile of the same build gives the tile figures
 above again, figure for figure. The routed engine is in
 `doc/images/engine_routed_clock_trunks.png`. Targets not listed here were
 not measured again on this engine.
