@@ -260,8 +260,9 @@ What stays open, and the weaknesses that the runs showed:
   `walker-pace`).
 - Clock tree on routed wires. Run `clock-trunks` took the insertion from
   671.7 to 512.7 ps at SS and the skew over both levels from 127.1 to 81.8
-  ps, but the two ECO rounds' reroutes each lost 30 to 48 ps of setup that
-  their repair had shown met before legalization (run record
+  ps, but the two ECO rounds' reroutes lost 53 and 39 ps of setup against
+  what their repair had shown before legalization (+5.6 to -47.8 ps, +9.0
+  to -30.0 ps) (run record
   `clock-trunks`), and the third step's flavour swaps had to recover 38.5
   ps on one fan-out tree; the margin of the final database (+8.5 ps) rests
   on four SLVT swaps.
