@@ -110,8 +110,10 @@ are never interleaved with another job's.
 ======  ==========  ======================================================
 63:62   kind        other fields
 ======  ==========  ======================================================
-01      CIGAR run   61:54 tag, 53:52 operation (0 M, 1 I, 2 D),
-                    51:42 length (1 to 512), 41 branch; other bits 0
+01      CIGAR runs  61:54 tag; first run: 53:52 operation (0 M, 1 I,
+                    2 D), 51:42 length (1 to 512), 41 branch; second
+                    run: 40:39 operation, 38:29 length, 28 branch, all 0
+                    when the word holds one run; other bits 0
 10      status      61:54 tag, 53:51 reason, 50:38 end query position,
                     37:25 end reference position, 24 last, 23:0 score
 11      maximum     61:54 tag, 50:38 query position, 37:25 reference
@@ -131,9 +133,11 @@ reason  name    meaning
 3       reset   a ``clk`` reset aborted whatever the engine held
 ======  ======  ===========================================================
 
-A chunk sends its CIGAR runs, then its status word. Main runs (bit 41 0)
-give the path from the end cell back to the start. A cut chunk that raised the
-running maximum can also send branch runs (bit 41 1), which give the path from
+A chunk sends its CIGAR runs, two to a word, then its status word. Only the
+chunk's last CIGAR word can hold one run, and the first run of a word
+precedes its second. Main runs (branch bit
+0) give the path from the end cell back to the start. A cut chunk that raised
+the running maximum can also send branch runs (branch bit 1), which give the path from
 the maximum's cell back to the cell where the branch stopped. The two paths
 interleave in a free order, each end to start (specification, Traceback
 walk). A Z-drop status word is followed by the

@@ -231,11 +231,13 @@ cell and state as the main walk on the same anti-diagonal, or at the anchor.
 When the main walk passes the maximum's cell in state H, the branch stops at
 once and sends nothing. Target and Z-drop chunks have no branch.
 
-Equal consecutive operations of one walk form one run, sent as one result
-word, with bit 41 set for the branch. Each walk's runs are sent in order,
-before the chunk's status word, so each path arrives end to start: the main
-walk from the end cell to the anchor, the branch from the maximum's cell to
-the cell where it stopped. How the two walks' runs interleave is free.
+Equal consecutive operations of one walk form one run. Each walk's runs are
+sent in order, before the chunk's status word, so each path arrives end to
+start: the main walk from the end cell to the anchor, the branch from the
+maximum's cell to the cell where it stopped. How the two walks' runs
+interleave is free. The runs are sent two to a result word in the order in
+which they leave, so only the chunk's last CIGAR word can hold one run
+(interface, Result ring).
 
 Jobs and banks
 --------------
@@ -272,30 +274,27 @@ status word to ``result_out_``              6
 total                                       about 1,340
 =========================================  ==============
 
-A chunk's ``R`` runs leave one a cycle, since the result ring takes one word
-a cycle, while each walk closes at most one run an anti-diagonal, so a cut
-chunk with a branch can close two runs in a cycle. The walker's six-entry
-run queue stalls a deciding walk once three runs wait and lets a stalled walk
-go on once at most four wait, so a run leaves in every stalled cycle and the
-queue still holds one when the walk decides again. A walk stalls only while
-runs wait. In a stretch of cycles in which runs wait, the walk decides in
-``D`` cycles and stalls in ``S``, and a run leaves in each of them; those runs
-were closed in the ``D`` decisions and the one before the stretch, at most
-two each, so ``S <= D + 1`` and a stretch with ``N`` runs stalls at most
-about ``N / 2`` cycles. With no ring contention a chunk therefore takes at
-most about ``1,345 + R / 2`` cycles, and at least ``816 + R``, since its
-runs leave one a cycle after the sweep. A chunk without a branch sends at
-most 512 runs, stalls in no cycle and takes about 1,345.
+A chunk's runs leave two to a result word, and the result ring takes one
+word a cycle. Each walk closes at most one run an anti-diagonal, so the two
+walks close at most two runs a cycle. With no ring contention the walker's
+run queue then never holds more than three runs, and the walk, which stalls
+only once four wait, goes on at one anti-diagonal a cycle (Traceback
+walker). Every chunk therefore takes the cycles of the table, whatever the
+number of its runs. Three runs waiting as the walk ends take two words and
+one cycle more, and only a chunk with a branch can end so.
 
-The worst case is a cut chunk with a branch. The main walk closes at most
-512 runs and the branch, which starts below anti-diagonal 512, at most 511,
-so ``R <= 1,023``, which would take up to about 1,857 cycles. The limit of
-1,700 cycles therefore holds for every chunk of at most 710 runs, and no
-walker can hold it for a chunk of more than 884 runs. The workload's ninth
-job sends 653 runs in one chunk (321 main, 332 branch), which takes 1,497
-cycles; a search of 53,456 changes of one to eight of its bases found no
-chunk of more than 655. Whether a legal chunk of more than 710 runs exists
-is open.
+The most runs are sent by a cut chunk with a branch. Its main walk closes at
+most one run on each of its 512 anti-diagonals and the branch, which starts
+below anti-diagonal 512, at most 511, so a chunk sends at most 1,023 runs in
+512 words.
+
+The testbench counts a job's first chunk from the cycle after its last feed
+word is taken, and a later chunk from the cycle after the previous status
+word left, to the cycle that puts the chunk's last word on ``result_out_``.
+In the workload run, by that count, a first chunk of 512 anti-diagonals
+takes 1,342 to 1,345 cycles and a later one 1,331. The ninth job sends 653
+runs in one chunk (321 main, 332 branch), which ends with three runs
+waiting and takes 1,346 cycles. The run fails any chunk over 1,346.
 
 The required limit is 1,700 cycles. The preload is longer than the 195 cycles
 of a band centred on the anchor, because the band starts with the anchor at
@@ -411,10 +410,13 @@ each column masks its four banks, shifts them to the seven window cells and
 registers the 28 bits beside its banks (the column stage). The window
 register ORs the six columns. The main walk and the branch each have their
 own window select, column stages and window register on the same word. Runs
-pass a six-entry run queue to the 16-word result FIFO, and the queue stalls
-the walker and its reads before it can overflow, at the pace of one run a
-cycle (Throughput); the column stage and the window register hold in a
-stalled cycle and the word of that cycle is read again.
+pass a seven-entry run queue to the 16-word result FIFO, two runs a word,
+and the queue stalls the walker and its reads before it can overflow. A
+deciding walk stalls once four runs wait and a stalled walk goes on once at
+most five wait; the column stage and the window register hold in a stalled
+cycle and the word of that cycle is read again. The queue sends a word only
+when it holds two runs, or the last run once the walk has ended, so the
+words do not depend on ring traffic.
 
 Ports
 ~~~~~

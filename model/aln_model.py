@@ -256,8 +256,12 @@ def encode_job(tag, query, reference, start_score, word_count=None, padding=None
 # RESULT WORDS
 
 
-def cigar_word(tag, operation, length, branch=False):
-    return 1 << 62 | (tag & 0xFF) << 54 | operation << 52 | length << 42 | int(branch) << 41
+def cigar_word(tag, operation, length, branch=False, second=None):
+    word = 1 << 62 | (tag & 0xFF) << 54 | operation << 52 | length << 42 | int(branch) << 41
+    if second is not None:
+        second_branch, second_operation, second_length = second
+        word |= second_operation << 39 | second_length << 29 | int(second_branch) << 28
+    return word
 
 
 def status_word(tag, reason, query_position, reference_position, score):
@@ -276,8 +280,12 @@ def describe_result_word(word):
     kind = (word >> 62) & 3
     tag = (word >> 54) & 0xFF
     if kind == 1:
-        branch = " branch" if (word >> 41) & 1 else ""
-        return "cigar tag %02x %d%s%s" % (tag, (word >> 42) & 0x3FF, OP_NAMES[(word >> 52) & 3], branch)
+        text = "cigar tag %02x %d%s" % (tag, (word >> 42) & 0x3FF, OP_NAMES[(word >> 52) & 3])
+        text += " branch" if (word >> 41) & 1 else ""
+        if (word >> 29) & 0x3FF:
+            text += ", %d%s" % ((word >> 29) & 0x3FF, OP_NAMES[(word >> 39) & 3])
+            text += " branch" if (word >> 28) & 1 else ""
+        return text
     position = "(%d,%d)" % ((word >> 38) & 0x1FFF, (word >> 25) & 0x1FFF)
     score = wrap24(word & 0xFFFFFF)
     if kind == 2:
@@ -875,8 +883,11 @@ class JobRunner:
         while True:
             chunk = self.run_chunk(query, reference, origin, start_score, job_state, counters)
             chunks.append(chunk)
-            for branch, operation, length in chunk.ordered_runs:
-                results.append(cigar_word(tag, operation, length, branch))
+            runs = chunk.ordered_runs
+            for index in range(0, len(runs), 2):
+                branch, operation, length = runs[index]
+                second = runs[index + 1] if index + 1 < len(runs) else None
+                results.append(cigar_word(tag, operation, length, branch, second))
             results.append(status_word(tag, chunk.reason, chunk.end[0], chunk.end[1], chunk.score))
             if chunk.reason == REASON_ZDROP:
                 row, column, score = job_state["maximum"]
@@ -896,8 +907,7 @@ def tile_words(bits):
 
 
 def chunk_cycles(width, diagonals, walk_diagonals):
-    """Cycles of a chunk whose walk is never stalled (specification, Throughput); a chunk with a branch can
-    take up to half its run count more."""
+    """Cycles of a chunk with no ring contention, whose walk is never stalled (specification, Throughput)."""
     return (width + 2) + diagonals + 8 + (walk_diagonals + 5) + 6
 
 

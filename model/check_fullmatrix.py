@@ -395,8 +395,13 @@ def banded_job(scoring, feed, width):
     while True:
         reason, end, score, operations, ordered = banded_chunk(scoring, query, reference, origin, start_score,
                                                                maximum, width)
-        for branch, operation, length in ordered:
-            words.append(1 << 62 | tag << 54 | operation << 52 | length << 42 | int(branch) << 41)
+        for index in range(0, len(ordered), 2):
+            branch, operation, length = ordered[index]
+            word = 1 << 62 | tag << 54 | operation << 52 | length << 42 | int(branch) << 41
+            if index + 1 < len(ordered):
+                branch, operation, length = ordered[index + 1]
+                word |= operation << 39 | length << 29 | int(branch) << 28
+            words.append(word)
         last = 0 if reason == aln_model.REASON_CUT else 1
         words.append(2 << 62 | tag << 54 | reason << 51 | end[0] << 38 | end[1] << 25 | last << 24
                      | (score & 0xFFFFFF))
@@ -444,6 +449,9 @@ def collect_alignment(words):
         if kind == 1:
             run = ((word >> 52) & 3, (word >> 42) & 0x3FF)
             (branch if (word >> 41) & 1 else main).append(run)
+            if (word >> 29) & 0x3FF:
+                run = ((word >> 39) & 3, (word >> 29) & 0x3FF)
+                (branch if (word >> 28) & 1 else main).append(run)
         elif kind == 2:
             end = ((word >> 38) & 0x1FFF, (word >> 25) & 0x1FFF)
             chunks.append((main, branch, end, (word >> 51) & 7))

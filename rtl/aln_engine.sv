@@ -586,6 +586,9 @@ module aln_engine (
   logic [1:0] run_operation;
   logic [9:0] run_length;
   logic       run_branch;
+  logic [1:0] second_operation;
+  logic [9:0] second_length;
+  logic       second_branch;
   logic       run_ready;
 
   aln_clock_gate walker_clock_gate (
@@ -619,6 +622,9 @@ module aln_engine (
     .run_operation    (run_operation),
     .run_length       (run_length),
     .run_branch       (run_branch),
+    .second_operation (second_operation),
+    .second_length    (second_length),
+    .second_branch    (second_branch),
     .run_ready        (run_ready),
     .done             (walk_done)
   );
@@ -636,6 +642,9 @@ module aln_engine (
     .run_operation             (run_operation),
     .run_length                (run_length),
     .run_branch                (run_branch),
+    .second_operation          (second_operation),
+    .second_length             (second_length),
+    .second_branch             (second_branch),
     .run_ready                 (run_ready),
     .status_valid              (status_valid),
     .status_maximum            (status_maximum),

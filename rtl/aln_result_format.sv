@@ -4,11 +4,14 @@ module aln_result_format (
   input  logic [7:0]  tag,
   input  logic [4:0]  engine_id,
 
-  // CIGAR runs from the walker
+  // CIGAR runs from the walker, one or two a word
   input  logic        run_valid,
   input  logic [1:0]  run_operation,
   input  logic [9:0]  run_length,
   input  logic        run_branch,
+  input  logic [1:0]  second_operation,
+  input  logic [9:0]  second_length,
+  input  logic        second_branch,
   output logic        run_ready,
 
   // Status and maximum words from the band controller
@@ -40,7 +43,7 @@ module aln_result_format (
   logic        last_chunk;
 
   assign last_chunk = status_reason != REASON_CUT;
-  assign cigar_word = {KIND_CIGAR, tag, run_operation, run_length, run_branch, 41'd0};
+  assign cigar_word = {KIND_CIGAR, tag, run_operation, run_length, run_branch, second_operation, second_length, second_branch, 28'd0};
   assign status_word = {KIND_STATUS, tag, status_reason, status_query_position, status_reference_position, last_chunk, status_score};
   assign maximum_word = {KIND_MAXIMUM, tag, 3'd0, status_query_position, status_reference_position, 1'b0, status_score};
 

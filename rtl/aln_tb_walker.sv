@@ -27,6 +27,9 @@ module aln_tb_walker #(
   output logic [1:0]             run_operation,
   output logic [9:0]             run_length,
   output logic                   run_branch,
+  output logic [1:0]             second_operation,
+  output logic [9:0]             second_length,        // 0 when the word holds one run
+  output logic                   second_branch,
   input  logic                   run_ready,
 
   output logic                   done
@@ -37,7 +40,7 @@ module aln_tb_walker #(
   localparam int COLUMNS = TILES / 2;
   localparam int WINDOW = 7;
   localparam int HEADS = 2;                    // 0 walks from the end cell, 1 is the branch from the maximum
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
 
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] PREPARE = 3'd1;
@@ -107,6 +110,7 @@ module aln_tb_walker #(
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [12:0]  queue_entry [QUEUE_DEPTH];     // branch, operation, length
   logic         pop;
+  logic         pop_pair;
   logic [QUEUE_DEPTH-1:0] queue_kept;
   logic [12:0]  queue_moved [QUEUE_DEPTH];
   logic [1:0]   push_count;
@@ -142,10 +146,10 @@ module aln_tb_walker #(
   // STALL
   // The stall is registered from the queue so that the read address can be
   // held a cycle ahead. A deciding cycle may push two runs and the next one
-  // two more, so a walk that decides stops once three runs wait. A stalled
-  // cycle pushes none, so a stalled walk goes on once at most four wait. The
-  // queue then still holds a run when the walk decides again, and the runs
-  // leave one a cycle for as long as the walk closes them.
+  // two more, so a walk that decides stops once four runs wait, and a stalled
+  // walk goes on once at most five wait. Two runs leave in each word, so
+  // while the result FIFO takes a word every cycle at most three wait and the
+  // walk never stalls.
   assign stall_next = stall ? queue_valid[QUEUE_DEPTH-2] : queue_valid[QUEUE_DEPTH-4];
 
   always_ff @(posedge clk) begin
@@ -499,11 +503,16 @@ module aln_tb_walker #(
   // RUN QUEUE
   // Entry 0 is the head, so the run outputs come straight from registers. A
   // cycle pushes the main run before the branch run. Without a pop, a deciding
-  // cycle that finds two runs and the next one add four, and a stalled cycle
-  // that finds four lets the next one add two, so six entries never overflow.
-  assign pop = queue_valid[0] && run_ready;
-  assign run_valid = queue_valid[0];
+  // cycle that finds three runs and the next one add four, and a stalled cycle
+  // that finds five lets the next one add two, so seven entries never
+  // overflow. Runs leave in pairs in queue order, and only the chunk's last
+  // run, once the walk has ended, leaves alone, so the words do not depend on
+  // the ring's traffic.
+  assign run_valid = queue_valid[1] || (queue_valid[0] && walk_state == DRAIN);
+  assign pop = run_valid && run_ready;
+  assign pop_pair = pop && queue_valid[1];
   assign {run_branch, run_operation, run_length} = queue_entry[0];
+  assign {second_branch, second_operation, second_length} = queue_valid[1] ? queue_entry[1] : 13'd0;
 
   assign push_count = 2'(push[0]) + 2'(push[1]);
   assign push_first = push[0] ? {1'b0, run_op[0], run_count[0]} : {1'b1, run_op[1], run_count[1]};
@@ -511,7 +520,10 @@ module aln_tb_walker #(
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop) begin
+      if (pop_pair) begin
+        queue_kept[i] = i + 2 < QUEUE_DEPTH && queue_valid[(i+2)%QUEUE_DEPTH];
+        queue_moved[i] = queue_entry[(i+2)%QUEUE_DEPTH];
+      end else if (pop) begin
         queue_kept[i] = i + 1 < QUEUE_DEPTH && queue_valid[(i+1)%QUEUE_DEPTH];
         queue_moved[i] = queue_entry[(i+1)%QUEUE_DEPTH];
       end else begin
@@ -575,7 +587,7 @@ module aln_tb_walker #(
           end
         end
         default: begin
-          if (!queue_valid[1] && (!queue_valid[0] || pop)) begin
+          if (!queue_kept[0]) begin
             done <= 1'b1;
             walk_state <= IDLE;
           end

@@ -121,6 +121,11 @@ module aln_engine_tb;
       2'b01: begin
         text = $sformatf("CIGAR tag %02h op %0d length %0d", word[61:54], word[53:52], word[51:42]);
         if (word[41]) text = {text, " branch"};
+        if (word[40:28] != 13'd0) begin
+          text = {text, $sformatf(", op %0d length %0d", word[40:39], word[38:29])};
+          if (word[28]) text = {text, " branch"};
+        end
+        if (word[27:0] != 28'd0) text = {text, $sformatf(", bits 27:0 %h", word[27:0])};
       end
       2'b10: text = $sformatf("status tag %02h reason %0d end (%0d, %0d) last %0d score %0d", word[61:54], word[53:51],
                               word[50:38], word[37:25], word[24], $signed(word[23:0]));
@@ -129,6 +134,23 @@ module aln_engine_tb;
       default: text = "word of kind 0";
     endcase
     return text;
+  endfunction
+
+  // A CIGAR word holds a first run and, unless its length is 0, a second one. Only the last CIGAR word of a chunk
+  // may hold one run, so a CIGAR word may not follow it. Returns a failure text, or an empty string.
+  function automatic string cigar_error(input logic [63:0] word, input logic [63:0] previous);
+    if (word[53:52] == 2'd3 || word[51:42] == 10'd0 || word[51:42] > 10'd512)
+      return "its first run has no legal operation and length";
+    if (word[38:29] == 10'd0 && word[40:39] != 2'd0)
+      return "its second run has length 0 and operation bits set";
+    if (word[38:29] == 10'd0 && word[28])
+      return "its second run has length 0 and the branch bit set";
+    if (word[40:39] == 2'd3 || word[38:29] > 10'd512)
+      return "its second run has no legal operation and length";
+    if (word[27:0] != 28'd0) return "bits 27:0 are not 0";
+    if (previous[63:62] == 2'b01 && previous[38:29] == 10'd0)
+      return $sformatf("it follows %h, which holds one run, and only the chunk's last CIGAR word may hold one", previous);
+    return "";
   endfunction
 
   // CASE FILES
@@ -178,7 +200,7 @@ module aln_engine_tb;
   int    classes_required[CLASSES];     // held by the case files run whole
   int    classes_checked[CLASSES];      // checked on the RTL's words
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit traced = 1);
     string        path;
     string        line;
     int           file;
@@ -248,7 +270,7 @@ module aln_engine_tb;
     if (!ended || feed_left != 0 || result_left != 0) fail($sformatf("%s ends early", path));
     case_count[name] = jobs.size() - case_first[name];
     if (case_count[name] == 0) fail($sformatf("%s holds no job", path));
-    if (traceback_check) load_traceback(name);
+    if (traceback_check && traced) load_traceback(name);
     check_case_file(name);
   endtask
 
@@ -382,9 +404,15 @@ module aln_engine_tb;
   int words_checked = 0;
   int worst_chunk_cycles = 0;
   localparam int CHUNK_LIMIT_CYCLES = 1700;     // specification, Throughput: one chunk with no ring contention
+  localparam int CHUNK_TABLE_CYCLES = 1346;     // specification, Throughput: any run count, no ring contention
   int previous_job_end_cycle = -1;
   int last_chunk_end_cycle = 0;
   bit chunk_notes = 0;
+  bit chunk_table_check = 0;
+  string slow_chunk = "";      // first chunk over CHUNK_TABLE_CYCLES
+  int slow_chunks = 0;
+  int chunk_main_runs = 0;
+  int chunk_branch_runs = 0;
 
   function automatic void expect_results(input int id);
     if (expected_words == 0) last_result_cycle = cycle;
@@ -713,7 +741,9 @@ module aln_engine_tb;
     int     step;
     int     bound;
     bit     reached;
+    string  error;
     logic [63:0] word;
+    logic [63:0] previous;
 
     kind = CLASS_NONE;
     base_error = "";
@@ -729,18 +759,26 @@ module aln_engine_tb;
     chunk = 0;
     ended = 0;
     maximum_seen = 0;
+    previous = '0;
     foreach (words[index]) begin
       word = words[index];
+      if (index != 0) previous = words[index - 1];
       if (maximum_seen) return $sformatf("%s: word %h (%s) after the maximum word", name, word, describe(word));
       case (word[63:62])
         2'b01: begin
-          if (ended) return $sformatf("%s: CIGAR run after the job's last status word", name);
-          if (word[53:52] == 2'd3 || word[51:42] == 10'd0 || word[51:42] > 10'd512)
-            return $sformatf("%s: run word %h has no legal operation and length", name, word);
+          if (ended) return $sformatf("%s: CIGAR word after the job's last status word", name);
+          error = cigar_error(word, previous);
+          if (error != "") return $sformatf("%s: CIGAR word %h (%s) of chunk %0d: %s", name, word, describe(word), chunk + 1, error);
           run_chunk.push_back(chunk);
           run_operation.push_back(int'(word[53:52]));
           run_length.push_back(int'(word[51:42]));
           run_branch.push_back(word[41]);
+          if (word[38:29] != 10'd0) begin
+            run_chunk.push_back(chunk);
+            run_operation.push_back(int'(word[40:39]));
+            run_length.push_back(int'(word[38:29]));
+            run_branch.push_back(word[28]);
+          end
         end
         2'b10: begin
           reason = int'(word[53:51]);
@@ -1026,6 +1064,7 @@ module aln_engine_tb;
     int          id;
     int          start;
     int          chunk_cycles;
+    int          chunk_index;
     logic [63:0] wanted;
     bit          chunk_end;
     string       failure;
@@ -1035,6 +1074,21 @@ module aln_engine_tb;
       fail($sformatf("unexpected result word %h (%s) engine %0d at cycle %0d", word, describe(word), engine, cycle));
     id = expected_ids[0];
     wanted = expected_word(id, expected_index);
+
+    // Word structure before the comparison, so that a malformed word is named as such
+    if (word[63:62] == 2'b01) begin
+      failure = cigar_error(word, job_words.size() != 0 ? job_words[job_words.size() - 1] : 64'd0);
+      if (failure != "")
+        fail($sformatf("job tag %02h (instance %0d) result word %0d at cycle %0d: CIGAR word %h (%s): %s", jobs[instance_job[id]].tag,
+                       id, expected_index, cycle, word, describe(word), failure));
+      if (word[41]) chunk_branch_runs++;
+      else chunk_main_runs++;
+      if (word[38:29] != 10'd0) begin
+        if (word[28]) chunk_branch_runs++;
+        else chunk_main_runs++;
+      end
+    end
+
     if (word !== wanted || engine !== instance_engine[id])
       fail($sformatf("job tag %02h (instance %0d) result word %0d at cycle %0d: expected %h (%s) engine %0d, got %h (%s) engine %0d",
                      jobs[instance_job[id]].tag, id, expected_index, cycle, wanted, describe(wanted), instance_engine[id],
@@ -1060,10 +1114,20 @@ module aln_engine_tb;
         start = last_chunk_end_cycle;
       end
       chunk_cycles = cycle - start;
+      chunk_index = word[63:62] == 2'b11 ? instance_chunks[id] - 1 : instance_chunks[id];
       if (chunk_cycles > worst_chunk_cycles) worst_chunk_cycles = chunk_cycles;
-      if (chunk_notes) $display("note: job tag %02h chunk %0d took %0d cycles", jobs[instance_job[id]].tag, instance_chunks[id],
-                                chunk_cycles);
+      if (chunk_notes)
+        $display("note: job tag %02h chunk %0d took %0d cycles, %0d runs (%0d main, %0d branch)", jobs[instance_job[id]].tag,
+                 chunk_index, chunk_cycles, chunk_main_runs + chunk_branch_runs, chunk_main_runs, chunk_branch_runs);
+      if (chunk_table_check && chunk_cycles > CHUNK_TABLE_CYCLES) begin
+        if (slow_chunks == 0)
+          slow_chunk = $sformatf("job tag %02h chunk %0d took %0d cycles, over the %0d of a chunk with no ring contention",
+                                 jobs[instance_job[id]].tag, chunk_index, chunk_cycles, CHUNK_TABLE_CYCLES);
+        slow_chunks++;
+      end
       last_chunk_end_cycle = cycle;
+      chunk_main_runs = 0;
+      chunk_branch_runs = 0;
     end
     if (word[63:62] == 2'b10) instance_chunks[id]++;
     if (word[63:62] == 2'b10 && word[24]) credits++;
@@ -1708,6 +1772,7 @@ module aln_engine_tb;
 
   task automatic test_workload();
     chunk_notes = 1;
+    chunk_table_check = 1;
 
     // Status while the first job runs and the second waits
     fork
@@ -1720,6 +1785,7 @@ module aln_engine_tb;
     $display("FIGURE chunk_cycles %0d", worst_chunk_cycles);
     if (worst_chunk_cycles > CHUNK_LIMIT_CYCLES)
       fail($sformatf("a chunk took %0d cycles, over the limit of %0d", worst_chunk_cycles, CHUNK_LIMIT_CYCLES));
+    if (slow_chunks != 0) fail($sformatf("%s (%0d chunks over)", slow_chunk, slow_chunks));
   endtask
 
   // A SCORE write one over the limit, and one far over it, is refused and leaves SCORE as it was
@@ -1782,6 +1848,12 @@ module aln_engine_tb;
       end
     join_none
     run_case("ties");
+
+    // The workload's last job closes runs on both walks in most cycles of its cut chunk, so under the bursts the run
+    // queue fills to its deepest entries. Its case has no traceback words, so the write monitor is off while it runs.
+    fakeram_monitor::enabled = 0;
+    run_jobs("workload", case_count["workload"] - 1, 1);
+    fakeram_monitor::enabled = 1;
     burst_stop = 1;
     result_stall = 0;
   endtask
@@ -1939,6 +2011,8 @@ module aln_engine_tb;
     aborted_index = expected_index;
     abort_sweeps();
     job_words.delete();
+    chunk_main_runs = 0;
+    chunk_branch_runs = 0;
     expected_ids.delete();
     expected_index = 0;
     expected_words = 0;
@@ -2321,6 +2395,7 @@ module aln_engine_tb;
   initial begin
     string      text;
     string      names[$];
+    string      untraced[$];    // cases without traceback words
     logic [4:0] engine;
     int         seed;
     if ($value$plusargs("test=%s", text)) test_name = text;
@@ -2355,6 +2430,7 @@ module aln_engine_tb;
         result_traffic_percent = 30;
         watchdog_cycles = 80000;
         names = '{"misc", "ties"};
+        untraced = '{"workload"};
       end
       "traffic": begin
         feed_traffic_percent = 50;
@@ -2382,6 +2458,7 @@ module aln_engine_tb;
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     foreach (names[i]) load_case(names[i]);
+    foreach (untraced[i]) load_case(untraced[i], 0);
 
     // Each run draws its own engine ID, cfg_clk phase and traffic from its name
     foreach (test_name[i]) repeat (int'(test_name[i]) % 13) void'($urandom);

@@ -24,9 +24,12 @@ a ring slot that an `rst_n` assertion between edges could tear (the `clk`
 domain's reset passes a third synchronizer register). The walker's run
 counters and position registers are reset too (commits `f89ece7`,
 `23aed18`), so the gate-level netlist gives known result words from unknown
-flops. The walker's run queue paces the walk at one run a cycle (commit
-`7e26c75`): a cut chunk whose two walks both close short runs took 1,731
-cycles against the 1,700 allowed and takes 1,497 (review F5).
+flops. CIGAR words carry two runs, so that the walk never waits on the result ring
+while it has no other traffic: a cut chunk whose two walks both close short
+runs took 1,731 cycles against the 1,700 allowed, 1,497 with the paced run
+queue of commit `7e26c75`, and takes 1,346 now (review F5). The engine of
+this RTL has not been laid out yet: the layout figures below are of the
+RTL before it (one run a word).
 
 Both levels were built again from an empty build folder in run
 `clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
@@ -405,11 +408,13 @@ test, and is named in the commit that makes it. Changes since the freeze:
   gate-sim-unknown` failed on the final netlists of run `zdrop-rebuild`
   (five unknown run-length bits in the first CIGAR word); on the
   synthesized netlist it fails without the reset and passes with it.
-- A six-entry run queue that stalls a deciding walk at three waiting runs
-  and lets a stalled walk go on at four (commit `7e26c75`). Reason: a cut
+- CIGAR words carry two runs, sent in pairs from a seven-entry run queue,
+  so that with no ring contention the walk never stalls. Reason: a cut
   chunk whose main walk and branch both close short runs took 1,731 cycles
-  against the 1,700 allowed (the workload's ninth job, review F5); it
-  takes 1,497 now.
+  against the 1,700 allowed (the workload's ninth job, review F5), and a
+  walker that sends one run a word cannot hold the limit for a chunk of
+  more than about 880 runs, while a chunk can send 1,023. The ninth job's
+  chunk takes 1,346 cycles now (`+test=workload`).
 
 ## Own checks
 
