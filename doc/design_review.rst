@@ -225,8 +225,11 @@ Design faults
        views, saw neither the violation nor the extra delay (flat setup
        -189.9 ps at SS).
      - high
-     - Every input pin of a timing view carries the kit's 320 ps limit, so
-       the engine's repair stages buffer such nets.
+     - Every input pin of the tile's timing views carries an 80 ps slew
+       limit (the engine's views keep the kit's 320 ps), so the engine's
+       repair stages buffer such nets. At 320 ps a 286 ps net into
+       tiles[5] still cost about 60 ps inside the tile (run
+       ``clock-trunks``).
      - ``make flat-timing``, which reads both netlists with their own
        parasitics; open until the next build of both levels.
    * - F5
@@ -236,10 +239,10 @@ Design faults
        until one was left, so the queue emptied as the walk went on and the
        chunk took 1,731 cycles against the 1,700 allowed.
      - high
-     - A six-entry run queue stalls a deciding walk at three waiting runs
-       and releases a stalled one at four, so a run leaves in every stalled
-       cycle; Throughput bounds a chunk of ``R`` runs by about
-       ``1,345 + R / 2`` cycles. The limit is shown for chunks of at most
-       710 runs; whether a legal chunk of more exists is open.
-     - ``+test=workload`` (ninth job, 1,497 cycles); the run fails a chunk
-       over 1,700 cycles.
+     - A CIGAR word carries two runs, and the run queue sends them in
+       pairs, so with no ring contention the walks, which close at most two
+       runs a cycle, never stall. Every chunk takes the Throughput table's
+       cycles, up to the 1,023 runs that a chunk can send.
+     - ``+test=workload`` (ninth job, 1,346 cycles); the run fails a
+       chunk over 1,346 cycles (Throughput) or over 1,700. ``+test=stall``
+       runs the same job under short bursts of a full ring.

@@ -4,9 +4,13 @@
 # them the tile's model clocked 14.6 ps faster at SS than the routed tile. OpenSTA has no command
 # to take a driving cell off again, so its cell is set to none, since a driving cell would be
 # counted into every arc of the model.
-set input_slew_limit 320 ;# ps, default_max_transition of the kit's libraries
-proc write_views {design corner build_dir port_driver} {
-  global input_slew_limit
+
+# A tile's inputs take a limit well under the kit's, so that the engine buffers its long nets to
+# them: a 286 ps slew on band_mode into tiles[5] cost about 60 ps of setup inside the tile that
+# the views did not show (run clock-trunks, flat timing).
+set tile_input_slew_limit 80 ;# ps
+
+proc write_views {design corner build_dir port_driver input_slew_limit} {
   set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
   set slews {}
   foreach port [all_inputs] {
@@ -54,10 +58,10 @@ proc write_views {design corner build_dir port_driver} {
   }
 
   # INPUT SLEW LIMIT
-  # write_timing_model gives input pins no slew limit, and its tables stop at the characterized
-  # slews, so a level above saw no violation and no extra delay where a long net reached a tile
-  # input with 1,344 ps of slew (run zdrop-rebuild, flat timing 189.9 ps short). Every input pin
-  # takes the kit's limit, the default_max_transition of its libraries.
+  # write_timing_model gives input pins no slew limit, and its setup checks are single figures
+  # taken at the port driver's slew, so a level above sees no extra delay where a slow net
+  # reaches an input. Every input pin takes the level's limit, so that the level above repairs
+  # such nets.
   set channel [open $model.partial]
   set text [read $channel]
   close $channel

@@ -33,7 +33,7 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) flow/engine/config.mk flow/
 # OWN STAGES
 # Each stage reads the database of the one before, so any of them can be run again alone.
 ENGINE_STAGES = floorplan pdn pins scan global_place stitch resize detail_place \
-	clock_registers cts global_route detail_route eco eco_retime eco_flavour eco_drc final
+	clock_registers cts global_route detail_route eco eco_retime eco_flavour final
 ENGINE_COMMON = flow/engine/settings.tcl flow/engine/macros.tcl flow/engine/query.tcl flow/common/libraries.tcl \
 	flow/common/constraints.tcl flow/common/optimization.tcl flow/common/supplies.tcl \
 	flow/common/checks.tcl flow/common/scan.tcl flow/common/stages.tcl $(ENGINE_SDC)
@@ -71,9 +71,7 @@ $(ENGINE_BUILD)/eco_retime.odb: $(ENGINE_BUILD)/eco.odb $(ENGINE_BUILD)/eco.spef
 $(ENGINE_BUILD)/eco_retime.spef: $(ENGINE_BUILD)/eco_retime.odb flow/engine/extract.tcl
 	EXTRACT_STAGE=eco_retime $(OPENROAD) flow/engine/extract.tcl 2>&1 | tee $(ENGINE_BUILD)/logs/extract_eco_retime.log
 $(ENGINE_BUILD)/eco_flavour.odb: $(ENGINE_BUILD)/eco_retime.odb $(ENGINE_BUILD)/eco_retime.spef $(ENGINE_ECO)
-# Sign-off DRC markers that the router does not know are routed around on the same cells.
-$(ENGINE_BUILD)/eco_drc.odb: $(ENGINE_BUILD)/eco_flavour.odb
-$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/eco_drc.odb
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/eco_flavour.odb
 
 $(ENGINE_BUILD)/%.odb: flow/engine/%.tcl $(ENGINE_COMMON)
 	mkdir -p $(ENGINE_BUILD)/logs

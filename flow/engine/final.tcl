@@ -1,5 +1,5 @@
 source flow/engine/settings.tcl
-read_db $build_dir/eco_drc.odb
+read_db $build_dir/eco_flavour.odb
 
 # FILL
 # Plain fillers in every gap, taps kept. Decap cells are left out because their M1 can

@@ -14,4 +14,5 @@ read_spef $build_dir/final.spef
 read_constraints constraints/engine_views.sdc $build_dir/logs/views_$view_corner.sdc.log
 
 # TIMING MODELS
-write_views $design $view_corner $build_dir BUFx4_ASAP7_75t_R
+# The chip's nets to the engine take the kit's limit, the default_max_transition of its libraries.
+write_views $design $view_corner $build_dir BUFx4_ASAP7_75t_R 320

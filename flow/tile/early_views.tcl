@@ -21,4 +21,4 @@ read_db $build_dir/cts.odb
 read_constraints constraints/tile_views.sdc $views/views_$corner.sdc.log
 source flow/common/optimization.tcl
 estimate_parasitics -placement
-write_views $design $corner $views BUFx4_ASAP7_75t_R
+write_views $design $corner $views BUFx4_ASAP7_75t_R $tile_input_slew_limit

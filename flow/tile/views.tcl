@@ -10,4 +10,4 @@ read_spef $build_dir/final.spef
 read_constraints constraints/tile_views.sdc $build_dir/logs/views_$corner.sdc.log
 
 # TIMING MODELS
-write_views $design $corner $build_dir BUFx4_ASAP7_75t_R
+write_views $design $corner $build_dir BUFx4_ASAP7_75t_R $tile_input_slew_limit

@@ -1,4 +1,6 @@
 # SIGN-OFF DRC MARKERS
+# This stage belongs to the engine of run clock-trunks and is not part of the current flow. It
+# ran at commit d4fc2b3 as make build/engine/eco_drc.odb, between eco_flavour and final.
 # The detailed router ended with no violation of its own, yet on the engine of run
 # clock-trunks sign-off's drc check (deck rule M3.S.6, corner-to-corner spacing of two M3
 # shapes, 20 nm) and its routing check (Corner_Spacing on M3) both found one marker at
