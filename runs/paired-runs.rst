@@ -47,3 +47,50 @@ Engine
 ``make engine engine-report engine-image NUM_CORES=12`` from synthesis.
 Resize found 320 slew violations (310 in run ``clock-trunks``), the ten
 more being tile inputs over their new limit.
+
+The clock tree came out later than in run ``clock-trunks`` from its first
+stage on, and the global-route stage could not pull it back:
+
+.. code-block:: text
+
+   clock_registers: tree as built     registers 376.8 to 554.2 ps at SS (358.9 to 526.0 in clock-trunks)
+   clock_registers: stage end         registers 473.2 to 525.1 ps at SS, skew 51.8 ps (419.6 to 464.5)
+   cts: stage end                     registers 466.2 to 517.6 ps at SS, tile pins 332.7 to 338.8 ps (415.3 to 459.4, 287.2 to 293.7)
+   global_route: on its wires         registers 509.7 to 711.3 ps at SS (465.2 to 572.3)
+   global_route: trunks               192 clock trunks routed again: registers 464.2 to 643.7 ps (428.8 to 532.5)
+   global_route: register rounds      4 rounds aiming at 597.8 to 601.7 ps, 789 delay buffers (246)
+   global_route: stage end            0 overflow, 1,031,627 um; setup -52.3 ps at SS, TNS -2,680 ps; hold -21.9 ps at FF
+   global_route: clock at SS          insertion 644.4 ps, skew 90.0 ps over both levels, tile pins 427.8 to 439.4 ps
+   global_route: hold repair          1,061 endpoints from -74.6 ps (walker column-stage scan inputs), 785 hold buffers (462)
+
+The global-route stage took 2 hours 28 minutes (40 minutes in run
+``clock-trunks``), nearly all of it in ``repair_timing -hold``.
+
+A timing session on the global-route database (a diagnostic script, not
+part of the flow) lists the latest clock pins at SS. They are the column
+stage of the walker's branch head, ``walker/gen_heads[1].part_window``,
+beside the traceback banks at about (345 to 353, 93 to 100) um, at 688.6
+ps. Their clock passes the ``clk`` port buffer, two repeaters that
+``repair_design`` put on the trunk to the register tree's root
+(``wire21678`` and ``wire21677``, 57.0 and 74.8 ps), the root
+``clkbuf_0_clk`` at 225.9 ps, the walker's clock gate at 324.9 ps, seven
+levels of the walker's tree and five delay buffers of the register rounds:
+
+.. code-block:: text
+
+     2   25.72   19.92   56.97   83.03 ^ wire21678/Y (BUFx12f_ASAP7_75t_SL)
+     1   25.08   23.56   74.80  157.83 ^ wire21677/Y (BUFx12f_ASAP7_75t_SL)
+     2   18.35   27.61   68.04  225.87 ^ clkbuf_0_clk/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.84   35.54   64.46  324.91 ^ walker_clock_gate/gate/GCLK (ICGx1_ASAP7_75t_SL)
+     9   48.09   49.85   49.89  504.32 ^ clkbuf_3_5_1_walker_clk/Y (BUFx12f_ASAP7_75t_SL)
+    20   21.37   44.37   27.84  643.16 ^ clock_delay_7_29_22435/Y (BUFx6f_ASAP7_75t_SL)
+
+In run ``clock-trunks`` the root of the register tree was reached at
+145.3 ps through one repeater. The register rounds then aim every early
+register at the 90th percentile of the arrivals, so the whole register
+tree followed the late tail, the engine registers stood about 200 ps
+after the tile clock pins, and the ring input paths took hold buffers that
+cost them setup (``feed_in_data[22]``, -44.6 ps, behind seven BUFx2 hold
+buffers). The worst setup path, -52.3 ps, runs from
+``band_ctrl/band_boundary_score[5]`` (clocked at 625.4 ps) through eleven
+placement buffers to ``tiles[5].tile`` (clocked at 408.8 ps).

@@ -307,3 +307,25 @@ routing.
      - 43,901
      - 648.70 x 289.71
      - `clock-trunks <clock-trunks.rst>`__
+   * - paired-runs (tile)
+     - tile views written anew with an 80 ps input slew limit; layout of clock-trunks
+     - views; sign-off run (PASS)
+     - +7.3
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `paired-runs <paired-runs.rst>`__
+   * - paired-runs (engine)
+     - engine of the paired CIGAR runs, tile inputs at 80 ps of slew; clock tree late from the register stage on
+     - global route (figures); detailed route and ECO steps running when this row was written
+     - -52.3
+     - -2,680.0
+     - -21.9
+     - 0
+     - n/a
+     - 47,706
+     - 648.70 x 289.71
+     - `paired-runs <paired-runs.rst>`__

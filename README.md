@@ -27,9 +27,19 @@ counters and position registers are reset too (commits `f89ece7`,
 flops. CIGAR words carry two runs, so that the walk never waits on the result ring
 while it has no other traffic: a cut chunk whose two walks both close short
 runs took 1,731 cycles against the 1,700 allowed, 1,497 with the paced run
-queue of commit `7e26c75`, and takes 1,346 now (review F5). The engine of
-this RTL has not been laid out yet: the layout figures below are of the
-RTL before it (one run a word).
+queue of commit `7e26c75`, and takes 1,346 now (review F5).
+
+**The engine of the current RTL is not signed off.** Run `paired-runs`
+(`runs/paired-runs.rst`) lays it out with the tile views' new 80 ps input
+slew limit (commit `bb99d03`). The tile, whose layout is unchanged, gives
+**SIGNOFF PASS** again at `bb99d03` with the new views and bench (27
+checks). The engine's clock tree came out late: on global-route wires its
+insertion is 644.4 ps at SS against the 595 allowed, and setup -52.3 ps,
+because the trunk from the `clk` port to the register tree's root took two
+repeaters (225.9 ps to the root against 145.3) and the register rounds
+delayed the whole tree after the walker's late column stage. The run is
+not finished; the layout figures below are of run `clock-trunks`, the RTL
+before the paired words (one run a word), which passed sign-off.
 
 Both levels were built again from an empty build folder in run
 `clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
@@ -53,13 +63,13 @@ port; the third ECO step ran with the fix of commit `ed796cf`.
   stands in `signoff/pending`, with its cause in the run record.
 
 The first table below holds run `closure-rebuild`, the engine before these
-mends (release 1.0); the second holds run `clock-trunks`, the current
-engine.
+mends (release 1.0); the second holds run `clock-trunks`, the engine of
+the RTL before the paired CIGAR runs.
 
 ## Targets and measured results
 
 The table below is the released engine of run `closure-rebuild`; the
-current engine's figures follow it. Every figure in it comes from run
+figures of run `clock-trunks` follow it. Every figure in it comes from run
 `closure-rebuild` (record in
 `runs/closure-rebuild.rst`): both levels built by the flow of commit
 `744bff8` (the tile's stages before its ECO ran at `2d56e11`, which differs
@@ -97,9 +107,9 @@ RTL freeze).
 | cells, tile / top | estimates 26,000 / 16,000 | 33,559 / 29,320 synthesized; tile 35,369 routed, top 37,863 final; 462,291 over the engine | sign-off `size`, stage reports |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | pass; 100% lines and branches; tile 29 of 30 / 19 of 20, engine 28 of 30 / 17 of 20 with the traceback-word check | sign-off runs |
 
-### Current engine, run clock-trunks
+### Engine of run clock-trunks
 
-The engine of the current RTL, laid out from an empty build folder by the
+The engine of the RTL before the paired CIGAR runs (commit `0d43b57`), laid out from an empty build folder by the
 flow of commit `4da0149` with the third ECO step's fix of `ed796cf` and the DRC stage of `d4fc2b3` (record
 in `runs/clock-trunks.rst`), sign-off at commit `d4fc2b3` (after the DRC stage), own checks
 on the same database, except scan shift, the gate-level runs, the SRAM
@@ -127,7 +137,7 @@ not measured again on this engine.
 | hold buffers at the SRAM inputs (review R8) | about one an input | 1,313 on 3,608 inputs (0.36 an input) | closed | `make sram-hold-buffers` |
 | gate-level reset from unknown, random, all-ones flops | pass | all three pass on the final netlists | closed | `make gate-sim-unknown`, `-random`, `-ones` |
 | scan shift | every chain end to end | 17 engine chains (27,211 flops) and 4 tile chains (1,872) shift end to end | closed | `make scan-shift-engine`, `make scan-shift-tile` |
-| chunk, start to last result word | 1,700 cycles | 1,497 (`bench_chunk_cycles`), shown for chunks of at most 710 runs | closed on the bench | sign-off `bench`; specification, Throughput |
+| chunk, start to last result word | 1,700 cycles | current RTL: 1,346 (`bench_chunk_cycles`, tile sign-off at `bb99d03`), every chunk within the Throughput table's cycles whatever its run count; this engine's RTL: 1,497 | closed on the bench | sign-off `bench`; specification, Throughput |
 | bench, coverage, mutants | all pass | pass; engine mutant survivors 4 and 91 | closed | sign-off run, CI |
 
 ## Release 1.0
@@ -239,9 +249,10 @@ figures.
 
 ## Open
 
-Both levels of the current RTL were laid out in run `clock-trunks`; the
-tile and the engine pass the sign-off command.
-`signoff/pending` holds the own target that the engine misses, flat setup.
+The tile of the current RTL passes the sign-off command; the engine of the
+current RTL (paired CIGAR runs) is laid out in run `paired-runs` and is not
+signed off, and the engine that passed is run `clock-trunks`' of the RTL
+before it. `signoff/pending` holds both.
 What stays open, and the weaknesses that the runs showed:
 
 - Flat setup and the tile views. The tile's Liberty views, written by
@@ -252,15 +263,12 @@ What stays open, and the weaknesses that the runs showed:
   reach the pins at 286.2 ps (`band_mode[1]`) and 173.1 ps (`band_move`),
   so flat timing, which times the tile's own input buffers at that slew,
   finds -51.9 ps where the engine's sign-off finds +8.5 (run record
-  `clock-trunks`, Own checks). A transition limit on the tile input pins
-  in the engine flow is the mend; it needs the engine laid out again and
-  was not run.
-- Chunk time. Specification, Throughput bounds a chunk of `R` runs by about
-  1,345 + R/2 cycles, so the 1,700-cycle limit is shown for chunks of at
-  most 710 runs; a chunk can close up to 1,023 in principle, and no walker
-  holds the limit beyond 884, since the result ring takes one word a
-  cycle. The most found is 655 (`model/search_runs.py`, run record
-  `walker-pace`).
+  `clock-trunks`, Own checks). The tile's views now limit every input to
+  80 ps of slew (commit `bb99d03`), so that the engine's repair buffers
+  those nets; run `paired-runs` lays the engine out with it.
+- `flow/engine/retired/eco_drc.tcl` reroutes the two nets of the one M3
+  marker of run `clock-trunks`' routed engine; it ran at commit `d4fc2b3`
+  and is not part of the current flow.
 - Clock tree on routed wires. Run `clock-trunks` took the insertion from
   671.7 to 512.7 ps at SS and the skew over both levels from 127.1 to 81.8
   ps, but the two ECO rounds' reroutes lost 53 and 39 ps of setup against
