@@ -135,10 +135,10 @@ reason  name    meaning
 
 A chunk sends its CIGAR runs, two to a word, then its status word. Only the
 chunk's last CIGAR word can hold one run, and the first run of a word
-precedes its second. Main runs (branch bit
-0) give the path from the end cell back to the start. A cut chunk that raised
-the running maximum can also send branch runs (branch bit 1), which give the path from
-the maximum's cell back to the cell where the branch stopped. The two paths
+precedes its second. Main runs (branch bit 0) give the path from the end
+cell back to the start. A cut chunk that raised the running maximum can also
+send branch runs (branch bit 1), which give the path from the maximum's cell
+back to the cell where the branch stopped. The two paths
 interleave in a free order, each end to start (specification, Traceback
 walk). A Z-drop status word is followed by the
 maximum word. The reset word has tag 0, positions 0 and score 0, and returns
