@@ -94,3 +94,40 @@ cost them setup (``feed_in_data[22]``, -44.6 ps, behind seven BUFx2 hold
 buffers). The worst setup path, -52.3 ps, runs from
 ``band_ctrl/band_boundary_score[5]`` (clocked at 625.4 ps) through eleven
 placement buffers to ``tiles[5].tile`` (clocked at 408.8 ps).
+
+Detailed routing ended with 0 violations (the stage took 31 minutes). The
+three ECO steps:
+
+.. code-block:: text
+
+   eco: routed                  setup -55.5 ps at SS, hold -25.1 ps at FF, 13 slew violations
+   eco: repaired                setup 5.0 ps, hold 5.1 ps before legalization; 484 cells, 623 nets rerouted, 0 violations
+   eco_retime: routed           setup -12.1 ps at SS, hold +1.8 ps at FF, 0 slew violations
+   eco_retime: repaired         setup 5.1 ps, hold 10.0 ps before legalization; 60 cells, 78 nets rerouted, 0 violations
+   eco_flavour: routed          setup -14.8 ps at SS, hold +0.2 ps at FF
+   eco_flavour: faster swaps    7 cells of 8 tried; result_station/result_out_data[12] -14.8 to -5.7 ps
+   eco_flavour: end             setup -5.7 ps at SS, hold +0.2 ps at FF, 0 slew and 0 capacitance violations
+
+Final stage report:
+
+.. code-block:: text
+
+   setup WNS at SS       -5.7 ps
+   setup TNS at SS       -5.7 ps
+   hold WNS at FF         0.2 ps
+   cells                48071 (taps and fill aside)
+   RVT LVT SLVT      31416 13170 3485, SLVT 7.2%
+   clock at ss        insertion 613.4 ps, skew 94.8 ps over both levels, tile pins 404.0 to 416.1 ps, neighbours within 10.2 ps
+   clock at ff        insertion 442.9 ps, skew 82.9 ps over both levels, tile pins 270.3 to 290.6 ps, neighbours within 20.3 ps
+
+The one failing endpoint is the ring output register
+``result_station/result_out_data[12]`` at the east edge. Its data leaves a
+result FIFO register clocked at 587.1 ps and crosses the die through eleven
+BUFx6f repeaters (``wire19797`` to ``wire19807``, 450 ps), while the port
+register, held near the mean of the port registers, is clocked at 526.4
+ps. Every cell of the path is already SLVT. Both ECO rounds and the
+flavour step ran as in run ``clock-trunks``; the miss comes from the late
+register tree, which puts the FIFO 60 ps after the port register. The
+flow of this run was stopped there: a further ECO that takes a delay
+buffer out of the FIFO register's clock, or a clock tree with its root
+reached through one repeater, is the next step, and neither was run.

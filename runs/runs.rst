@@ -320,12 +320,12 @@ routing.
      - `paired-runs <paired-runs.rst>`__
    * - paired-runs (engine)
      - engine of the paired CIGAR runs, tile inputs at 80 ps of slew; clock tree late from the register stage on
-     - global route (figures); detailed route and ECO steps running when this row was written
-     - -52.3
-     - -2,680.0
-     - -21.9
+     - detailed route, three ECO steps, final; setup misses by 5.7 ps at one ring output register
+     - -5.7
+     - -5.7
+     - +0.2
      - 0
-     - n/a
-     - 47,706
+     - 0
+     - 48,071
      - 648.70 x 289.71
      - `paired-runs <paired-runs.rst>`__

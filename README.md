@@ -33,13 +33,14 @@ queue of commit `7e26c75`, and takes 1,346 now (review F5).
 (`runs/paired-runs.rst`) lays it out with the tile views' new 80 ps input
 slew limit (commit `bb99d03`). The tile, whose layout is unchanged, gives
 **SIGNOFF PASS** again at `bb99d03` with the new views and bench (27
-checks). The engine's clock tree came out late: on global-route wires its
-insertion is 644.4 ps at SS against the 595 allowed, and setup -52.3 ps,
-because the trunk from the `clk` port to the register tree's root took two
-repeaters (225.9 ps to the root against 145.3) and the register rounds
-delayed the whole tree after the walker's late column stage. The run is
-not finished; the layout figures below are of run `clock-trunks`, the RTL
-before the paired words (one run a word), which passed sign-off.
+checks). The engine's clock tree came out late: the trunk from the `clk`
+port to the register tree's root took two repeaters (225.9 ps to the root
+against 145.3) and the register rounds delayed the whole tree after the
+walker's late column stage. Its final stage report gives setup -5.7 ps at
+SS at one ring output register, hold +0.2 ps at FF, 0 routing violations,
+and a `clk` insertion of 613.4 ps at SS against the 595 allowed. The layout
+figures below are of run `clock-trunks`, the RTL before the paired words
+(one run a word), which passed sign-off.
 
 Both levels were built again from an empty build folder in run
 `clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
