@@ -131,3 +131,6 @@ register tree, which puts the FIFO 60 ps after the port register. The
 flow of this run was stopped there: a further ECO that takes a delay
 buffer out of the FIFO register's clock, or a clock tree with its root
 reached through one repeater, is the next step, and neither was run.
+
+The routed engine is in ``doc/images/engine_routed_paired_runs.png``
+(written by ``make engine-image``).
