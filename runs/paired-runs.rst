@@ -134,3 +134,39 @@ reached through one repeater, is the next step, and neither was run.
 
 The routed engine is in ``doc/images/engine_routed_paired_runs.png``
 (written by ``make engine-image``).
+
+Own checks on this database
+---------------------------
+
+``make flat-timing`` (both levels' netlists with their own parasitics):
+
+.. code-block:: text
+
+   ss setup_worst_slack_ps                        -21.3  MISS  >= 0
+   ss setup_total_negative_slack_ps              -287.4  MISS  = 0
+   ss setup_move_select_slack_ps                   14.0  PASS  >= 0 (tiles[5].tile)
+   ss clk_insertion_ps                            613.4  MISS  <= 595 (registers of both levels)
+   ss clk_skew_ps                                  94.8  PASS  <= 100 (registers of both levels, gated ones in)
+   ff hold_worst_slack_ps                           0.2  PASS  >= 0
+   ff clk_skew_ps                                  83.5  PASS  <= 100 (registers of both levels, gated ones in)
+
+With the tile inputs limited to 80 ps, the band-controller nets reach
+``tiles[5]`` at 50.9 ps of slew (286.2 ps in run ``clock-trunks``), the
+move-select paths pass (+14.0 ps against -42.3) and the flat TNS falls
+from -1,176.4 to -287.4 ps. The worst flat path, -21.3 ps, runs from
+``band_ctrl/band_boundary_score[1]``, clocked at 614.7 ps, through eleven
+placement buffers and two of the tile's hold buffers to
+``tiles[5].tile/boundary_score[1]``: it is the late register tree, not the
+slew, that it misses by.
+
+``make views-agree`` passes (3.3 / 2.9 / 2.6 ps at SS / TT / FF over 487
+port bits), as do ``make abutment`` (ring setup +494.8 ps at SS, hold
++111.1 ps at FF), ``make ring-reset-timing``, ``make abstract-abutment``,
+``make slvt-share`` (engine 7.2%), ``make utilization`` (14.4% of the core
+outside macros) and ``make sram-hold-buffers`` (1,377 on 3,608 inputs).
+``make clock-figures`` gives a mean ``clk`` insertion of 557.0 / 448.5 /
+392.0 ps at SS / TT / FF. ``make integration-ports`` ran with the
+integration SDCs still carrying run ``clock-trunks``' table (460.6 ps at
+SS), since that engine is the one signed off, and gives ring setup -30.1
+ps at SS (``feed_out_data[26]``); the tables were not changed for this
+engine, and ``make integration-insertion`` was not run.
