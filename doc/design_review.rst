@@ -231,7 +231,9 @@ Design faults
        tiles[5] still cost about 60 ps inside the tile (run
        ``clock-trunks``).
      - ``make flat-timing``, which reads both netlists with their own
-       parasitics; open until the next build of both levels.
+       parasitics: in run ``paired-runs`` the nets reach ``tiles[5]`` at
+       50.9 ps and the move-select paths pass; flat setup still misses
+       (-21.3 ps) on a path launched by a late register clock.
    * - F5
      - A cut chunk whose main walk and branch both close a run on most
        anti-diagonals (M=2, X=31, q=0, e=1, no Z-drop; 321 main and 332

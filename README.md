@@ -265,8 +265,10 @@ What stays open, and the weaknesses that the runs showed:
   so flat timing, which times the tile's own input buffers at that slew,
   finds -51.9 ps where the engine's sign-off finds +8.5 (run record
   `clock-trunks`, Own checks). The tile's views now limit every input to
-  80 ps of slew (commit `bb99d03`), so that the engine's repair buffers
-  those nets; run `paired-runs` lays the engine out with it.
+  80 ps of slew (commit `bb99d03`). In run `paired-runs` those nets reach
+  `tiles[5]` at 50.9 ps, the move-select paths pass (+14.0 ps) and flat
+  setup is -21.3 ps (TNS -287.4), the worst path launched late by that
+  run's register tree.
 - `flow/engine/retired/eco_drc.tcl` reroutes the two nets of the one M3
   marker of run `clock-trunks`' routed engine; it ran at commit `d4fc2b3`
   and is not part of the current flow.
