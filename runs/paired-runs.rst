@@ -170,3 +170,49 @@ integration SDCs still carrying run ``clock-trunks``' table (460.6 ps at
 SS), since that engine is the one signed off, and gives ring setup -30.1
 ps at SS (``feed_out_data[26]``); the tables were not changed for this
 engine, and ``make integration-insertion`` was not run.
+
+``make scan-shift-engine`` (27,225 flops in 17 chains) and ``make
+gate-sim-random`` pass on the final netlists.
+
+Sign-off
+--------
+
+``signoff run signoff/engine.toml -j 10 --record --out build/signoff/engine``
+at commit ``e348648`` (48 minutes, beside the own checks):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.075 % (at most 2), 14.5 mV at clkbuf_4_5__f_clk_regs (180.738, 179.28)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.005735 ns (at least 0), result_station/fifo/_10451_/QN to result_station/result_out_data[12]$_DFF_P_/D; 1 of 13394 endpoints miss, by 0.005735 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: bench_chunk_cycles=1346 synth_cells=35581 power_mw=168.9 setup_slack_ns=-0.005735 hold_slack_ns=0.000164
+   SIGNOFF FAIL engine (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures were written to ``runs/signoff.csv``. ``make ir-drop-sum`` on
+it gives 2.306% for tile and engine together (at most 3%), with the engine
+at 1.22% on VDD and 2.075% on VSS (1.16% and 1.39% in run
+``clock-trunks``). The hot spot is a clock buffer of the register tree,
+whose 789 global-route delay buffers and 785 hold buffers this run added
+(246 and 462 in run ``clock-trunks``); the power rose from 165.1 to 168.9
+mW.
+
+What failed and what is next
+----------------------------
+
+- The RTL change and the tile views' slew limit did what they were made
+  for: the ninth job's chunk takes 1,346 cycles, and the tile inputs are
+  reached at 50.9 ps with the move-select paths passing in flat timing.
+- The engine misses sign-off on setup (-5.7 ps) and IR drop on VSS
+  (2.075%), and its ``clk`` insertion (613.4 ps) misses the 595 ps target.
+  All three trace to the register clock tree: the trunk to its root took
+  two repeaters, and the register rounds aimed every early register at the
+  walker's late column stage.
+- Not run on this database: ``make gate-sim-ones``, ``make
+  gate-sim-unknown`` and ``make engine-check-floorplan`` were still running
+  when this record was written; the integration SDC tables were not
+  changed and ``make integration-insertion`` was not run.

@@ -320,7 +320,7 @@ routing.
      - `paired-runs <paired-runs.rst>`__
    * - paired-runs (engine)
      - engine of the paired CIGAR runs, tile inputs at 80 ps of slew; clock tree late from the register stage on
-     - detailed route, three ECO steps, final; setup misses by 5.7 ps at one ring output register
+     - detailed route, three ECO steps, final, views; sign-off run (FAIL: slack -5.7 ps, IR 2.075% on VSS)
      - -5.7
      - -5.7
      - +0.2

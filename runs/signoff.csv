@@ -1,18 +1,18 @@
 name,figure,value
-engine,bench_chunk_cycles,1497
-engine,cell_area_um2,5836.81
+engine,bench_chunk_cycles,1346
+engine,cell_area_um2,6198.69
 engine,core_area_um2,187935
 engine,die_area_um2,189967
-engine,excepted_endpoints,4780
+engine,excepted_endpoints,4808
 engine,exceptions,13
-engine,hold_slack_ns,0.004658
+engine,hold_slack_ns,0.000164
 engine,max_delays_ns,11.111
 engine,period_ns,1.111
-engine,power_mw,165.129
-engine,setup_slack_ns,0.008504
-engine,synth_cells,35321
-engine,timed_endpoints,27246
-engine,wire_length_um,922594
+engine,power_mw,168.897
+engine,setup_slack_ns,-0.005735
+engine,synth_cells,35581
+engine,timed_endpoints,27302
+engine,wire_length_um,929009
 tile,bench_chunk_cycles,1346
 tile,cell_area_um2,4388.94
 tile,core_area_um2,7558.56

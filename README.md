@@ -38,9 +38,22 @@ port to the register tree's root took two repeaters (225.9 ps to the root
 against 145.3) and the register rounds delayed the whole tree after the
 walker's late column stage. Its final stage report gives setup -5.7 ps at
 SS at one ring output register, hold +0.2 ps at FF, 0 routing violations,
-and a `clk` insertion of 613.4 ps at SS against the 595 allowed. The layout
-figures below are of run `clock-trunks`, the RTL before the paired words
-(one run a word), which passed sign-off.
+and a `clk` insertion of 613.4 ps at SS against the 595 allowed. `signoff
+run signoff/engine.toml -j 10 --record` on it gives **SIGNOFF FAIL** (27
+passed; failed `slack`, setup -5.7 ps, and `ir`, 2.075% on VSS against 2%,
+at a clock buffer); its figures are now the engine rows of
+`runs/signoff.csv`. The layout figures below are of run `clock-trunks`, the
+RTL before the paired words (one run a word), which passed sign-off.
+
+| target (specification) | limit | run `paired-runs` | status |
+|---|---|---|---|
+| sign-off of the engine | SIGNOFF PASS | SIGNOFF FAIL: `slack`, `ir` | open |
+| setup at SS / hold at FF | slack >= 0 | -5.7 ps (one endpoint) / +0.2 ps; flat -21.3 ps, TNS -287.4 | open |
+| clock insertion / skew over both levels | 595 / 100 ps | 613.4 / 94.8 ps at SS, 442.9 / 83.5 ps at FF | insertion open |
+| static IR drop | engine 2.0%, sum 3% | VDD 1.22%, VSS 2.075%; sum 2.306% | engine open |
+| tile inputs at the views' slew limit | 80 ps | nets into `tiles[5]` at 50.9 ps; move select +14.0 ps | closed |
+| chunk, start to last result word | 1,700 cycles | 1,346, every chunk within the Throughput table | closed |
+| views, abutment, scan shift, gate-level random | pass | views within 3.3 ps; abutment, scan shift and gate-level random pass | closed |
 
 Both levels were built again from an empty build folder in run
 `clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
@@ -56,7 +69,7 @@ port; the third ECO step ran with the fix of commit `ed796cf`.
   0 overflow, 0 routing violations; clock insertion 512.7 ps at SS
   (671.7 in `walker-pace`), skew over both levels 81.8 ps (127.1), tile
   clock pins within 17.0 ps of their chain neighbours (20.3), views
-  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` failed `routing` and `drc` on one M3 corner-to-corner marker between the line ends of `band_ctrl/_0360_` and `net18277`; the ECO stage `flow/engine/eco_drc.tcl` (commit `d4fc2b3`) routes those two nets again around it, and the same command at commit `d4fc2b3` gives **SIGNOFF PASS** (29 checks; setup +8.5 ps, hold +4.7 ps), recorded in `runs/signoff.csv`.
+  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` failed `routing` and `drc` on one M3 corner-to-corner marker between the line ends of `band_ctrl/_0360_` and `net18277`; the ECO stage `flow/engine/retired/eco_drc.tcl` (commit `d4fc2b3`) routes those two nets again around it, and the same command at commit `d4fc2b3` gives **SIGNOFF PASS** (29 checks; setup +8.5 ps, hold +4.7 ps), recorded in `runs/signoff.csv` at that commit.
   Own target that misses: flat setup -51.9 ps at SS, where the engine's
   sign-off, reading the tiles by their views, gives +8.5 ps; the tile
   views' setup constraints do not follow the input slew, and two
