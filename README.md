@@ -282,6 +282,18 @@ What stays open, and the weaknesses that the runs showed:
   `tiles[5]` at 50.9 ps, the move-select paths pass (+14.0 ps) and flat
   setup is -21.3 ps (TNS -287.4), the worst path launched late by that
   run's register tree.
+- Register clock tree of run `paired-runs`. The trunk from the `clk` port
+  buffer to the register tree's root took two `repair_design` repeaters
+  (root at 225.9 ps against 145.3 in `clock-trunks`), the walker branch
+  head's column stage came out latest (688.6 ps on global-route wires),
+  and the global-route register rounds, which aim every early register at
+  the 90th percentile, delayed the whole tree after it (789 delay buffers)
+  and left 1,061 hold endpoints (785 hold buffers). From that come the
+  engine's misses: setup -5.7 ps at one ring output register, `clk`
+  insertion 613.4 ps and IR drop 2.075% on VSS. The next steps are a
+  trunk to the root with one repeater, an aim that does not follow a
+  single late group, and an ECO that takes a delay buffer out of the
+  result FIFO register's clock; none was run.
 - `flow/engine/retired/eco_drc.tcl` reroutes the two nets of the one M3
   marker of run `clock-trunks`' routed engine; it ran at commit `d4fc2b3`
   and is not part of the current flow.
