@@ -88,8 +88,8 @@ figures of run `clock-trunks` follow it. Every figure in it comes from run
 `runs/closure-rebuild.rst`): both levels built by the flow of commit
 `744bff8` (the tile's stages before its ECO ran at `2d56e11`, which differs
 only in the ECO files), the sign-off runs at commits `949c4b4` (tile) and
-`b07a2ac` (engine), and the own checks on the same databases. The RTL is frozen at commit `20fd2b6`, with one change since (see
-RTL freeze).
+`b07a2ac` (engine), and the own checks on the same databases. The RTL is frozen at commit `20fd2b6`, with the changes since listed under
+RTL freeze.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
