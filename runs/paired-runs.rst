@@ -212,7 +212,12 @@ What failed and what is next
   All three trace to the register clock tree: the trunk to its root took
   two repeaters, and the register rounds aimed every early register at the
   walker's late column stage.
-- Not run on this database: ``make gate-sim-ones``, ``make
-  gate-sim-unknown`` and ``make engine-check-floorplan`` were still running
-  when this record was written; the integration SDC tables were not
-  changed and ``make integration-insertion`` was not run.
+- ``make gate-sim-unknown`` fails on this run's final netlists:
+  ``GATE FAIL result_out_valid unknown (first job of the case, clk cycle
+  1742, 1935.362 ns)``, after the reset word at cycle 446 was right. It
+  passed on run ``clock-trunks``' netlists, and the four-state RTL check
+  (``make xcheck``, in CI) passes on the current RTL. The cause was not
+  found in this session. ``make gate-sim-ones`` and ``make
+  engine-check-floorplan`` pass.
+- The integration SDC tables were not changed and ``make
+  integration-insertion`` was not run.
