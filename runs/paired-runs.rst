@@ -216,8 +216,11 @@ What failed and what is next
   ``GATE FAIL result_out_valid unknown (first job of the case, clk cycle
   1742, 1935.362 ns)``, after the reset word at cycle 446 was right. It
   passed on run ``clock-trunks``' netlists, and the four-state RTL check
-  (``make xcheck``, in CI) passes on the current RTL. The cause was not
-  found in this session. ``make gate-sim-ones`` and ``make
+  (``make xcheck``, in CI) passes on the current RTL. The same run on the
+  synthesized netlist (``ENGINE_NETLIST=build/engine/synth.v
+  tests/gate/gate_sim.sh unknown``) fails at the same cycle, so the unknown
+  comes from the logic of the current RTL as synthesized, not from the
+  layout; the cause was not found in this session. ``make gate-sim-ones`` and ``make
   engine-check-floorplan`` pass.
 - The integration SDC tables were not changed and ``make
   integration-insertion`` was not run.

@@ -54,7 +54,7 @@ RTL before the paired words (one run a word), which passed sign-off.
 | tile inputs at the views' slew limit | 80 ps | nets into `tiles[5]` at 50.9 ps; move select +14.0 ps | closed |
 | chunk, start to last result word | 1,700 cycles | 1,346, every chunk within the Throughput table | closed |
 | views, abutment, scan shift, gate-level random and all-ones | pass | views within 3.3 ps; abutment, scan shift, gate-level random and all-ones pass | closed |
-| gate-level reset from unknown flops | pass | FAIL: `result_out_valid` unknown at `clk` cycle 1742 of the first job; the four-state RTL check passes | open |
+| gate-level reset from unknown flops | pass | FAIL: `result_out_valid` unknown at `clk` cycle 1742 of the first job, on the final and on the synthesized netlist; the four-state RTL check passes | open |
 
 Both levels were built again from an empty build folder in run
 `clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
