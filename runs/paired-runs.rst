@@ -220,7 +220,12 @@ What failed and what is next
   synthesized netlist (``ENGINE_NETLIST=build/engine/synth.v
   tests/gate/gate_sim.sh unknown``) fails at the same cycle, so the unknown
   comes from the logic of the current RTL as synthesized, not from the
-  layout; the cause was not found in this session. ``make gate-sim-ones`` and ``make
+  layout. A monitor on the walker's flops in that run (a diagnostic, not
+  committed) shows the run queue empty and the walk deciding every cycle
+  until cycle 1740, when the main head's ``skip[0]`` and ``mode[0]`` and
+  then ``queue_valid[0]`` go unknown: the main head decided on an unknown
+  traceback cell. Why the window holds an unknown cell there, and why the
+  netlist of run ``clock-trunks`` did not, was not found in this session. ``make gate-sim-ones`` and ``make
   engine-check-floorplan`` pass.
 - The integration SDC tables were not changed and ``make
   integration-insertion`` was not run.
