@@ -435,18 +435,34 @@ module aln_tb_walker #(
 
     // The reset gives the position a known value before the first start: the
     // netlist's next-state logic feeds its own output back, and a four-state
-    // simulation keeps an unknown position through the load otherwise.
+    // simulation keeps an unknown position through the load otherwise. The
+    // next position is a kept net, so that synthesis gates it with the reset
+    // alone: folded into the next-state logic, the reset reached the flop
+    // through terms of the form (q | a) & (!q | b), which stay unknown in a
+    // four-state simulation while the reset holds a, b at 0. The step is
+    // added rather than selected, so that synthesis finds no hold path to
+    // turn into a flop enable around the kept net.
+    logic [8:0] position_move;
+    (* keep *) logic [8:0] position_next;
+
+    always_comb begin
+      case (step[h])
+        2'd0: position_move = 9'h1FF;
+        2'd2: position_move = 9'd1;
+        default: position_move = 9'd0;
+      endcase
+      if (walk_state == IDLE && start) begin
+        position_next = h == 0 ? start_index : branch_index;
+      end else begin
+        position_next = position[h] + position_move;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         position[h] <= '0;
-      end else if (walk_state == IDLE && start) begin
-        position[h] <= h == 0 ? start_index : branch_index;
       end else begin
-        case (step[h])
-          2'd0: position[h] <= position[h] - 9'd1;
-          2'd2: position[h] <= position[h] + 9'd1;
-          default: position[h] <= position[h];
-        endcase
+        position[h] <= position_next;
       end
     end
 
@@ -484,18 +500,25 @@ module aln_tb_walker #(
     end
 
     // Reset so that gate-level simulation from unknown flops resolves the
-    // first run's length, which only run_open decides.
+    // first run's length, which only run_open decides. As for the position,
+    // the next values are kept nets gated by the reset alone, and neither is
+    // a selection that holds the register, so that synthesis does not fold
+    // the reset into logic that feeds the register's own output back.
+    logic start_run;
+    (* keep *) logic [1:0] run_op_next;
+    (* keep *) logic [9:0] run_count_next;
+
+    assign start_run = take_cell[h] && !extend_run;
+    assign run_op_next = ({2{start_run}} & operation[h]) | ({2{!start_run}} & run_op[h]);
+    assign run_count_next = start_run ? 10'd1 : run_count[h] + 10'(take_cell[h]);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         run_op[h] <= '0;
         run_count[h] <= '0;
-      end else if (take_cell[h]) begin
-        if (extend_run) begin
-          run_count[h] <= run_count[h] + 10'd1;
-        end else begin
-          run_op[h] <= operation[h];
-          run_count[h] <= 10'd1;
-        end
+      end else begin
+        run_op[h] <= run_op_next;
+        run_count[h] <= run_count_next;
       end
     end
   end

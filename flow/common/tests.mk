@@ -20,6 +20,16 @@ gate-sim-ones:
 gate-sim-unknown:
 	$(GATE_SIM) unknown $(TESTS_BUILD)/gate_unknown
 
+# The same run on the synthesized netlists of both levels, which CI builds. Synthesis can fold a synchronous reset
+# into next-state logic that feeds the register's own output back through terms of the form (q | a) & (!q | b);
+# a four-state simulation then keeps such a register unknown through the reset, though its function is right.
+# The netlist of commit cef1c80's RTL failed here (result_out_valid unknown at clk cycle 1742).
+.PHONY: gate-sim-unknown-synth
+CI_TARGETS += gate-sim-unknown-synth
+gate-sim-unknown-synth: $(ENGINE_BUILD)/synth.v $(TILE_BUILD)/synth.v
+	ENGINE_NETLIST=$(ENGINE_BUILD)/synth.v TILE_NETLIST=$(TILE_BUILD)/synth.v tests/gate/gate_sim.sh unknown \
+		$(TESTS_BUILD)/gate_unknown_synth
+
 # The clk reset synchronizer is cut off from rst_n in a copy of the engine netlist, so no reset word follows the
 # power-up reset and the run must fail.
 gate-sim-bad:
