@@ -45,22 +45,22 @@ proc driver_arrival {net} {
   return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
-proc sram_clock_time {inst join net} {
+proc sram_clock_time {inst join net {pin_name clk}} {
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   $join setLocation $x $y
   set input [$join findITerm A]
   $input connect $net
   est::estimate_parasitic_net [sta::find_net [$net getName]]
   est::estimate_parasitic_net [sta::find_net [[[$join findITerm Y] getNet] getName]]
-  set time [pin_arrival [$inst getName]/clk]
+  set time [pin_arrival [$inst getName]/$pin_name]
   $input disconnect
   est::estimate_parasitic_net [sta::find_net [$net getName]]
   return $time
 }
 
-proc hang_clock {inst target} {
+proc hang_clock {inst target {pin_name clk}} {
   global block clock_nets clock_delay_buffer macro_clock_tolerance macro_clock_reach
-  set pin [$inst findITerm clk]
+  set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]_clock
   set join [place_buffer ${name}_join $clock_delay_buffer $pin_x $pin_y]
@@ -76,7 +76,7 @@ proc hang_clock {inst target} {
   set best_time 0
   foreach candidate [lrange $candidates 0 [expr {$macro_clock_reach - 1}]] {
     set net [lindex $candidate 0]
-    set time [sram_clock_time $inst $join $net]
+    set time [sram_clock_time $inst $join $net $pin_name]
     if {$time <= $target + $macro_clock_tolerance && ($best eq "" || $time > $best_time)} {
       set best $net
       set best_time $time
@@ -87,7 +87,7 @@ proc hang_clock {inst target} {
   if {$best eq ""} {
     foreach candidate [lrange $candidates 0 [expr {$macro_clock_reach - 1}]] {
       set net [lindex $candidate 0]
-      set time [sram_clock_time $inst $join $net]
+      set time [sram_clock_time $inst $join $net $pin_name]
       if {$best eq "" || $time < $best_time} {
         set best $net
         set best_time $time
@@ -101,7 +101,7 @@ proc hang_clock {inst target} {
   estimate_parasitics -placement
   set net $join_net
   set delays 0
-  while {[set time [pin_arrival [$inst getName]/clk]] < $target - $macro_clock_tolerance && $delays < 12} {
+  while {[set time [pin_arrival [$inst getName]/$pin_name]] < $target - $macro_clock_tolerance && $delays < 12} {
     $pin disconnect
     set delay [place_buffer ${name}_$delays $clock_delay_buffer $pin_x $pin_y]
     [$delay findITerm A] connect $net
@@ -176,6 +176,82 @@ proc drive {driver loads name} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK GATES
+# The tree builder hangs the clock gates on the root of its ungated tree, which it places between
+# its sinks: the streamer's gate in the west region, the walker's gate and the register tree's
+# root beside the clock channel. The walker's gate, 40 um from the trunk out of the channel, then
+# took its clock through about 300 um of wire, from the channel west to the root and back east
+# (run gate-joins, tree stage: gate at 201.4 ps at SS on the estimates, the trunk net beside it
+# at 86.9 ps). Routed, that wire came out far later than estimated and made the walker's column
+# stage the latest registers, and the global-route rounds delayed the rest of the tree after them
+# (run paired-runs: gate at 324.9 ps, registers at 688.6 ps). A gate more than gate_join_length from the driver of its
+# clock net is joined, as an SRAM is, to the nearby ungated net that brings it nearest its
+# arrival on the tree builder's balance without passing it, and delay buffers beside it make up
+# the rest: buffers in place of wire keep that balance on routed wires. Buffers left driving
+# nothing are taken out.
+set gate_join_length 60 ;# um
+set removed 0
+proc clock_gate_cells {} {
+  set gates {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $gates
+}
+# Manhattan distance in um from a gate's clock pin to the driver of its clock net.
+proc gate_wire {inst} {
+  set pin [$inst findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  lassign [[[[$pin getNet] getFirstOutput] getInst] getLocation] dx dy
+  return [expr {(abs($x - $dx) + abs($y - $dy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+foreach gate [clock_gate_cells] {
+  set name [$gate getName]
+  set before [pin_arrival $name/CLK]
+  set length [gate_wire $gate]
+  if {$length <= $gate_join_length} {
+    puts [format "cts: clock gate %s at %.1f ps, %.0f um from its driver, left" $name $before $length]
+    continue
+  }
+  # the nets that the gate may join, timed without its own pin
+  set pin [$gate findITerm CLK]
+  set old_net [$pin getNet]
+  $pin disconnect
+  est::estimate_parasitic_net [sta::find_net [$old_net getName]]
+  set clock_nets [clock_net_arrivals]
+  hang_clock $gate $before CLK
+  # the buffers that drove only the gate's old net are taken out, up the chain
+  set net $old_net
+  while {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  puts [format "cts: clock gate %s was at %.1f ps through %.0f um of wire, now at %.1f ps" \
+    $name $before $length [pin_arrival $name/CLK]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $removed idle clock buffers taken out"
+report_engine_clock
 
 # CLOCK PORT BUFFER
 # The port drives one buffer beside it, and that buffer drives the roots. With the roots on the
