@@ -248,3 +248,16 @@ Design faults
      - ``+test=workload`` (ninth job, 1,346 cycles); the run fails a
        chunk over 1,346 cycles (Throughput) or over 1,700. ``+test=stall``
        runs the same job under short bursts of a full ring.
+   * - F6
+     - The walker's position and run counters, reset in the RTL, stayed
+       unknown through the reset in a four-state simulation of the
+       synthesized netlist: synthesis had folded the synchronous reset into
+       next-state logic of the form (q | a) & (!q | b), which is 0 under
+       reset but keeps an unknown q. The gate-level run from unknown flops
+       then gave an unknown ``result_out_valid`` in the first job.
+     - medium
+     - The next position, run operation and run count are kept nets that
+       the reset alone gates, and none is a selection that holds its
+       register, so synthesis forms no enable around them.
+     - ``make gate-sim-unknown-synth`` (in CI) on the synthesized netlists;
+       ``make gate-sim-unknown`` on the final ones.

@@ -329,3 +329,25 @@ routing.
      - 48,071
      - 648.70 x 289.71
      - `paired-runs <paired-runs.rst>`__
+   * - gate-joins (tile)
+     - tile of the current RTL from an empty build folder on a new machine
+     - detailed route, ECO, final, GDS, views; sign-off run (PASS)
+     - +7.3
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 35,369
+     - 86.94 x 86.94
+     - `gate-joins <gate-joins.rst>`__
+   * - gate-joins (engine)
+     - engine of the current RTL (kept reset nets in the walker) from an empty build folder; far clock gates joined to nearby ungated nets through delay buffers
+     - placement, clock tree, global route (report on its database); detailed route running when recorded
+     - -22.3
+     - -28.3
+     - +5.5
+     - 0
+     -
+     - 45,131
+     - 648.70 x 289.71
+     - `gate-joins <gate-joins.rst>`__

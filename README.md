@@ -16,70 +16,67 @@ band, the base buffers and control in the west region. The routed tile of
 the same run is in `doc/images/tile_routed.png`, the placed engine in
 `doc/images/engine_placed.png`.
 
-**Status.** Three design faults were mended in the RTL (commit `ff37ff9`):
-a Z-drop maximum that lay off the walk of an earlier cut chunk (the walker
-now also sends the branch from the maximum), a bring-up that two close
-`clk` resets could hang (the reset word waits until `ARM` counts again), and
-a ring slot that an `rst_n` assertion between edges could tear (the `clk`
-domain's reset passes a third synchronizer register). The walker's run
-counters and position registers are reset too (commits `f89ece7`,
-`23aed18`), so the gate-level netlist gives known result words from unknown
-flops. CIGAR words carry two runs, so that the walk never waits on the result ring
-while it has no other traffic: a cut chunk whose two walks both close short
-runs took 1,731 cycles against the 1,700 allowed, 1,497 with the paced run
-queue of commit `7e26c75`, and takes 1,346 now (review F5).
+**Status.** The engine of the current RTL is not signed off. The engine
+last signed off is run `clock-trunks`' (SIGNOFF PASS at commit `d4fc2b3`),
+whose RTL sends one CIGAR run a word (commit `0d43b57`) and so misses the
+chunk time of 1,700 cycles on a cut chunk with many short runs (1,497
+cycles with the paced queue). The tile of the current RTL is signed off:
+`signoff run signoff/tile.toml` gives SIGNOFF PASS (27 checks) at commit
+`8024fc5`, on the tile of run `gate-joins`, which is that of run
+`clock-trunks` figure for figure.
 
-**The engine of the current RTL is not signed off.** Run `paired-runs`
-(`runs/paired-runs.rst`) lays it out with the tile views' new 80 ps input
-slew limit (commit `bb99d03`). The tile, whose layout is unchanged, gives
-**SIGNOFF PASS** again at `bb99d03` with the new views and bench (27
-checks). The engine's clock tree came out late: the trunk from the `clk`
-port to the register tree's root took two repeaters (225.9 ps to the root
-against 145.3) and the register rounds delayed the whole tree after the
-walker's late column stage. Its final stage report gives setup -5.7 ps at
-SS at one ring output register, hold +0.2 ps at FF, 0 routing violations,
-and a `clk` insertion of 613.4 ps at SS against the 595 allowed. `signoff
-run signoff/engine.toml -j 10 --record` on it gives **SIGNOFF FAIL** (27
-passed; failed `slack`, setup -5.7 ps, and `ir`, 2.075% on VSS against 2%,
-at a clock buffer); its figures are now the engine rows of
-`runs/signoff.csv`. The layout figures below are of run `clock-trunks`, the
-RTL before the paired words (one run a word), which passed sign-off.
+The current RTL holds these mends, each passing the bench, the model check
+and the four-state reset check:
+
+- three design faults (commit `ff37ff9`): a Z-drop maximum that lay off the
+  walk of an earlier cut chunk (the walker also sends the branch from the
+  maximum), a bring-up that two close `clk` resets could hang (the reset
+  word waits until `ARM` counts again), and a ring slot that an `rst_n`
+  assertion between edges could tear (a third `clk` reset synchronizer
+  register);
+- CIGAR words that carry two runs, so that with no ring traffic the walk
+  never waits on the result ring: the workload's ninth job takes 1,346
+  cycles from start to last result word (review F5);
+- the walker's next position and run counts as kept nets that the reset
+  alone gates (commit `8024fc5`), so that the synthesized netlist clears
+  them from unknown flops: `make gate-sim-unknown-synth`, in CI, failed on
+  the netlist before (`result_out_valid` unknown at `clk` cycle 1742) and
+  passes now.
+
+Run `gate-joins` (`runs/gate-joins.rst`) builds both levels of the current
+RTL from an empty build folder with the engine flow of commit `3afc388`,
+whose cts stage joins each far clock gate to a nearby ungated net through
+delay buffers in place of the wire through the ungated tree's root. At this commit its engine has been laid
+out through global route and is in detailed routing: on global-route wires
+it has no overflow, setup -22.3 ps at SS (two ring output registers of the
+result station) and hold +5.5 ps at FF, `clk` insertion 586.8 ps and skew
+98.4 ps over both levels at SS, tile clock pins within 9.7 ps of their
+chain neighbours at SS and 15.7 ps at FF (run `paired-runs` at the same
+stage: setup -52.3 ps, insertion 644.4 ps). Its ECO stages, final stage,
+sign-off and own checks have not run. The placed engine of this run is in
+`doc/images/engine_placed_gate_joins.png`.
+
+The engine of the current RTL last laid out to the end is run
+`paired-runs`' (`runs/paired-runs.rst`), which misses these targets:
 
 | target (specification) | limit | run `paired-runs` | status |
 |---|---|---|---|
 | sign-off of the engine | SIGNOFF PASS | SIGNOFF FAIL: `slack`, `ir` | open |
-| setup at SS / hold at FF | slack >= 0 | -5.7 ps (one endpoint) / +0.2 ps; flat -21.3 ps, TNS -287.4 | open |
-| clock insertion / skew over both levels | 595 / 100 ps | 613.4 / 94.8 ps at SS, 442.9 / 83.5 ps at FF | insertion open |
-| static IR drop | engine 2.0%, sum 3% | VDD 1.22%, VSS 2.075%; sum 2.306% | engine open |
-| tile inputs at the views' slew limit | 80 ps | nets into `tiles[5]` at 50.9 ps; move select +14.0 ps | closed |
-| chunk, start to last result word | 1,700 cycles | 1,346, every chunk within the Throughput table | closed |
-| views, abutment, scan shift, gate-level random and all-ones | pass | views within 3.3 ps; abutment, scan shift, gate-level random and all-ones pass | closed |
-| gate-level reset from unknown flops | pass | FAIL: `result_out_valid` unknown at `clk` cycle 1742 of the first job, on the final and on the synthesized netlist; the four-state RTL check passes | open |
+| setup at SS, engine sign-off | slack >= 0 | -5.7 ps (one endpoint, `result_station/result_out_data[12]`) | open |
+| flat setup over both levels | slack >= 0 | -21.3 ps, TNS -287.4 ps | open |
+| static IR drop of the engine | 2% | 2.075% on VSS (VDD 1.22%) | open |
+| clock insertion from the engine pin | 595 ps | 613.4 ps at SS | open |
+| chain-neighbour tile clock pins | 20 ps | 10.2 ps at SS, 20.3 ps at FF | open |
+| gate-level reset from unknown flops | pass | fails on its final netlists (RTL before `8024fc5`) | mended in the RTL, not laid out |
+| ring ports at the chip's budget | slack >= 0 | -30.1 ps at SS, with the integration tables of run `clock-trunks` | open |
+| hold at FF / skew over both levels | slack >= 0 / 100 ps | +0.2 ps / 94.8 ps at SS, 83.5 ps at FF | met |
+| views, abutment, scan shift, gate-level random and all-ones, IR-drop sum | pass, 3% | pass; views within 3.3 ps; IR-drop sum 2.306% | met |
 
-Both levels were built again from an empty build folder in run
-`clock-trunks` (`runs/clock-trunks.rst`), by the flow of commit `4da0149`,
-whose engine clock flow routes the clock trunks again after the signals,
-chooses the tile trims on global-route wires and puts a buffer at the `clk`
-port; the third ECO step ran with the fix of commit `ed796cf`.
+The integration SDCs carry run `clock-trunks`' insertion table (460.6 /
+372.0 / 326.6 ps for `clk` at SS / TT / FF), the engine last signed off.
 
-- Tile: `make tile tile-views NUM_CORES=8` (49 minutes) gave every figure
-  of run `leaf-parents` again; `signoff run signoff/tile.toml -j 3
-  --record` at commit `4da0149` gives **SIGNOFF PASS** (27 checks; setup
-  +7.3 ps, hold +9.5 ps).
-- Engine: final stage report setup +8.5 ps at SS, hold +4.7 ps at FF,
-  0 overflow, 0 routing violations; clock insertion 512.7 ps at SS
-  (671.7 in `walker-pace`), skew over both levels 81.8 ps (127.1), tile
-  clock pins within 17.0 ps of their chain neighbours (20.3), views
-  within 3.1 ps of the routed engine (10.4). `signoff run signoff/engine.toml -j 11 --record` at commit `ed796cf` failed `routing` and `drc` on one M3 corner-to-corner marker between the line ends of `band_ctrl/_0360_` and `net18277`; the ECO stage `flow/engine/retired/eco_drc.tcl` (commit `d4fc2b3`) routes those two nets again around it, and the same command at commit `d4fc2b3` gives **SIGNOFF PASS** (29 checks; setup +8.5 ps, hold +4.7 ps), recorded in `runs/signoff.csv` at that commit.
-  Own target that misses: flat setup -51.9 ps at SS, where the engine's
-  sign-off, reading the tiles by their views, gives +8.5 ps; the tile
-  views' setup constraints do not follow the input slew, and two
-  band-controller nets reach `tiles[5]` at 173 and 286 ps of slew. It
-  stands in `signoff/pending`, with its cause in the run record.
-
-The first table below holds run `closure-rebuild`, the engine before these
-mends (release 1.0); the second holds run `clock-trunks`, the engine of
-the RTL before the paired CIGAR runs.
+The first table below holds run `closure-rebuild`, the engine of release
+1.0; the second holds run `clock-trunks`.
 
 ## Targets and measured results
 
@@ -265,9 +262,9 @@ figures.
 ## Open
 
 The tile of the current RTL passes the sign-off command; the engine of the
-current RTL (paired CIGAR runs) is laid out in run `paired-runs` and is not
-signed off, and the engine that passed is run `clock-trunks`' of the RTL
-before it. `signoff/pending` holds both.
+current RTL is not signed off (Status), and the engine that passed is run
+`clock-trunks`' of the RTL before the paired CIGAR runs. `signoff/pending`
+holds both.
 What stays open, and the weaknesses that the runs showed:
 
 - Flat setup and the tile views. The tile's Liberty views, written by
@@ -283,18 +280,20 @@ What stays open, and the weaknesses that the runs showed:
   `tiles[5]` at 50.9 ps, the move-select paths pass (+14.0 ps) and flat
   setup is -21.3 ps (TNS -287.4), the worst path launched late by that
   run's register tree.
-- Register clock tree of run `paired-runs`. The trunk from the `clk` port
-  buffer to the register tree's root took two `repair_design` repeaters
-  (root at 225.9 ps against 145.3 in `clock-trunks`), the walker branch
-  head's column stage came out latest (688.6 ps on global-route wires),
-  and the global-route register rounds, which aim every early register at
-  the 90th percentile, delayed the whole tree after it (789 delay buffers)
-  and left 1,061 hold endpoints (785 hold buffers). From that come the
-  engine's misses: setup -5.7 ps at one ring output register, `clk`
-  insertion 613.4 ps and IR drop 2.075% on VSS. The next steps are a
-  trunk to the root with one repeater, an aim that does not follow a
-  single late group, and an ECO that takes a delay buffer out of the
-  result FIFO register's clock; none was run.
+- Register clock tree of run `paired-runs`. Its trunk from the `clk` port
+  buffer to the ungated tree's root took two repeaters, and the walker's
+  clock gate took its clock from that root through about 300 um of wire,
+  west from the clock channel and back; on global-route wires the gate
+  came at 324.9 ps and the walker's column stage at 688.6 ps, and the
+  register rounds, aiming at the 90th percentile, delayed the rest of the
+  tree after it (789 delay buffers, 1,061 hold endpoints). From that came
+  the engine's misses: setup -5.7 ps at one ring output register, `clk`
+  insertion 613.4 ps and IR drop 2.075% on VSS. The cts stage now joins
+  each far clock gate to a nearby ungated net through delay buffers (commit
+  `3afc388`); in run `gate-joins` the registers on global-route wires span
+  467.1 to 571.2 ps at SS before the rounds (509.7 to 711.3 in
+  `paired-runs`). The rounds still aim at the 90th percentile, and no ECO
+  takes a delay buffer out of a late register's clock.
 - `flow/engine/retired/eco_drc.tcl` reroutes the two nets of the one M3
   marker of run `clock-trunks`' routed engine; it ran at commit `d4fc2b3`
   and is not part of the current flow.
@@ -452,6 +451,12 @@ test, and is named in the commit that makes it. Changes since the freeze:
   walker that sends one run a word cannot hold the limit for a chunk of
   more than about 880 runs, while a chunk can send 1,023. The ninth job's
   chunk takes 1,346 cycles now (`+test=workload`).
+- The walker's next position, run operation and run count are kept nets
+  that the reset alone gates, and the position adds its step. Reason: `make
+  gate-sim-unknown` failed on the final and the synthesized netlists of run
+  `paired-runs` (`result_out_valid` unknown at `clk` cycle 1742), where
+  synthesis had folded the reset into next-state logic that feeds the
+  register's output back (review F6; `make gate-sim-unknown-synth`).
 
 ## Own checks
 
@@ -473,7 +478,7 @@ does not measure; each has a target that shows it failing on a bad input.
 | pin order of each level from its final database | `make handoff` | `make pin-order-bad` |
 | integration SDC insertion against the final engine's mean clock arrivals (`make clock-figures`) | `make integration-insertion` | `make integration-insertion-bad` |
 | `rst_n` reaches only the `clk` reset synchronizer's first registers (review F2) | `make ring-reset-timing` | `make ring-reset-timing-bad` |
-| gate-level reset simulation of both final netlists | `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown` | `make gate-sim-bad` |
+| gate-level reset simulation of both final netlists, and from unknown flops of both synthesized netlists | `make gate-sim-random`, `make gate-sim-ones`, `make gate-sim-unknown`, `make gate-sim-unknown-synth` | `make gate-sim-bad`; `make gate-sim-unknown-synth` failed on the RTL before commit `8024fc5` |
 | traceback words in the engine bench | sign-off `bench` | `make traceback-bad` |
 
 The scan shift simulation needs Icarus Verilog 13 or Verilator; the older
@@ -514,11 +519,13 @@ supply and floorplan checks, and the early sign-off run of the placed tile.
 It checks the engine's flow settings against the floorplan and scan targets
 (`make engine-check-settings`), synthesizes the engine and runs the early
 sign-off run on that netlist (`make engine-early`); both early runs must end
-in SIGNOFF PARTIAL. Last comes `signoff run` of the engine with
+in SIGNOFF PARTIAL. It runs the gate-level simulation from unknown flops
+on the synthesized netlists of both levels (`make gate-sim-unknown-synth`).
+Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `d4fc2b3` in 15.1 minutes with
-`NUM_CORES=4`.
+clean clone with an empty HOME at commit `3afc388` in 32.2 minutes with
+`NUM_CORES=4`, beside an engine run on 12 threads.
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
