@@ -315,10 +315,11 @@ What stays open, and the weaknesses that the runs showed:
   and stopped on its first setup swap in `clock-trunks` (a global read as a
   local); commit `ed796cf` mends it. No test runs the step outside a full
   engine build.
-- Written twice: the global-route stage's trunk round walks the clock tree
-  for trunk nets as `tree_buffers` in `flow/engine/clock_registers.tcl`
-  does; one procedure would serve both, at the cost of an engine rebuild
-  from the register tree.
+- Written twice: the global-route stage's trunk round and the cts stage's
+  clock-gate search (`clock_gate_cells`) walk the clock tree as
+  `tree_buffers` in `flow/engine/clock_registers.tcl` does; one procedure
+  would serve all three, at the cost of an engine rebuild from the register
+  tree.
 - SRAM clock aim at the west. The global-route stage's SRAM rounds leave
   six SRAMs (three base buffers, `traceback[4]` both banks,
   `traceback[8].even_bank`) under the 60 ps aim; flat timing gives the
