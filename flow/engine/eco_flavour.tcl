@@ -160,6 +160,64 @@ foreach inst [port_registers] {
 puts [format "eco: %d port register clock nets early, %d buffers swapped to a slower flavour, %d port registers still more than %.0f ps from the mean" \
   [dict size $early_nets] $port_swapped $left $port_clock_aim]
 
+# PORT REGISTER CLOCKS FOR SETUP
+# The ring output registers of the result station take their data from the result FIFO across
+# the die, through the station's output logic and about 520 ps of repeated wire, and are clocked
+# with the port registers near the mean, while the FIFO registers come later: on global-route
+# wires result_out_data[7] missed by 22.3 ps, launched at 544.3 ps and captured at 466.9 ps at
+# SS (run gate-joins), and every cell of such a path was already SLVT in run paired-runs. A port
+# register whose setup at SS is under port_setup_target has the buffer that drives its clock net
+# tried in the next slower flavour, twice at most, before the data path swaps below. A swap is
+# kept when that register's setup rises, no register of the group passes the mean by more than
+# port_clock_aim at SS or FF, its clock pins stay under the ECO's register clock slew bound at
+# SS, and the worst setup at SS, the worst hold at FF (or port_clock_hold_floor) and the
+# violation counts are no worse than before it.
+set port_setup_target 1.0 ;# ps at SS
+set port_clock_hold_floor 3.0 ;# ps at FF
+set late_nets {}
+foreach inst [port_registers] {
+  set pin [sta::find_pin [$inst getName]/D]
+  if {$pin eq "NULL" || $pin eq "" || [catch {get_property $pin slack_max} slack]} continue
+  if {$slack < $port_setup_target} {
+    dict lappend late_nets [[[$inst findITerm CLK] getNet] getName] [$inst getName]/D
+  }
+}
+set late_swapped 0
+dict for {net_name endpoints} $late_nets {
+  set net [$block findNet $net_name]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![single_input [$output getInst]]} {
+    puts "eco: port register clock net $net_name has no single-input driver, left as it is"
+    continue
+  }
+  set driver [$output getInst]
+  set name [$driver getName]
+  foreach step {1 2} {
+    set worst [tcl::mathfunc::min {*}[lmap endpoint $endpoints {get_property [sta::find_pin $endpoint] slack_max}]]
+    if {$worst >= $port_setup_target} break
+    set master [[$driver getMaster] getName]
+    set slower [slower_flavour $master]
+    if {$slower eq "" || [get_lib_cells */$slower] eq ""} break
+    set before [timing_state]
+    replace_cell $name $slower
+    set worst_after [tcl::mathfunc::min {*}[lmap endpoint $endpoints {get_property [sta::find_pin $endpoint] slack_max}]]
+    lassign [group_offsets $net $means] early_ss late_ss early_ff late_ff slew
+    if {$worst_after > $worst && $late_ss <= $port_clock_aim && $late_ff <= $port_clock_aim \
+        && $slew <= $clock_slew_fix && [state_no_worse [timing_state] $before Inf $port_clock_hold_floor]} {
+      puts [format "eco: %s %s to %s, setup of the port registers on %s %.1f to %.1f ps, group %.1f to %.1f ps of the mean at SS" \
+        $name $master $slower $net_name $worst $worst_after $early_ss $late_ss]
+      incr late_swapped
+    } else {
+      puts [format "eco: %s %s to %s not kept, setup of the port registers on %s %.1f to %.1f ps, group up to %.1f ps past the mean at SS, %.1f at FF" \
+        $name $master $slower $net_name $worst $worst_after $late_ss $late_ff]
+      replace_cell $name $master
+      break
+    }
+  }
+}
+puts [format "eco: %d port register clock nets under %.1f ps of setup, %d buffers swapped to a slower flavour" \
+  [dict size $late_nets] $port_setup_target $late_swapped]
+
 # SETUP AND SLEW BY THRESHOLD VOLTAGE
 # The second round's reroute can leave a few paths and pins just over their limits (run
 # walker-pace: setup -2.6 ps at SS on nine band controller endpoints, ten walker pins up to
