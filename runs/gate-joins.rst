@@ -160,11 +160,37 @@ took out again a third, tried ahead of the register tree. The incremental
 routes of those trials are the likely cause; this was read from the log and
 not traced further.
 
-Detailed routing was running when this record was written (13,700
-violations after its first pass, 24 minutes). The placed engine is in
-``doc/images/engine_placed_gate_joins.png`` (``make engine-image``).
+Detailed routing ended with 0 violations in seven passes (13,700, 1,312,
+874, 20, 2, 2, 0; 60 minutes on 12 threads), 920,177 um of wire.
 
-Not run yet on this engine: the ECO steps, the final stage, the views,
-``signoff run signoff/engine.toml``, the own checks (flat timing, views
-agree, abutment, scan shift, the gate-level runs on the final netlists,
-the IR-drop sum), the clock figures and the integration SDC tables.
+The first ECO round on the extracted wires:
+
+.. code-block:: text
+
+   eco: routed: setup -39.7 ps at SS, hold 0.8 ps at FF, 10 slew and 0 capacitance violations
+   eco: 0 register clock pins more than 40 ps after the mean (port registers) or 85 ps after the earliest register at FF
+   eco: 3 register clock groups over 62 ps of slew at SS get a buffer of their own
+   eco: net net22012: buffer eco_slew_fix_0_ at its driver for 9 far loads
+   eco: after slew buffers: setup -4.6 ps at SS, hold -18.9 ps at FF, 1 slew and 0 capacitance violations
+   eco: repaired, before legalization: setup 5.1 ps at SS, hold 10.0 ps at FF, 1 slew and 0 capacitance violations
+   eco: 152 cells added, resized or moved, 0 taken out, 185 nets rerouted
+
+(run ``paired-runs``: routed setup -55.5 ps, hold -25.1 ps). The round's
+incremental detailed route was running when this record was written
+(13,586 violations after its first pass): the cells it changed and the
+3,308 nets near them were routed again.
+
+The placed engine is in ``doc/images/engine_placed_gate_joins.png``
+(``make engine-image``), the engine after detailed routing in
+``doc/images/engine_routed_gate_joins.png`` (``flow/common/image.tcl`` on
+the detailed-route database, scaled as ``make engine-image`` scales).
+
+Not run yet on this engine: the rest of the first ECO round, the second
+round (``eco_retime``) and the flavour step (``eco_flavour``, with the
+port clock swaps of commit ``2862f07``), the final stage, the views,
+``signoff run signoff/engine.toml``, the own checks on the final database
+(flat timing, views agree, abutment, scan shift, the gate-level runs on
+the final netlists, SRAM hold buffers, the IR-drop sum), the clock figures
+and the integration SDC tables. ``make ring-reset-timing`` (on the
+synthesized netlist) and ``make engine-check-floorplan`` (on the placed
+database) pass.

@@ -342,7 +342,7 @@ routing.
      - `gate-joins <gate-joins.rst>`__
    * - gate-joins (engine)
      - engine of the current RTL (kept reset nets in the walker) from an empty build folder; far clock gates joined to nearby ungated nets through delay buffers
-     - placement, clock tree, global route (report on its database); detailed route running when recorded
+     - placement, clock tree, global route (report on its database), detailed route; first ECO round running when recorded
      - -22.3
      - -28.3
      - +5.5

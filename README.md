@@ -46,15 +46,19 @@ and the four-state reset check:
 Run `gate-joins` (`runs/gate-joins.rst`) builds both levels of the current
 RTL from an empty build folder with the engine flow of commit `3afc388`,
 whose cts stage joins each far clock gate to a nearby ungated net through
-delay buffers in place of the wire through the ungated tree's root. At this commit its engine has been laid
-out through global route and is in detailed routing: on global-route wires
-it has no overflow, setup -22.3 ps at SS (two ring output registers of the
-result station) and hold +5.5 ps at FF, `clk` insertion 586.8 ps and skew
-98.4 ps over both levels at SS, tile clock pins within 9.7 ps of their
-chain neighbours at SS and 15.7 ps at FF (run `paired-runs` at the same
-stage: setup -52.3 ps, insertion 644.4 ps). Its ECO stages, final stage,
-sign-off and own checks have not run. The placed engine of this run is in
-`doc/images/engine_placed_gate_joins.png`.
+delay buffers in place of the wire through the ungated tree's root. At this commit its engine is routed: global route with no
+overflow (setup -22.3 ps at SS on two ring output registers of the result
+station, hold +5.5 ps at FF, `clk` insertion 586.8 ps and skew 98.4 ps over
+both levels at SS, tile clock pins within 9.7 ps of their chain neighbours
+at SS and 15.7 ps at FF; run `paired-runs`: setup -52.3 ps, insertion
+644.4 ps), detailed route with 0 violations, and on the extracted wires
+setup -39.7 ps at SS and hold +0.8 ps at FF before the first ECO round
+(paired-runs: -55.5 and -25.1 ps), whose repair reached +5.1 and +10.0 ps
+before legalization and whose reroute was running. The ECO rounds' routed
+figures, the final stage, sign-off and own checks have not run. The placed
+engine of this run is in `doc/images/engine_placed_gate_joins.png`, the
+engine after detailed routing (before the ECO rounds) in
+`doc/images/engine_routed_gate_joins.png`.
 
 The engine of the current RTL last laid out to the end is run
 `paired-runs`' (`runs/paired-runs.rst`), which misses these targets:
