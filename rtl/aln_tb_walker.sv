@@ -502,8 +502,10 @@ module aln_tb_walker #(
     // Reset so that gate-level simulation from unknown flops resolves the
     // first run's length, which only run_open decides. As for the position,
     // the next values are kept nets gated by the reset alone, and neither is
-    // a selection that holds the register, so that synthesis does not fold
-    // the reset into logic that feeds the register's own output back.
+    // written as a selection that holds the register (the operation is held
+    // through an and-or, the count by adding the taken cell), so that
+    // synthesis forms no enable around them and does not fold the reset into
+    // logic that feeds the register's own output back.
     logic start_run;
     (* keep *) logic [1:0] run_op_next;
     (* keep *) logic [9:0] run_count_next;
