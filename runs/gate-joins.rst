@@ -176,18 +176,46 @@ The first ECO round on the extracted wires:
    eco: 152 cells added, resized or moved, 0 taken out, 185 nets rerouted
 
 (run ``paired-runs``: routed setup -55.5 ps, hold -25.1 ps). The round's
-incremental detailed route was running when this record was written
-(13,586 violations after its first pass): the cells it changed and the
-3,308 nets near them were routed again.
+reroute ended with 0 violations (60 minutes: the cells it changed and the
+3,308 nets near them were routed again). Timed on their own extracted
+wires at the start of the second round, its routes gave
+
+.. code-block:: text
+
+   eco: routed: setup -105.1 ps at SS, hold -18.5 ps at FF, 8 slew and 0 capacitance violations
+   eco: net eco_slew_fix_0_net26083: buffer eco_retime_slew_fix_0_ at its driver for 9 far loads
+   eco: after slew buffers: setup -85.5 ps at SS, hold -7.8 ps at FF, 0 slew and 0 capacitance violations
+
+The jump at the first round's slew buffers (setup -39.7 to -4.6 ps, hold
+0.8 to -18.9 ps) showed that the buffer was on a clock net. A query on
+the databases finds it so: ``net22012``, the net of the tree builder's
+repeater ``wire22013`` (BUFx16f) in the walker's gated tree, drives nine
+leaf buffers of ``walker_clk`` spread from x = 234 to 326 um, and on the
+detailed-route extraction their inputs stand at 290 to 312 ps of slew at
+SS (the driver's output at 18.3 ps). The data-path slew fix of the ECO
+(``flow/common/eco_repair.tcl``: a BUFx4 RVT at the driver for the loads
+more than 10 um away) takes any net over the slew limit, clock nets
+included, so it put an RVT buffer into the walker's clock tree, and the
+second round put another behind it. The clock steps of the ECO look only
+at register clock pins (62 ps at SS), not at the inputs of the tree's own
+buffers.
+
+The second round was stopped there, before its reroute, since it would
+have routed on top of the misplaced clock buffers; nothing after it ran. The next
+steps are to keep clock nets out of the data-path slew fix, to give a
+clock net whose buffer inputs exceed the clock slew aim a route on M6 and
+M7 or a split of its loads, as the first round does for late trunks, and
+to run the ECO rounds again from the detailed-route database, which is
+clean.
 
 The placed engine is in ``doc/images/engine_placed_gate_joins.png``
 (``make engine-image``), the engine after detailed routing in
 ``doc/images/engine_routed_gate_joins.png`` (``flow/common/image.tcl`` on
 the detailed-route database, scaled as ``make engine-image`` scales).
 
-Not run yet on this engine: the rest of the first ECO round, the second
-round (``eco_retime``) and the flavour step (``eco_flavour``, with the
-port clock swaps of commit ``2862f07``), the final stage, the views,
+Not run on this engine: the second ECO round's reroute, the flavour step
+(``eco_flavour``, with the port clock swaps of commit ``2862f07``), the
+final stage, the views,
 ``signoff run signoff/engine.toml``, the own checks on the final database
 (flat timing, views agree, abutment, scan shift, the gate-level runs on
 the final netlists, SRAM hold buffers, the IR-drop sum), the clock figures

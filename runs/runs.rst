@@ -342,12 +342,12 @@ routing.
      - `gate-joins <gate-joins.rst>`__
    * - gate-joins (engine)
      - engine of the current RTL (kept reset nets in the walker) from an empty build folder; far clock gates joined to nearby ungated nets through delay buffers
-     - placement, clock tree, global route (report on its database), detailed route; first ECO round running when recorded
+     - global route (report on its database), detailed route, first ECO round (its routes: setup -105.1, hold -18.5, after a data slew buffer in the walker clock tree); second round stopped
      - -22.3
      - -28.3
      - +5.5
      - 0
-     -
+     - 0
      - 45,131
      - 648.70 x 289.71
      - `gate-joins <gate-joins.rst>`__

@@ -46,16 +46,19 @@ and the four-state reset check:
 Run `gate-joins` (`runs/gate-joins.rst`) builds both levels of the current
 RTL from an empty build folder with the engine flow of commit `3afc388`,
 whose cts stage joins each far clock gate to a nearby ungated net through
-delay buffers in place of the wire through the ungated tree's root. At this commit its engine is routed: global route with no
+delay buffers in place of the wire through the ungated tree's root. Its engine is routed: global route with no
 overflow (setup -22.3 ps at SS on two ring output registers of the result
 station, hold +5.5 ps at FF, `clk` insertion 586.8 ps and skew 98.4 ps over
 both levels at SS, tile clock pins within 9.7 ps of their chain neighbours
 at SS and 15.7 ps at FF; run `paired-runs`: setup -52.3 ps, insertion
-644.4 ps), detailed route with 0 violations, and on the extracted wires
-setup -39.7 ps at SS and hold +0.8 ps at FF before the first ECO round
-(paired-runs: -55.5 and -25.1 ps), whose repair reached +5.1 and +10.0 ps
-before legalization and whose reroute was running. The ECO rounds' routed
-figures, the final stage, sign-off and own checks have not run. The placed
+644.4 ps), and detailed route with 0 violations, with setup -39.7 ps at SS
+and hold +0.8 ps at FF on the extracted wires (paired-runs: -55.5 and
+-25.1 ps). The first ECO round made it worse: its data-path slew fix put an
+RVT BUFx4 into the walker's clock tree, on a tree net whose nine leaf
+buffers see 290 to 312 ps of slew on the routed wires, and its routes gave
+setup -105.1 ps at SS and hold -18.5 ps at FF. The second round was
+stopped before its reroute, so the engine has no final database, and its
+sign-off and own checks have not run. The placed
 engine of this run is in `doc/images/engine_placed_gate_joins.png`, the
 engine after detailed routing (before the ECO rounds) in
 `doc/images/engine_routed_gate_joins.png`.
@@ -296,8 +299,27 @@ What stays open, and the weaknesses that the runs showed:
   each far clock gate to a nearby ungated net through delay buffers (commit
   `3afc388`); in run `gate-joins` the registers on global-route wires span
   467.1 to 571.2 ps at SS before the rounds (509.7 to 711.3 in
-  `paired-runs`). The rounds still aim at the 90th percentile, and no ECO
-  takes a delay buffer out of a late register's clock.
+  `paired-runs`). The rounds still aim at the 90th percentile.
+- Clock nets in the ECO's data-path slew fix. `flow/common/eco_repair.tcl`
+  gives every net over the slew limit a BUFx4 RVT at its driver for its far
+  loads, clock nets included. In run `gate-joins` it put one into the
+  walker's clock tree (`net22012`, nine leaf buffers 290 to 312 ps of slew
+  at SS on the routed wires) and the first ECO round's routes came to
+  setup -105.1 ps. The tree builder's repeaters drive leaf buffers up to
+  120 um apart, balanced on M5 estimates, and the ECO's clock steps look at
+  register clock pins only. Next: clock nets out of that fix, a route on M6
+  and M7 or a split for a tree net over the clock slew aim, and the ECO
+  rounds again from the clean detailed-route database.
+- Result FIFO to ring outputs. The result FIFO stands in the west region
+  and the result ring's output registers at the east edge, so its words
+  cross the die in one cycle (eleven repeaters, about 520 ps of wire); the
+  FIFO registers are clocked after the port registers (544.3 against 466.9
+  ps at SS on global-route wires of run `gate-joins`), behind two delay
+  buffers of the tree stage's early-register rounds. These paths bind setup
+  in both runs of the current RTL. The flavour step of commit `2862f07`
+  slows the clock buffer of such a port register group (tried on the
+  global-route database: -30.6 to -27.9 ps); no step takes a delay buffer
+  out of the FIFO registers' clock.
 - `flow/engine/retired/eco_drc.tcl` reroutes the two nets of the one M3
   marker of run `clock-trunks`' routed engine; it ran at commit `d4fc2b3`
   and is not part of the current flow.
