@@ -551,8 +551,9 @@ on the synthesized netlists of both levels (`make gate-sim-unknown-synth`).
 Last comes `signoff run` of the engine with
 `lock,design,bench,coverage,mutants`. Each of these checks is also shown to
 fail on a bad input. `.ci/run` runs make with two jobs, and passed from a
-clean clone with an empty HOME at commit `3afc388` in 32.2 minutes with
-`NUM_CORES=4`, beside an engine run on 12 threads.
+clean clone with an empty HOME at commit `bd8a485` in 29.3 minutes with
+`NUM_CORES=4` (32.2 minutes at `3afc388`, beside an engine run on 12
+threads).
 
 `make signoff` rebuilds both levels from the checkout to GDS and views, runs
 `signoff run` on the tile and then the engine, and then the own checks above.
