@@ -18,9 +18,10 @@ the same run is in `doc/images/tile_routed.png`, the placed engine in
 
 **Status.** The engine of the current RTL is not signed off. The engine
 last signed off is run `clock-trunks`' (SIGNOFF PASS at commit `d4fc2b3`),
-whose RTL sends one CIGAR run a word (commit `0d43b57`) and so misses the
-chunk time of 1,700 cycles on a cut chunk with many short runs (1,497
-cycles with the paced queue). The tile of the current RTL is signed off:
+whose RTL sends one CIGAR run a word (commit `0d43b57`): there the
+workload's ninth job takes 1,497 cycles, but a chunk of more than about
+880 runs would pass the 1,700 allowed, and a chunk can send 1,023 (review
+F5). The tile of the current RTL is signed off:
 `signoff run signoff/tile.toml` gives SIGNOFF PASS (27 checks) at commit
 `8024fc5`, on the tile of run `gate-joins`, which is that of run
 `clock-trunks` figure for figure.
