@@ -107,7 +107,7 @@ channel:
          clkbuf_1_1_0_clk at (220.7, 131.9)  164.6 ps
            walker_clock_gate/gate at (321.9, 132.5)  201.4 ps
 
-The walker's gate, 40 um from the trunk net beside the channel (86.9 ps),
+The walker's gate, about 40 um from the trunk net beside the channel (86.9 ps),
 took its clock through about 300 um of wire. That is the path which in run
 ``paired-runs`` came out far later on global-route wires than estimated
 (the gate at 324.9 ps, its column stage at 688.6 ps). The first cts stage

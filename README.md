@@ -346,7 +346,11 @@ What stays open, and the weaknesses that the runs showed:
   clock-gate search (`clock_gate_cells`) walk the clock tree as
   `tree_buffers` in `flow/engine/clock_registers.tcl` does; one procedure
   would serve all three, at the cost of an engine rebuild from the register
-  tree.
+  tree. In `flow/engine/eco_flavour.tcl` the setup swap of port register
+  clock buffers (commit `2862f07`) repeats the early-group swap loop above
+  it (slower flavour, twice at most, group offsets and timing state
+  checked); one procedure taking the measure would serve both. Neither has
+  run in an engine build since the setup swap was added.
 - SRAM clock aim at the west. The global-route stage's SRAM rounds leave
   six SRAMs (three base buffers, `traceback[4]` both banks,
   `traceback[8].even_bank`) under the 60 ps aim; flat timing gives the
